@@ -1,0 +1,503 @@
+.. ============================================================================
+.. plan.rst  Warrigal-ENC specification and implementation plan
+.. ============================================================================
+
+==========================
+Warrigal-ENC specification
+==========================
+
+1. Design
+=========
+
+Warrigal-ENC is the hit-map output encoder of a tracker pixel readout chip in
+IHP SG13G2. It is the whole data output path between the end-of-column logic
+of the pixel matrix and the link serializers. Region records enter on eight
+column-bus ports, two per lane. Each lane merges its two streams by region
+address, stores the records of each trigger in an SRAM event buffer, encodes
+each hit map in the shorter of two codes, keeps only the ToT of hit pixels
+and joins the parts into one field per record. A readout request releases
+the events in trigger order. The frame merger sends an event header and then
+stitches the fields of the four lanes into 64-bit frames without idle bits.
+An AXI4-Lite slave holds the chip ID, lane enables, the force-raw control and
+the status counters.
+
+The block is one hardened partition, ``warrigal_enc``, with about 33,000
+standard cells and eight SRAM macros, clocked at 133 MHz. The ports and
+registers are specified in the interface description (Warrigal-ENC interface
+specification). This document gives the behaviour, the formats, the
+pipeline, the floorplan and the budgets.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The core clock ``clk`` comes from the chip clock unit with a period of
+7.5 ns. The AXI domain runs on ``axi_clk``, which is made inside the block by
+``clock_divider``, an integrated clock gate (``sg13g2_slgcp_1``) on ``clk``
+whose enable is the input ``axi_clk_en``. The chip clock unit drives
+``axi_clk_en`` high in one ``clk`` cycle of two and gives the same enable to
+the AXI bridge. The gate passes the ``clk`` edge that follows each enabled
+cycle, so ``axi_clk`` rises on alternate ``clk`` edges (15 ns period, 3.75 ns
+high). No reset of the block stops or shifts ``axi_clk``. Paths between
+``clk`` and ``axi_clk`` are ordinary synchronous paths.
+
+The core samples a signal of the AXI domain that must act once per
+``axi_clk`` cycle (a counter clear) only in the ``clk`` cycle in which
+``axi_clk_en`` is high, because that signal is seen at two ``clk`` edges.
+
+2.2 Resets
+----------
+
+Both resets are active low. Each is synchronized to its own domain's clock
+by ``reset_sync``, a chain of two flip-flops that both asserts and releases
+the internal reset at a clock edge. The internal reset therefore asserts at
+the second edge of the domain's clock after the input falls, and releases at
+the second edge after it rises. Every flip-flop of the domain is cleared
+asynchronously by the internal reset, which is itself a register output, so
+every path from it is timed. In test mode (``test_mode`` = 1) both
+synchronizers are bypassed.
+
+The next table gives what each reset does alone.
+
+======================= ================================================= ============================================
+reset                   clears                                            ports that refuse transfers meanwhile
+======================= ================================================= ============================================
+``rst_n``               column merge, event buffers, encoders, packers,   ``col*_ready`` low, ``frame_valid`` low,
+                        readout control, frame merger, frame FIFO,        ``rdo_valid`` ignored
+                        status counters
+``s_axi_aresetn``       AXI handshake state, ``CONTROL``                  ``s_axi_awready``, ``s_axi_wready``,
+                                                                          ``s_axi_arready`` low, ``s_axi_bvalid``
+                                                                          and ``s_axi_rvalid`` low
+======================= ================================================= ============================================
+
+During a core reset the AXI port keeps working. Counters read as zero and
+``STATUS.ALIGNED`` reads as zero. During an AXI reset the core keeps working
+with the reset values of ``CONTROL`` (all lanes enabled, force-raw off). A
+changed lane enable takes effect at the lane's next event boundary
+(section 4.3).
+
+A transfer accepted before the internal reset asserts completes normally up
+to that edge. Any later result it would have given is lost.
+
+Minimum reset lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk``
+cycles (8 ``clk`` cycles) for ``s_axi_aresetn``. The synchronizer needs two
+edges of its clock to assert and the remaining cycles cover a change of the
+input close to an edge. Every pipeline register is cleared directly, so no
+longer reset is needed to flush data.
+
+2.3 Restart after a core reset
+------------------------------
+
+The end-of-column logic is not reset with the block, so after a core reset
+each column port may be in the middle of an event. The core restarts in two
+steps before any record is merged.
+
+1. Each port accepts and discards records up to and including its first
+   end-of-event.
+2. Each port then holds its next record without accepting it and shows its
+   tag. When all eight ports hold a record, the newest tag is found
+   (``N = T0 + max(d)``, where ``d`` is the difference of each tag from port
+   0's tag taken as a signed 6-bit number). Every port whose tag is not
+   ``N`` discards records up to and including its next end-of-event and then
+   holds its next record again. When all eight tags equal ``N``, merging
+   starts and ``STATUS.ALIGNED`` is set.
+
+Records discarded in these steps are not counted. Readout requests are
+ignored while the internal core reset is asserted. Requests that arrive
+after it releases are queued as usual (section 5.2).
+
+2.4 Modes
+---------
+
+=========== ============ ========== ================================================
+mode        ``test_mode`` ``scan_en`` clocks
+=========== ============ ========== ================================================
+``func``    0            0          ``clk`` 7.5 ns, ``axi_clk`` 15 ns
+``shift``   1            1          ``clk`` 50 ns (20 MHz), no ``axi_clk``
+=========== ============ ========== ================================================
+
+In ``shift`` every clock gate is open through its test enable and all
+flip-flops shift on ``clk``. The six scan chains run from ``scan_in[k]`` to
+``scan_out[k]``. The RTL declares the scan ports and ties ``scan_out`` low.
+The chains are stitched after the first global placement.
+
+3. Record format and codes
+==========================
+
+3.1 Region record
+-----------------
+
+================ ========= =================================================
+field            bits      meaning
+================ ========= =================================================
+tag              [99:94]   trigger tag
+address          [93:81]   region address
+map              [80:65]   hit map, bit ``i`` is pixel ``i``
+ToT              [64:1]    4-bit ToT per pixel, pixel ``i`` in ``[4i+4:4i+1]``
+end-of-event     [0]       last record of this port for this trigger
+================ ========= =================================================
+
+A region has 2 x 8 pixels. Pixel ``i`` lies in row ``i / 8`` and column
+``i mod 8``. Every record of one event on one port carries the same tag, and
+a port sends the records of an event in ascending region address. A port
+with no hits for a trigger still sends one record with a zero map and the
+end-of-event bit set. Such a record carries only the end of the event. A
+record with a zero map and no end-of-event bit is discarded. Only records
+with a non-zero map are stored, counted and encoded.
+
+3.2 Raw code
+------------
+
+The raw code is the 16-bit map, bit 0 first.
+
+3.3 Tree code
+-------------
+
+The tree code describes the map as a binary tree over its 16 pixels, in four
+levels. Every non-empty node emits two bits: the first is 1 when its lower
+half holds a hit and the second is 1 when its upper half holds a hit. Empty
+nodes emit nothing. The levels are sent in order, and within a level the
+nodes are sent in ascending pixel order.
+
+===== ========================================= ================================
+level nodes                                     halves
+===== ========================================= ================================
+1     the map (pixels 0 to 15)                  row 0 (0 to 7), row 1 (8 to 15)
+2     each row                                  pixels 0 to 3 and 4 to 7 of the row
+3     each group of four pixels                 its two pairs
+4     each pair                                 its two pixels
+===== ========================================= ================================
+
+The tree code is 8 to 30 bits long (one hit gives 8, a full map 30). The
+level-4 bits of a non-empty pair are the two map bits of that pair.
+
+For example, a map with pixels 0 and 9 hit (``0x0201``) gives, level by
+level, ``11``, ``10`` ``10``, ``10`` ``10``, ``10`` ``01``, so the code is
+the bit sequence 1 1 1 0 1 0 1 0 1 0 1 0 0 1 (14 bits).
+
+3.4 Field
+---------
+
+The encoder keeps the tree code if it is strictly shorter than 16 bits and
+force-raw is off, and the raw code otherwise. Each record with hits gives
+one field, sent bit 0 first:
+
+=========== ========== ==================================================
+part        length     content
+=========== ========== ==================================================
+address     13         region address, bit 0 first
+flag        1          0 for the tree code, 1 for the raw code
+code        8 to 16    tree code or raw code
+ToT         4 per hit  ToT of each hit pixel in ascending pixel order,
+                       bit 0 of each nibble first
+=========== ========== ==================================================
+
+A field is 26 to 94 bits long. It can be parsed without its length, because
+the code tells the number of hits.
+
+4. Lane units
+=============
+
+4.1 Column merge
+----------------
+
+``col_merge`` has one registered slot for each of its two ports. ``ready`` is
+a register output and is high when the slot is empty, so each port accepts at
+most one record every two cycles. The merge compares the two held records of
+the current event and passes on the one with the lower region address. On
+equal addresses the even port goes first. A port that has delivered its
+end-of-event is done for the event, and the other port's records then pass
+alone. When both ports are done, the merge closes the event. A record with
+hits and the end-of-event bit is passed on before the port is marked done.
+The merge waits while a port that is not done has an empty slot, since the
+order cannot be decided.
+
+4.2 Event buffer
+----------------
+
+Each lane stores the address, map and end-of-event bit of a record in a
+256x32 SRAM (``[12:0]`` address, ``[28:13]`` map, ``[29]`` end-of-event) and
+its ToT in a 256x64 SRAM at the same address. Write and read pointers are 9
+bits. The buffer writes at most once and reads at most once every two
+cycles. A read is issued only in a cycle that follows a cycle without a read,
+and a write uses any cycle that has no read.
+
+The end-pointer table holds up to 16 closed events in flip-flops. Each entry
+holds the tag, the end pointer, the count of records with hits (9 bits, 0 to
+256), the lane-enabled flag and the truncation flag. The event being written
+is held in the same form until it closes.
+
+The following rules keep the lane live at its limits.
+
+* When the buffer holds 256 records and the event being written is the only
+  one in it, the lane keeps its ports ready, discards further records with
+  hits up to the event's end-of-event, counts each in ``TRUNC_L<k>``, and
+  closes the entry with the truncation flag set. An event of exactly 256
+  records is stored whole and not truncated.
+* When the buffer holds 256 records behind at least one closed event, or the
+  table holds 16 closed events, the lane stops taking records and its ports
+  stall.
+
+4.3 Lane enable
+---------------
+
+The lane enable ``CONTROL.LANE_EN[k]`` is sampled when the lane's merged
+stream starts an event, that is when merging starts after a core reset and
+at each event close. A disabled lane still tracks the end-of-event bits of
+both ports, accepts and discards their records and closes an entry with the
+lane-enabled flag clear and a count of zero. The header's lane mask comes
+from these entries.
+
+4.4 Encoder and packer
+----------------------
+
+``hit_encoder`` computes both codes, the hit count and the compacted ToT in
+its first stage, and chooses the code in its second stage. Force-raw is
+sampled with each record in stage 1. ``lane_packer`` joins address, flag,
+code and ToT into one field with its length and holds up to four fields for
+the frame merger. The buffer reads a record only when the packer will have
+room for it, so no stage between them stalls.
+
+Each lane's encoder, packer and buffer read register run on the lane's gated
+clock. The gate is open while the lane is enabled or still holds records in
+its buffer or pipeline. The column merge, the write side of the buffer and
+the end-pointer table run on the ungated clock, so end-of-event tracking
+never stops.
+
+5. Readout
+==========
+
+5.1 Requests
+------------
+
+A readout request is one cycle of ``rdo_valid`` with ``rdo_tag``. There is no
+ready. ``readout_ctrl`` registers each request and queues up to 16. A
+request that arrives with the queue full is dropped and counted in
+``REQ_DROPPED``.
+
+5.2 Release
+-----------
+
+The oldest queued request is compared with the head event, which is the
+oldest closed event not yet released or discarded. The head must be closed
+in all four lanes. All lanes hold the same sequence of events, because every
+port sends one record or more for each trigger and the restart aligns the
+tags. The distance is ``(request tag - head tag) mod 64``.
+
+================ ===========================================================
+distance         outcome
+================ ===========================================================
+0                the head event is released and the request is removed
+1 to 47          the head event is discarded in all lanes and counted in
+                 ``EVT_DISCARDED``, and the request stays for the next head
+48 to 63         the request is older than the head, and it is dropped and
+                 counted in ``REQ_DROPPED``
+================ ===========================================================
+
+A release also needs room in the frame merger's event queue (two events). It
+gives the merger the tag, lane mask, truncation flags and four counts, and
+marks the head entry of each lane as released. A lane then reads the
+released event's records in order and frees its entry and buffer space as
+it reads. A discard frees the entry and its buffer space at once.
+
+The trigger system must send at most 32 requests while ``rst_n`` is
+asserted. With at most 15 events held by the end-of-column logic, the first
+request after a restart is then less than 48 triggers ahead of the head.
+
+6. Frames
+=========
+
+6.1 Frame types
+---------------
+
+Every event released gives one header frame and, if any lane has records
+with hits, data frames.
+
+============ ======= ========================================================
+frame        type    content
+============ ======= ========================================================
+header       0       header of an event with one or more counted records
+data         1       64 bits of the event's data stream
+last data    2       the last bits of the data stream, zero padded
+empty header 3       header of an event whose four counts are zero
+============ ======= ========================================================
+
+An empty header is the event's only frame.
+
+6.2 Header
+----------
+
+============ ========== ====================================================
+field        bits       content
+============ ========== ====================================================
+tag          [5:0]      trigger tag of the event
+lane mask    [9:6]      lane-enabled flag of each lane's entry, lane 0 in bit 6
+truncation   [13:10]    truncation flag of each lane's entry, lane 0 in bit 10
+count 0      [22:14]    records with hits in lane 0
+count 1      [31:23]    records with hits in lane 1
+count 2      [40:32]    records with hits in lane 2
+count 3      [49:41]    records with hits in lane 3
+             [63:50]    zero
+============ ========== ====================================================
+
+6.3 Data stream
+---------------
+
+The fields of an event are sent in rounds. Round ``r`` holds field ``r`` of
+lane 0, then of lane 1, lane 2 and lane 3, where a lane whose count is ``r``
+or less is left out. The stream of all rounds is cut into 64-bit frames, the
+first stream bit in ``frame_data[0]``. The last frame is type 2 and is zero
+padded after its final bit. A frame never holds bits of two events.
+
+Rounds let all four lanes read their buffers at once, so a large event in
+every lane is read at the full record rate of each lane.
+
+6.4 Frame merger
+----------------
+
+``frame_merger`` holds one field register for each lane, loaded from the
+lane's packer when it is empty or emptied in that cycle, and a frame
+assembly register with a 6-bit fill offset. In each cycle it visits the
+lanes in round order, starting at the lane whose field is next in the
+stream and taking each lane at most once. It stops at a lane whose field
+register is empty. The piece taken from each visited lane is the rest of its
+field, cut where the frame is full. The prefix sums of the piece lengths give
+each piece's offset in the frame, and all four field registers are shifted
+into place in one cycle. The frame is complete when it is full or the
+event's last field has been taken. A complete frame goes to the frame port
+register when the FIFO is empty and the port register is empty or being
+transferred, and to the FIFO otherwise. The merger stops while the FIFO and
+port register hold ``FRAME_FIFO_DEPTH + 1`` frames.
+
+With fields of 26 bits or more, four visits always fill a frame, so the
+merger gives one frame per cycle while all four lanes take part in the
+rounds. When fewer lanes remain in the rounds, a lane with short fields may
+give a frame every two or three cycles.
+
+The fill offset is the critical loop: the 7-bit prefix sums, the cut and the
+fanout to the shifter selects must close in one cycle. The offset register
+is replicated in the RTL so that each copy drives one slice of the shifter.
+
+6.5 Frame FIFO and port
+-----------------------
+
+``frame_fifo`` holds ``FRAME_FIFO_DEPTH`` frames of 66 bits ahead of the
+frame port register. The port register drives ``frame_valid``,
+``frame_data`` and ``frame_type``. It loads when it is empty or its frame is
+being transferred, from the FIFO head or, when the FIFO is empty, straight
+from the merger. ``FRAME_FIFO_DEPTH`` is 4.
+
+7. Throughput and latency
+=========================
+
+7.1 Rates
+---------
+
+Each lane accepts one record every two cycles, writes one record every two
+cycles and reads one record every two cycles. The frame port gives one
+frame per cycle while ``frame_ready`` is high and the merger has data for
+the next frame within four lane visits (section 6.4). A lane delivers at
+most 47 bits per cycle, so sustained link use needs several lanes in the
+rounds.
+
+7.2 Pipeline
+------------
+
+The read-to-frame latency is counted from the SRAM read of the record that
+completes a frame, or that ends its lane's part of the event, to the
+transfer of that frame, with ``frame_ready`` high and no other event in the
+merger. The next table gives the clock edges from the edge ``R`` at which the
+macro samples the read address.
+
+====== =============================================================
+edge   register loaded
+====== =============================================================
+R      SRAM read (address and enables registered at the macro)
+R+1    read register at the macro pins
+R+2    encoder stage 1 (both codes, hit count, ToT compaction)
+R+3    encoder stage 2 (code choice)
+R+4    packer field queue (field join)
+R+5    merger field register
+R+6    frame port register (fill-offset shift)
+R+7    frame transferred
+====== =============================================================
+
+The latency is 7 cycles against the limit of 8. The request-to-read delay is
+fixed at 3 cycles: a request sampled at edge ``t`` whose event is already
+closed in all lanes, with an empty request queue, room in the merger's event
+queue and an idle lane, is read at edge ``t+3``. The testbench measures the
+latency as the transfer edge less ``t+3``.
+
+8. Status counters
+==================
+
+Each counter is 16 bits wide, saturates at 65535 and is cleared by a write
+to its address. A clear and an increment in the same ``clk`` cycle leave the
+counter at zero. The counters are in the core domain and are cleared by
+``rst_n``.
+
+================= =============================================================
+counter           counts
+================= =============================================================
+``EVT_SENT``      events released (one per header frame)
+``FRAMES_SENT``   frames transferred at the frame port
+``REQ_DROPPED``   requests dropped, older than the head or with the queue full
+``EVT_DISCARDED`` events discarded by a request ahead of the head
+``TRUNC_L0..3``   records with hits discarded by truncation, per lane
+================= =============================================================
+
+9. Floorplan
+============
+
+The outline is a rectangle of about 3:1, sized so that standard cells and
+macros fill 52% of the core at the first placement, with the keep-out
+counted in the core. The keep-out for the radiation monitor covers the lower
+right 15% of the core's width and 35% of its height. It holds no rows, no
+cells and no shapes on Metal1 to Metal4.
+
+=============================== ==============================================
+region                          place
+=============================== ==============================================
+top band                        column-port registers and ``col_merge``,
+                                lanes in pin order
+macro row A, R0 (pins down)     lane 0 in the left half, lane 2 in the right
+middle channel                  buffer control, read registers, encoders
+macro row B, MX (pins up)       lane 1 in the left half, lane 3 in the right
+bottom band                     packers, frame merger, frame FIFO,
+                                readout control and AXI registers at the left
+=============================== ==============================================
+
+Pins are placed by edge: ``col0`` to ``col7`` left to right on the top edge
+with ``clk`` and ``axi_clk_en`` at its centre, the frame port on the bottom
+edge clear of the keep-out, and the readout request, AXI port, resets, test
+and scan pins on the left edge. Signals use Metal1 to Metal5. The power grid
+uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps,
+with its block pins on TopMetal1. TopMetal2 is never used.
+
+10. Timing budgets
+==================
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV on cells
+and nets, and hold also at the fast corner. Setup uncertainty is 225 ps and
+hold uncertainty 40 ps (60 ps in the production revision). The maximum
+transition is 1.2 ns on core nets (0.8 ns in the production revision) and
+0.6 ns on clock paths. Clock skew is at most 0.6 ns.
+
+The port budgets count from the mean clock arrival at the registers.
+
+=============== ========== =============== ================ ==================
+interface       clock      input (min,max) output (min,max) driver, load
+=============== ========== =============== ================ ==================
+``col*``        ``clk``    0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
+``rdo_*``       ``clk``    0.0, 3.75 ns                     buf_2, 10 fF
+``frame_*``     ``clk``    0.0, 3.4 ns     0.0, 3.4 ns      buf_2, 20 fF
+``s_axi_*``     ``axi_clk`` 0.0, 6.0 ns    0.0, 6.0 ns      buf_2, 10 fF
+other           ``clk``    0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
+every (shift)   ``clk``    0.0, 10.0 ns    0.0, 10.0 ns     buf_2, 10 fF
+=============== ========== =============== ================ ==================
+
+The SRAM read path binds the period. Clock to read data is 5.13 to 5.46 ns at
+the slow corner, so read data goes straight into the read register at the
+macro pins, which leaves about 1.4 ns for uncertainty, derate and setup.
