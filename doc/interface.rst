@@ -119,7 +119,9 @@ RC is a counter that any write to its address clears, whatever ``wdata`` and
 ``CONTROL`` is reset by ``s_axi_aresetn``. ``STATUS`` and the counters
 belong to the core domain and read as zero while ``rst_n`` is asserted.
 ``ALIGNED`` is set when merging starts after a core reset (Warrigal-ENC
-specification, section 2.3).
+specification, section 2.3). A counter whose clear has been accepted on the
+AXI port but has not yet acted in the core reads as zero, which is its value
+once the clear acts.
 
 4. Requests that meet
 =====================

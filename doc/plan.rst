@@ -274,8 +274,8 @@ never stops.
 
 A readout request is one cycle of ``rdo_valid`` with ``rdo_tag``. There is no
 ready. ``readout_ctrl`` registers each request and queues up to 16. A
-request that arrives with the queue full is dropped and counted in
-``REQ_DROPPED``.
+request that arrives while 16 requests are queued and none leaves the queue
+in that cycle is dropped and counted in ``REQ_DROPPED``.
 
 5.2 Release
 -----------
@@ -366,10 +366,16 @@ register is empty. The piece taken from each visited lane is the rest of its
 field, cut where the frame is full. The prefix sums of the piece lengths give
 each piece's offset in the frame, and all four field registers are shifted
 into place in one cycle. The frame is complete when it is full or the
-event's last field has been taken. A complete frame goes to the frame port
+event's last field has been taken. The rounds of every event start at lane
+0. A lane loads only fields of the event at the head of the merger, and the
+first fields of an event are loaded while its header is sent, so events back
+to back keep one frame per cycle. A field that is cut at a frame end stays
+whole in its register, and its rest is placed at bit 0 of the next frame by
+one shifter that only registers drive. A complete frame goes to the frame port
 register when the FIFO is empty and the port register is empty or being
 transferred, and to the FIFO otherwise. The merger stops while the FIFO and
-port register hold ``FRAME_FIFO_DEPTH + 1`` frames.
+port register hold ``FRAME_FIFO_DEPTH + 1`` frames, judged from the
+registered count, so a transfer in the same cycle does not make room.
 
 With fields of 26 bits or more, four visits always fill a frame, so the
 merger gives one frame per cycle while all four lanes take part in the

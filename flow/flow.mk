@@ -1,0 +1,109 @@
+# ============================================================================
+# flow.mk  Synthesis, layout stages and their checks
+# ============================================================================
+#
+# Command lines of the tools come from tools/tools.mk. A stage runs again when
+# the content of one of its inputs changes: each stage keeps an md5 list of
+# its inputs, which is rewritten only when it differs.
+
+# The including Makefile keeps its own default goal
+flow_default_goal := $(.DEFAULT_GOAL)
+
+BUILD_DIR       ?= build
+SYNTH_DIR       := $(BUILD_DIR)/synth
+FLOW_DIR        := $(BUILD_DIR)/flow
+EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
+RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC        := constraints/func.sdc
+SIGNOFF_CONFIG  ?= signoff/warrigal_enc.toml
+
+FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
+FLOW_ENV        := FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC)
+
+.PHONY: synth floorplan place check-floorplan eqcheck early FORCE
+
+# $(call content_stamp,STAMP): keeps STAMP's date unless its inputs changed
+define content_stamp
+@mkdir -p $(dir $(1))
+@md5sum $(filter-out FORCE,$^) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/warrigal_enc.v
+
+$(SYNTH_DIR)/synth.md5: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) FORCE
+	$(call content_stamp,$@)
+
+$(SYNTH_DIR)/warrigal_enc.v: $(SYNTH_DIR)/synth.md5
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES),$(SYNTH_DIR)/synth.log) \
+	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+place: $(FLOW_DIR)/place_summary.rpt
+
+# $(call layout_rule,STAGE,INPUTS)
+define layout_rule
+$(FLOW_DIR)/$(1).md5: flow/$(1).tcl $(FLOW_COMMON) $(2) FORCE
+	$$(call content_stamp,$$@)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
+	$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_DIR)/warrigal_enc.v \
+	    $$(call layout_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) \
+	    || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
+endef
+
+$(eval $(call layout_rule,floorplan,$(SYNTH_DIR)/warrigal_enc.v))
+$(eval $(call layout_rule,scan_swap,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call layout_rule,pins,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call layout_rule,pdn,$(FLOW_DIR)/pins.odb))
+$(eval $(call layout_rule,place,flow/scan_stitch.tcl $(FLOW_DIR)/pdn.odb))
+
+# Placed timing, utilization, constraint checks and the picture
+$(FLOW_DIR)/report.md5: flow/report.tcl flow/image.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb FORCE
+	$(call content_stamp,$@)
+
+$(FLOW_DIR)/place_summary.rpt: $(FLOW_DIR)/report.md5
+	$(FLOW_ENV) $(call layout_stage,flow/report.tcl,$(FLOW_DIR)/report.log) \
+	    || (tail -20 $(FLOW_DIR)/report.log; exit 1)
+	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/image.log; exit 1)
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/place.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|CHECK FLOORPLAN)' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+eqcheck: $(FLOW_DIR)/place.odb $(SYNTH_DIR)/warrigal_enc.v
+	$(file >$(FLOW_DIR)/equivalence_job.yaml,$(equivalence_job))
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	$(call equivalence_reference,$(EQUIVALENCE_DIR)/in/reference.v,$(RTL_FILES),$(EQUIVALENCE_DIR)/reference.log) \
+	    || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
+	$(FLOW_ENV) FLOW_EQ_NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v \
+	    $(call layout_stage,flow/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log) \
+	    || (tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1)
+	cp $(FLOW_DIR)/equivalence_job.yaml $(EQUIVALENCE_DIR)/job.yaml
+	$(call equivalence_check,$(EQUIVALENCE_DIR),$(abspath $(EQUIVALENCE_DIR))/equivalence.log) \
+	    || (tail -30 $(abspath $(EQUIVALENCE_DIR))/equivalence.log; exit 1)
+	tail -5 $(EQUIVALENCE_DIR)/equivalence.log
+
+early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -1,0 +1,53 @@
+# ============================================================================
+# place.tcl  Global placement, scan stitching, detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage pdn
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven \
+    -density $place_density -random_seed $place_seed
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+
+# scan_en is held by case analysis in the functional constraints, and its
+# net would keep every scan flop as a load without -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# Legalizing moves some cells out of the SRAM rows by up to 200 um, and a
+# wire that must then go round a row to a channel breaks its slew limit, so
+# the nets are repaired once more on legal places.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# Paths between the bottom band and the middle channel cross row B, and the
+# wire model of global placement does not see that they must go round it.
+# Setup is repaired on the legal places, where the detour is known.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supply_pins
+
+save_stage place
+write_verilog $build_dir/place.v

@@ -1,0 +1,458 @@
+# ============================================================================
+# check_floorplan.tcl  Placed design against floorplan and scan targets
+# ============================================================================
+#
+# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_FLOORPLAN_DEF
+# and CHECK_PLACED_DEF naming the two layouts.
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set failures {}
+
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL  $text"
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+    expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+proc side_of {box} {
+    if {[$box xMin] == [$::die xMin]} { return left }
+    if {[$box xMax] == [$::die xMax]} { return right }
+    if {[$box yMin] == [$::die yMin]} { return bottom }
+    if {[$box yMax] == [$::die yMax]} { return top }
+    return inside
+}
+
+proc pin_box {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        error "port $name has no pin"
+    }
+    return [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+}
+
+proc signal_ports {} {
+    set bterms {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            lappend bterms $bterm
+        }
+    }
+    return $bterms
+}
+
+proc ports_matching {pattern} {
+    set names {}
+    foreach bterm [signal_ports] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
+# Buffers and inverters that repair puts on a net; 1 for an inverter
+proc repeater_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return 0
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return 1
+    }
+    return ""
+}
+
+# Loads of a net seen through repeaters, each with its inversion
+proc loads_of {net {inverted 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set kind [repeater_kind $inst]
+        if {$kind eq ""} {
+            lappend loads [list $iterm $inverted]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend loads {*}[loads_of [$output getNet] [expr {$inverted ^ $kind}]]
+            }
+        }
+    }
+    return $loads
+}
+
+# Ports reached from a net through repeaters, each with its inversion
+proc ports_through {net {inverted 0}} {
+    set ports {}
+    foreach bterm [$net getBTerms] {
+        lappend ports [list [$bterm getName] $inverted]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set kind [repeater_kind $inst]
+        if {$kind eq ""} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend ports {*}[ports_through [$output getNet] [expr {$inverted ^ $kind}]]
+            }
+        }
+    }
+    return $ports
+}
+
+if {[catch {
+
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_def $::env(CHECK_PLACED_DEF)
+
+    set db    [ord::get_db]
+    set tech  [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set core  [$block getCoreArea]
+    set core_width  [expr {[$core dx] / double($dbu)}]
+    set core_height [expr {[$core dy] / double($dbu)}]
+
+    # ------------------------------------------------------------------------
+    # Utilization at the floorplan
+    # ------------------------------------------------------------------------
+
+    # The floorplan DEF is read as text, since one session holds one block
+    set file [open $::env(CHECK_FLOORPLAN_DEF)]
+    set text [read $file]
+    close $file
+    regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text -> x0 y0 x1 y1
+    if {$x0 != [$die xMin] || $y0 != [$die yMin] || $x1 != [$die xMax] || $y1 != [$die yMax]} {
+        fail "die of the floorplan and of the placed design differ"
+    }
+    set area 0.0
+    set listed 0
+    set section [string range $text [string first "\nCOMPONENTS " $text] [string first "\nEND COMPONENTS" $text]]
+    foreach {-> master_name} [regexp -all -inline -line {^\s*- \S+ (\S+)} $section] {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "floorplan master $master_name is unknown"
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr listed
+    }
+    if {!$listed} {
+        error "floorplan DEF lists no cells"
+    }
+    set utilization [expr {$area / ($core_width * $core_height)}]
+    puts [format "utilization at floorplan  %.2f%% of %d cells" [expr {100 * $utilization}] $listed]
+    if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+        fail [format "utilization %.2f%% is off %.0f%% by more than %.0f points" \
+            [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+    }
+
+    # ------------------------------------------------------------------------
+    # Keep-out
+    # ------------------------------------------------------------------------
+
+    set grid_x [expr {round([[lindex [$block getRows] 0] getSpacing])}]
+    set row_y  [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set keep_x0 [expr {[$core xMin] + int(floor((1.0 - $keepout_width_share) * [$core dx] / $grid_x + 1e-6)) * $grid_x}]
+    set keep_y1 [expr {[$core yMin] + int(ceil($keepout_height_share * [$core dy] / $row_y - 1e-6)) * $row_y}]
+    set keep_x1 [$core xMax]
+    set keep_y0 [$core yMin]
+    puts [format "keep-out  %.2f %.2f  %.2f %.2f um" [expr {$keep_x0 / double($dbu)}] [expr {$keep_y0 / double($dbu)}] \
+        [expr {$keep_x1 / double($dbu)}] [expr {$keep_y1 / double($dbu)}]]
+
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && [overlaps [$inst getBBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+            fail "cell [$inst getName] lies in the keep-out"
+        }
+    }
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+            fail "row [$row getName] reaches into the keep-out"
+        }
+    }
+
+    set low_layers {}
+    foreach name $keepout_layers {
+        lappend low_layers [$tech findLayer $name]
+    }
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            error "net [$net getName] is routed, and routed wires are not read here"
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![overlaps $shape $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+                    continue
+                }
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+                } else {
+                    set layers [list [$shape getTechLayer]]
+                }
+                foreach layer $layers {
+                    if {$layer in $low_layers} {
+                        fail "[$net getName] has a shape on [$layer getName] in the keep-out"
+                    }
+                }
+            }
+        }
+    }
+    foreach bterm [signal_ports] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] in $low_layers && [overlaps $box $keep_x0 0 [$die xMax] $keep_y1]} {
+                    fail "pin [$bterm getName] lies beside the keep-out"
+                }
+            }
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Pin sides
+    # ------------------------------------------------------------------------
+
+    set expected_sides {
+        top    {col* clk axi_clk_en}
+        bottom {frame_*}
+        left   {rdo_* s_axi_* rst_n test_mode scan_en scan_in* scan_out*}
+    }
+    set sided 0
+    dict for {side patterns} $expected_sides {
+        foreach pattern $patterns {
+            set names [ports_matching $pattern]
+            if {![llength $names]} {
+                fail "no port matches $pattern"
+            }
+            foreach name $names {
+                incr sided
+                set found [side_of [pin_box $name]]
+                if {$found ne $side} {
+                    fail "port $name is on the $found edge, not the $side edge"
+                }
+            }
+        }
+    }
+    if {$sided != [llength [signal_ports]]} {
+        fail "[expr {[llength [signal_ports]] - $sided}] ports have no expected edge"
+    }
+
+    # Column ports in order, the clock pins between col3 and col4
+    set previous_right -1
+    for {set port 0} {$port < 8} {incr port} {
+        set xs [lmap name [ports_matching col${port}_*] { [pin_box $name] xMin }]
+        set left  [tcl::mathfunc::min {*}$xs]
+        set right [tcl::mathfunc::max {*}$xs]
+        if {$left <= $previous_right} {
+            fail "col$port does not follow col[expr {$port - 1}] on the top edge"
+        }
+        set previous_right $right
+        set edge($port) [list $left $right]
+    }
+    foreach name {clk axi_clk_en} {
+        set x [[pin_box $name] xMin]
+        if {$x <= [lindex $edge(3) 1] || $x >= [lindex $edge(4) 0]} {
+            fail "port $name is not between col3 and col4"
+        }
+    }
+    foreach name [ports_matching frame_*] {
+        if {[[pin_box $name] xMax] > $keep_x0} {
+            fail "port $name is not clear of the keep-out"
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Macros
+    # ------------------------------------------------------------------------
+
+    set macros 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        incr macros
+        set name [$inst getName]
+        if {![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+            fail "macro $name belongs to no lane"
+            continue
+        }
+        set row [dict get $lane_row $lane]
+        set expected [dict get $row_orientation $row]
+        if {[$inst getOrient] ne $expected} {
+            fail "macro $name is [$inst getOrient], not $expected"
+        }
+        if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+            fail "macro $name is not fixed"
+        }
+        set box [$inst getBBox]
+        set row_bottom($row) [$box yMin]
+        set half [dict get $lane_half $lane]
+        set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+        if {($half eq "left" && [$box xMax] > $middle) || ($half eq "right" && [$box xMin] < $middle)} {
+            fail "macro $name is not in the $half half"
+        }
+    }
+    if {$macros != 8} {
+        fail "$macros macros, not 8"
+    }
+    if {[info exists row_bottom(A)] && [info exists row_bottom(B)] && $row_bottom(A) <= $row_bottom(B)} {
+        fail "macro row A is not above row B"
+    }
+    if {[info exists row_bottom(B)] && $row_bottom(B) < $keep_y1} {
+        fail "macro row B starts below the top of the keep-out"
+    }
+
+    # ------------------------------------------------------------------------
+    # Scan chains
+    # ------------------------------------------------------------------------
+
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL"} {
+            incr scan_flops
+        }
+        if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+            fail "flop [$inst getName] has no scan input"
+        }
+    }
+    set lengths {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set input [$block findBTerm "$scan_input_ports\[$chain\]"]
+        set output "$scan_output_ports\[$chain\]"
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            fail "chain $chain has no scan input"
+            continue
+        }
+        set net [$input getNet]
+        set length 0
+        set last ""
+        while {1} {
+            set next {}
+            foreach load [loads_of $net] {
+                lassign $load iterm inverted
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend next $iterm
+                    if {$inverted} {
+                        fail "chain $chain inverts into [[$iterm getInst] getName]"
+                    }
+                }
+            }
+            set reached [lsearch -exact -inline -index 0 [ports_through $net] $output]
+            if {[llength $reached]} {
+                if {[lindex $reached 1]} {
+                    fail "chain $chain inverts into $output"
+                }
+                if {[llength $next]} {
+                    fail "chain $chain reaches its output and goes on"
+                }
+                break
+            }
+            if {[llength $next] != 1} {
+                fail "chain $chain breaks after $length flops"
+                break
+            }
+            set last [[lindex $next 0] getInst]
+            incr length
+            if {$length > $scan_flops} {
+                fail "chain $chain loops"
+                break
+            }
+            set net [[$last findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                fail "chain $chain stops at [$last getName]"
+                break
+            }
+        }
+        lappend lengths $length
+        puts [format "chain %d  %5d flops" $chain $length]
+
+        # A synchronizer's first stage drives its second stage's D pin
+        if {$last ne ""} {
+            foreach prefix $synchronizer_insts {
+                if {![string match "$prefix.*" [$last getName]]} {
+                    continue
+                }
+                foreach load [loads_of [[$last findITerm Q] getNet]] {
+                    set iterm  [lindex $load 0]
+                    set reader [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] eq "D" && [string match "$prefix.*" [$reader getName]]} {
+                        fail "chain $chain ends on the first stage [$last getName]"
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $lengths] == $scan_chain_count} {
+        set total [tcl::mathop::+ {*}$lengths]
+        if {$total != $scan_flops} {
+            fail "chains hold $total of $scan_flops scan flops"
+        }
+        if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+            fail "chain lengths $lengths differ by more than 2"
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Layers
+    # ------------------------------------------------------------------------
+
+    set top_signal [$tech findLayer Metal5]
+    foreach setting [list $signal_layers $clock_layers] {
+        set highest [$tech findLayer [lindex [split $setting -] end]]
+        if {$highest eq "NULL" || [$highest getRoutingLevel] > [$top_signal getRoutingLevel]} {
+            fail "routing layers $setting reach above Metal5"
+        }
+    }
+    set supply_layer [$tech findLayer TopMetal1]
+    foreach bterm [$block getBTerms] {
+        set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {$supply && [$box getTechLayer] ne $supply_layer} {
+                    fail "supply pin [$bterm getName] is not on TopMetal1"
+                } elseif {!$supply && [[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                    fail "pin [$bterm getName] is above Metal5"
+                }
+            }
+        }
+        if {$supply && ![llength [$bterm getBPins]]} {
+            fail "supply port [$bterm getName] has no pins"
+        }
+    }
+    set top_metal [$tech findLayer TopMetal2]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] && [$shape getTechLayer] eq $top_metal} {
+                    fail "[$net getName] has a shape on TopMetal2"
+                }
+            }
+        }
+    }
+
+} message]} {
+    fail "the check could not run: $message"
+    puts $::errorInfo
+}
+
+if {[llength $failures]} {
+    puts "CHECK FLOORPLAN: FAIL ([llength $failures] faults)"
+    exit 1
+}
+puts "CHECK FLOORPLAN: PASS"
+exit 0
