@@ -66,3 +66,15 @@ budget_wall_s: 1800
 report_json: 'report.json'
 endef
 comma := ,
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+CHECK_THREADS ?= 4
+
+# Four-state simulation of a testbench on RTL or on a netlist with the kit's
+# cell models, whose specify blocks are switched off, so that cells switch
+# without delay: $(call check_simulation,FILE_LIST,TOP,LOG[,DEFINES])
+check_simulation = $(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS) $(addprefix -D,$(4)) \
+    -f $(1) --top $(2) --seed 1 > $(3) 2>&1
