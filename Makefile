@@ -8,8 +8,9 @@ CONFIG    := signoff/warrigal_enc.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: all test ci xcheck clean
+.PHONY: all test ci clean
 
 all: place
 
