@@ -41,13 +41,30 @@
     "top": "warrigal_enc_tb",
     "files": [
       "model/warrigal_model.sv",
+      "tb/tb_drivers.sv",
+      "tb/tb_checks.sv",
+      "tb/tb_env.sv",
+      "tb/tb_tests.sv",
+      "tb/tb_control.sv",
+      "tb/tb_workload.sv",
       "tb/warrigal_enc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=empty",
+      "+test=resets",
+      "+test=truncate",
+      "+test=enables",
+      "+test=requests",
+      "+test=restart",
+      "+test=codes",
+      "+test=merge",
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
