@@ -222,7 +222,12 @@ Each lane stores the address, map and end-of-event bit of a record in a
 its ToT in a 256x64 SRAM at the same address. Write and read pointers are 9
 bits. The buffer writes at most once and reads at most once every two
 cycles. A read is issued only in a cycle that follows a cycle without a read,
-and a write uses any cycle that has no read.
+and a write uses any cycle that has no read. After a cycle with no access, a
+read waits one cycle for a record that is waiting to be written, at most once
+in a row, so that neither side starves the other at full rate. Reads are
+allowed four fields ahead of the frame merger by credits, one for each place
+in the packer's queue, so no stage between the buffer and the packer
+stalls.
 
 The end-pointer table holds up to 16 closed events in flip-flops. Each entry
 holds the tag, the end pointer, the count of records with hits (9 bits, 0 to
@@ -244,8 +249,10 @@ The following rules keep the lane live at its limits.
 ---------------
 
 The lane enable ``CONTROL.LANE_EN[k]`` is sampled when the lane's merged
-stream starts an event, that is when merging starts after a core reset and
-at each event close. A disabled lane still tracks the end-of-event bits of
+stream starts an event, that is in every cycle until merging starts after a
+core reset, and then at the edge of each event close. Every record, with or
+without hits, passes the lane's write side as one item, so a lane that stalls
+takes no record at all, and a full table also stops truncation. A disabled lane still tracks the end-of-event bits of
 both ports, accepts and discards their records and closes an entry with the
 lane-enabled flag clear and a count of zero. The header's lane mask comes
 from these entries.
@@ -296,8 +303,11 @@ distance         outcome
                  counted in ``REQ_DROPPED``
 ================ ===========================================================
 
-A release also needs room in the frame merger's event queue (two events). It
-gives the merger the tag, lane mask, truncation flags and four counts, and
+A release also needs room in the frame merger's event queue of four events,
+judged from its registered state. A slot frees at the edge at which the
+merger finishes an event. Four events cover the delay from a release to the
+event's first field at the merger, so events of three frames keep the link
+busy back to back. A release gives the merger the tag, lane mask, truncation flags and four counts, and
 marks the head entry of each lane as released. A lane then reads the
 released event's records in order and frees its entry and buffer space as
 it reads. A discard frees the entry and its buffer space at once.
@@ -431,9 +441,10 @@ R+7    frame transferred
 ====== =============================================================
 
 The latency is 7 cycles against the limit of 8. The request-to-read delay is
-fixed at 3 cycles: a request sampled at edge ``t`` whose event is already
-closed in all lanes, with an empty request queue, room in the merger's event
-queue and an idle lane, is read at edge ``t+3``. The testbench measures the
+fixed at 3 cycles: a request sampled at edge ``t`` whose event closed in all
+lanes at edge ``t-1`` or earlier, with an empty request queue, room in the
+merger's event queue, an idle lane and quiet column ports, is read at edge
+``t+3``. An event becomes the head one edge after it closes. The testbench measures the
 latency as the transfer edge less ``t+3``.
 
 8. Status counters

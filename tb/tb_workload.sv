@@ -163,6 +163,15 @@ package warrigal_tb_workload;
                              found.tag, rounds));
     endtask
 
+    // The pipeline gives exactly 7 cycles in an idle block, so a longer one
+    // is a fault even under the limit of 8
+    function void check_pipeline(int taken);
+      if (taken != 7)
+        state.fail($sformatf("idle-block latency %0d cycles, the pipeline gives 7", taken));
+      if (taken > latency)
+        latency = taken;
+    endfunction
+
     task latency_probes();
       int counts [PORTS];
       int taken;
@@ -174,20 +183,16 @@ package warrigal_tb_workload;
         counts = '{default: 0};
         counts[port] = 1;
         probe(counts, (port % 3) * 2 + 1, taken);
-        if (taken > latency)
-          latency = taken;
+        check_pipeline(taken);
       end
 
       // Sparse events of several records in one frame
       probe('{1, 1, 0, 0, 0, 0, 0, 0}, 1, taken);
-      if (taken > latency)
-        latency = taken;
+      check_pipeline(taken);
       probe('{0, 0, 1, 0, 0, 1, 0, 0}, 1, taken);
-      if (taken > latency)
-        latency = taken;
+      check_pipeline(taken);
       probe('{0, 0, 0, 0, 0, 0, 1, 1}, 1, taken);
-      if (taken > latency)
-        latency = taken;
+      check_pipeline(taken);
 
       // A full map gives a field over two frames, the second one a cycle later
       probe('{0, 0, 0, 1, 0, 0, 0, 0}, 16, latency_two_frames);
