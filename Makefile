@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all test ci clean
+.PHONY: all test ci signoff clean
 
 all: place
 
@@ -25,7 +25,21 @@ test:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD_DIR)/signoff_test
 
 # Everything that CI runs
-ci: test place check-floorplan eqcheck early
+ci: test place check-floorplan equivalence early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from the RTL to GDS, the sign-off command, then the own checks
+# that it does not make; the first failure sets the exit status
+own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+
+signoff: gds finish
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) -k own-checks check-clock-tree || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/*

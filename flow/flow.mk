@@ -20,7 +20,7 @@ SIGNOFF_CONFIG  ?= signoff/warrigal_enc.toml
 FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
 FLOW_ENV        := FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC)
 
-.PHONY: synth floorplan place check-floorplan eqcheck early FORCE
+.PHONY: synth floorplan place check-floorplan equivalence early FORCE
 
 # $(call content_stamp,STAMP): keeps STAMP's date unless its inputs changed
 define content_stamp
@@ -80,6 +80,49 @@ $(FLOW_DIR)/place_summary.rpt: $(FLOW_DIR)/report.md5
 	cat $@
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+# These stages time both modes at both corners
+SHIFT_SDC   := constraints/shift.sdc
+LATE_COMMON := $(FLOW_COMMON) flow/scenes.tcl $(SHIFT_SDC)
+LATE_ENV    := $(FLOW_ENV) FLOW_SHIFT_SDC=$(SHIFT_SDC)
+PYTHON_EXE  ?= python3
+
+.PHONY: cts route finish gds check-clock-tree
+
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/detail_route.odb
+finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
+gds: $(FLOW_DIR)/final.gds
+
+# $(call late_rule,DATABASE,SCRIPT,INPUTS); a stage that fails after saving
+# loses its database, so that it runs again
+define late_rule
+$(FLOW_DIR)/$(1).md5: flow/$(2).tcl $(LATE_COMMON) $(3) FORCE
+	$$(call content_stamp,$$@)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
+	$(LATE_ENV) $$(call layout_stage,flow/$(2).tcl,$(FLOW_DIR)/$(2).log) \
+	    || (rm -f $$@; tail -20 $(FLOW_DIR)/$(2).log; exit 1)
+endef
+
+$(eval $(call late_rule,cts,cts,$(FLOW_DIR)/place.odb))
+$(eval $(call late_rule,global_route,global_route,$(FLOW_DIR)/cts.odb))
+$(eval $(call late_rule,detail_route,detail_route,$(FLOW_DIR)/global_route.odb))
+$(eval $(call late_rule,final,finish,$(FLOW_DIR)/detail_route.odb))
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/final_image.tcl flow/settings.tcl
+	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/final_image.log; exit 1)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final_layout.txt $@ > $(FLOW_DIR)/gds.log 2>&1 \
+	    || (rm -f $@; tail -20 $(FLOW_DIR)/gds.log; exit 1)
+	tail -1 $(FLOW_DIR)/gds.log
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -88,7 +131,20 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CHECK FLOORPLAN)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
-eqcheck: $(FLOW_DIR)/place.odb $(SYNTH_DIR)/warrigal_enc.v
+# Clock-tree slew and skew on the final layout, at both corners in both
+# modes; CLOCK_SLEW_LIMIT and CLOCK_SKEW_LIMIT in ns
+CLOCK_SLEW_LIMIT ?= 0.6
+CLOCK_SKEW_LIMIT ?= 0.6
+CLOCK_TREE_DEF   ?= $(FLOW_DIR)/final.def
+
+check-clock-tree: $(FLOW_DIR)/final.odb
+	CHECK_CLOCK_DEF=$(CLOCK_TREE_DEF) CHECK_CLOCK_OUT=$(FLOW_DIR)/clock_tree \
+	CHECK_CLOCK_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" \
+	CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	    openroad -no_init -exit scripts/check_clock_tree.tcl > $(FLOW_DIR)/check_clock_tree.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|CHECK CLOCK TREE)' $(FLOW_DIR)/check_clock_tree.log; exit $$status
+
+equivalence: $(FLOW_DIR)/place.odb $(SYNTH_DIR)/warrigal_enc.v
 	$(file >$(FLOW_DIR)/equivalence_job.yaml,$(equivalence_job))
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in

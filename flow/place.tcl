@@ -25,18 +25,21 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 
-# scan_en is held by case analysis in the functional constraints, and its
-# net would keep every scan flop as a load without -case_ports.
+# scan_en and test_mode are held by case analysis in the functional
+# constraints, and repair leaves such nets unbuffered, so the case analysis
+# is lifted while the nets are repaired.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 
 # Legalizing moves some cells out of the SRAM rows by up to 200 um, and a
 # wire that must then go round a row to a channel breaks its slew limit, so
 # the nets are repaired once more on legal places.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Paths between the bottom band and the middle channel cross row B, and the
 # wire model of global placement does not see that they must go round it.

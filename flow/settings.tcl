@@ -115,3 +115,104 @@ set clock_layers          Metal4-Metal5
 set place_density         0.60
 set place_seed            1
 set channel_density       0.30
+
+# ----------------------------------------------------------------------------
+# Timing scenes
+# ----------------------------------------------------------------------------
+
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Extraction of the routed layout: the kit's nominal rules, with the
+# capacitance spread of its other rule sets taken as the slow and fast
+# corners' wires
+set extraction_rules      $platform_dir/IHP_rcx_patterns.rules
+set corner_capacitance    {slow 1.12 fast 0.88}
+
+# Test ports, held by case analysis in both modes. The flow's shift mode
+# leaves them free, because the timer gives a held net no slew and would
+# never repair the long nets that fan them out.
+set test_ports            {scan_en test_mode}
+
+# Cells that no repair may add: clock gates, the signal hold cell, latches,
+# three-state drivers and the flop that the platform bars
+set repair_dont_use       {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dlh* sg13g2_dll*
+                           sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tie cells with their pin and the value they hold, and the repeaters that
+# may stand between a tie cell and its loads
+set tie_cells             {sg13g2_tiehi {L_HI 1} sg13g2_tielo {L_LO 0}}
+set buffer_pattern        sg13g2_buf_*
+set inverter_pattern      sg13g2_inv_*
+
+set clock_ports           {clk}
+set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_gate_master     sg13g2_slgcp_1
+set clock_fanout          8
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin          0.100
+set hold_margin           0.050
+
+# Longest signal wire without a repeater, in um. Nets that cross a macro
+# row through a channel come out far longer than they were placed, so they
+# are cut up before routing rather than repaired after it.
+set max_wire_length       1000
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back for the detailed router, by layer. None is: the
+# channels between the macros need every track, and holding back 0.65 of
+# Metal2 and 0.50 of Metal3 left them short by thousands of tracks, while
+# the detailed router clears the full route.
+set route_adjustments     {Metal2 0.00 Metal3 0.00 Metal4 0.00 Metal5 0.00}
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        10
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set antenna_rounds        3
+
+# Repair on extracted wires: rounds at most, and the share of each slew and
+# capacitance limit kept in hand, in percent
+set repair_rounds         3
+set routed_slew_margin    10
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: the kit's decap cells break its Metal1 spacing rule
+set filler_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# Layouts of the cells and SRAMs, from the same place as their LEF views
+set cell_gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
+foreach master $sram_masters {
+    set gds $platform_dir/gds/$master.gds
+    if {![file exists $gds]} {
+        set gds $kit_dir/sg13g2_sram/gds/$master.gds
+    }
+    lappend cell_gds_files $gds
+}
+set layer_map_file        $platform_dir/sg13g2.map
+set layout_tech_file      $platform_dir/sg13g2.lyt
+
+# Cells of the SRAM views that hold no shapes of their own
+set empty_cell_pattern    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

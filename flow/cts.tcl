@@ -1,0 +1,171 @@
+# ============================================================================
+# cts.tcl  Clock tree and timing repair against it
+# ============================================================================
+
+source [file join [file dirname [info script]] scenes.tcl]
+
+open_scenes place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $repair_dont_use
+
+# ----------------------------------------------------------------------------
+# Tie-offs and port buffers
+# ----------------------------------------------------------------------------
+
+# A tie cell whose constant was buffered out to far loads is replaced by a
+# tie cell beside each load, and its buffers and inverters go. The timer
+# gives a constant net no slew, so no repair would ever see those wires,
+# while sign-off holds them to the slew limit.
+set block [ord::get_db_block]
+set tie_for {}
+dict for {master entry} $tie_cells {
+    lassign $entry pin value
+    dict set tie_for $value [list [[ord::get_db] findMaster $master] $pin]
+}
+set ties {}
+foreach inst [$block getInsts] {
+    if {[dict exists $tie_cells [[$inst getMaster] getName]]} {
+        lappend ties $inst
+    }
+}
+
+set tied 0
+foreach tie $ties {
+    lassign [dict get $tie_cells [[$tie getMaster] getName]] pin value
+
+    # Loads with the value that each one holds, and the cells between
+    set queue [list [[$tie findITerm $pin] getNet] $value]
+    set nets {}
+    set repeaters {}
+    set loads {}
+    set ports 0
+    while {[llength $queue]} {
+        set queue [lassign $queue net level]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lappend nets $net
+        incr ports [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match $inverter_pattern $master]} {
+                set next [expr {1 - $level}]
+            } elseif {[string match $buffer_pattern $master]} {
+                set next $level
+            } else {
+                lappend loads $iterm $level
+                continue
+            }
+            lappend repeaters $load
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend queue [$output getNet] $next
+                }
+            }
+        }
+    }
+    if {![llength $repeaters] || $ports} {
+        continue
+    }
+
+    foreach {iterm level} $loads {
+        lassign [dict get $tie_for $level] tie_master tie_pin
+        set load [$iterm getInst]
+        set name "tie_[$load getId]_[[$iterm getMTerm] getName]"
+        set new_tie [odb::dbInst_create $block $tie_master $name]
+        $new_tie setLocation {*}[$load getLocation]
+        $new_tie setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $net
+        [$new_tie findITerm $tie_pin] connect $net
+        incr tied
+    }
+    foreach repeater $repeaters {
+        odb::dbInst_destroy $repeater
+    }
+    odb::dbInst_destroy $tie
+    foreach net [lsort -unique $nets] {
+        odb::dbNet_destroy $net
+    }
+}
+puts "tie-offs: $tied loads given their own tie cell"
+
+# Sign-off wants a buffer between every switching port and the logic
+buffer_ports -inputs -outputs
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One tree from clk, with the four lane gates and the AXI divider gate inside
+# it. The leaf clusters keep to the fanout limit, and the slew aim comes from
+# the constraints' clock-path limit.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout
+
+# Each clock gate drives exactly one buffer: the gate cell has one weak
+# drive, and its own edge would break the clock slew limit at the ECO.
+set gate_faults 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $clock_gate_master"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] != 1
+        || ![get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
+        puts "clock gate [get_full_name $gate] drives [llength $loads] pins, not one buffer"
+        incr gate_faults
+    }
+}
+if {$gate_faults} {
+    error "clock tree: $gate_faults clock gates drive other than one buffer"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints against the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean register clock arrival from here on
+set ::clock_tree_built 1
+read_mode_constraints
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The tree builder moves the clock gates to the middle of their registers, so
+# their enable nets are buffered again before timing is repaired.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+
+# Logic keeps its form from here on, which keeps the equivalence proof short
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supply_pins
+
+save_stage cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_cts -out_file $build_dir/cts.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    > $build_dir/cts_setup.rpt
+file delete -force $build_dir/cts_hold.rpt
+foreach scene [scene_names] {
+    report_checks -path_delay min -scene $scene -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        >> $build_dir/cts_hold.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/cts_electrical.rpt
+write_figures cts

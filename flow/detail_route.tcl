@@ -1,0 +1,113 @@
+# ============================================================================
+# detail_route.tcl  Detailed routing, antennas and repair on extracted wires
+# ============================================================================
+
+source [file join [file dirname [info script]] scenes.tcl]
+
+set ::clock_tree_built 1
+open_scenes global_route
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $repair_dont_use
+lassign [split $signal_layers -] bottom_layer top_layer
+
+proc route_in_detail {} {
+    detailed_route -output_drc $::build_dir/detail_route_drc.rpt \
+        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
+}
+
+# Counts of broken slew, capacitance and fanout limits, and of scenes that
+# fail setup or hold
+proc open_faults {} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    set setup 0
+    set hold 0
+    foreach scene [scene_names] {
+        incr setup [expr {[worst_slack -max -scene $scene] < 0.0}]
+        incr hold  [expr {[worst_slack -min -scene $scene] < 0.0}]
+    }
+    dict create electrical $electrical setup $setup hold $hold
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+route_in_detail
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Nets that cross a macro row through a full channel can come out several
+# times longer than their global route, so the routed design is extracted
+# and the nets that break a limit are repaired and routed again. The slew
+# margin keeps a rerouted net from landing just over its limit.
+extract_scenes $build_dir/detail_route
+set faults [open_faults]
+set repair_round 0
+while {[tcl::mathop::+ {*}[dict values $faults]] > 0 && $repair_round < $repair_rounds} {
+    global_route -start_incremental
+    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
+    if {[dict get $faults setup]} {
+        repair_timing -setup -skip_pin_swap
+    }
+    if {[dict get $faults hold]} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_in_detail
+    incr repair_round
+    extract_scenes $build_dir/detail_route
+    set faults [open_faults]
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The router cures what it can at the end of each run. What is left gets
+# diodes and the nets are routed again, a few rounds at most.
+set antenna_nets [check_antennas -report_file $build_dir/detail_route_antennas.rpt]
+set antenna_round 0
+while {$antenna_nets > 0 && $antenna_round < $antenna_rounds} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    check_placement -verbose
+    route_in_detail
+    set antenna_nets [check_antennas -report_file $build_dir/detail_route_antennas.rpt]
+    incr antenna_round
+}
+
+# Extraction in a plain OpenROAD session drops the router's patches, so a
+# last pass puts them back before the database is written.
+route_in_detail
+
+# ----------------------------------------------------------------------------
+# Saving
+# ----------------------------------------------------------------------------
+
+# Router markers left in its final report, one per violation
+set markers 0
+if {[file exists $build_dir/detail_route_drc.rpt]} {
+    set file [open $build_dir/detail_route_drc.rpt]
+    set markers [regexp -all {violation type:} [read $file]]
+    close $file
+}
+
+global_connect
+check_supply_pins
+save_stage detail_route
+
+set failing_scenes [expr {[dict get $faults setup] + [dict get $faults hold]}]
+write_figures detail_route [dict create router_markers $markers antenna_nets $antenna_nets \
+    antenna_rounds $antenna_round repair_rounds $repair_round \
+    electrical_violations [dict get $faults electrical] failing_scenes $failing_scenes]
+
+if {$markers || $antenna_nets || [dict get $faults electrical] || $failing_scenes} {
+    error "detailed route: $markers router markers, $antenna_nets antenna nets,\
+        [dict get $faults electrical] limit violations and $failing_scenes failing scenes left"
+}
