@@ -22,7 +22,8 @@ An AXI4-Lite slave holds the chip ID, lane enables, the force-raw control and
 the status counters.
 
 The block is one hardened partition, ``warrigal_enc``, with about 33,000
-standard cells and eight SRAM macros, clocked at 133 MHz. The ports and
+standard cells (38,000 after the first synthesis, section 11) and eight SRAM
+macros, clocked at 133 MHz. The ports and
 registers are specified in the interface description (Warrigal-ENC interface
 specification). This document gives the behaviour, the formats, the
 pipeline, the floorplan and the budgets.
@@ -403,7 +404,7 @@ is replicated in the RTL so that each copy drives one slice of the shifter.
 frame port register. The port register drives ``frame_valid``,
 ``frame_data`` and ``frame_type``. It loads when it is empty or its frame is
 being transferred, from the FIFO head or, when the FIFO is empty, straight
-from the merger. ``FRAME_FIFO_DEPTH`` is 4.
+from the merger. ``FRAME_FIFO_DEPTH`` is 2 (section 11).
 
 7. Throughput and latency
 =========================
@@ -518,3 +519,34 @@ every (shift)   ``clk``    0.0, 10.0 ns    0.0, 10.0 ns     buf_2, 10 fF
 The SRAM read path binds the period. Clock to read data is 5.13 to 5.46 ns at
 the slow corner, so read data goes straight into the read register at the
 macro pins, which leaves about 1.4 ns for uncertainty, derate and setup.
+
+11. Sizes
+=========
+
+The cell counts below come from synthesis of the committed RTL at the slow
+corner with ``FRAME_FIFO_DEPTH`` set to 4, with the hierarchy kept for
+counting. They exclude scan, the clock tree and layout repair.
+
+=============================== ========= ======== ================================
+unit                            instances cells    note
+=============================== ========= ======== ================================
+``col_merge``                   4         1,010    two 100-bit slots, merge compare
+``event_buffer``                4         2,360    16-entry table, credits, read
+                                                   register at the macro pins
+``hit_encoder``                 4         1,210    both codes, ToT compaction
+``lane_packer``                 4         2,100    field join, queue of four fields
+``frame_merger``                1         8,090    four 64-bit shifters, shifter for
+                                                   cut fields, prefix sums
+``frame_fifo``                  1         1,370    four frames and the port register
+``axi_regs``                    1         1,140    AXI side and eight counters
+``readout_ctrl``                1         1,050    request queue, alignment
+=============================== ========= ======== ================================
+
+The flat netlist has 38,666 cells with a FIFO of four frames, 37,817 with
+two and 39,535 with eight. ``FRAME_FIFO_DEPTH`` is therefore 2, the value
+nearest the planned 33,000 cells. The count is still 15% above the plan,
+mainly because the frame merger holds a 64-bit shifter for each lane and a
+shared shifter for cut fields (8,090 cells against 3,200 planned) and because
+the library has no enable flip-flops, so every held register costs a
+multiplexer. The planned size is corrected to 38,000 cells. The locked
+ceiling of 66,000 cells is unchanged.

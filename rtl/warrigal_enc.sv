@@ -3,7 +3,7 @@
 // ============================================================================
 
 module warrigal_enc #(
-    parameter int FRAME_FIFO_DEPTH = 4
+    parameter int FRAME_FIFO_DEPTH = 2
 ) (
     input  logic         clk,
     input  logic         axi_clk_en,
