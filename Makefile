@@ -18,8 +18,8 @@ all: place
 # Tests
 # ----------------------------------------------------------------------------
 
-# Bench, design rules and lock at every landing
-TEST_CHECKS ?= lock,design,bench
+# Lock, design rules, bench, mutants and coverage at every landing
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 test:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD_DIR)/signoff_test
