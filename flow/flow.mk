@@ -89,7 +89,7 @@ LATE_COMMON := $(FLOW_COMMON) flow/scenes.tcl $(SHIFT_SDC)
 LATE_ENV    := $(FLOW_ENV) FLOW_SHIFT_SDC=$(SHIFT_SDC)
 PYTHON_EXE  ?= python3
 
-.PHONY: cts route finish gds check-clock-tree
+.PHONY: cts route finish gds check-clock-tree check-floorplan-bad
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/detail_route.odb
@@ -130,6 +130,14 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/place.def \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CHECK FLOORPLAN)' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# Bad input: frame_valid under the keep-out; the check must fail
+check-floorplan-bad: $(FLOW_DIR)/place.odb
+	$(PYTHON_EXE) tests/cases/make_floorplan_bad.py $(FLOW_DIR)/place.def $(FLOW_DIR)/bad_pin.def
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/bad_pin.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|CHECK FLOORPLAN)' $(FLOW_DIR)/check_floorplan_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan passed a bad input"; exit 1; fi
 
 # Clock-tree slew and skew on the final layout, at both corners in both
 # modes; CLOCK_SLEW_LIMIT and CLOCK_SKEW_LIMIT in ns
