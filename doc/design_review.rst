@@ -76,4 +76,19 @@ limit                                          effect
 One piece per lane in each merger cycle        When only one or two lanes remain in the rounds and their fields
                                                are short, a frame can take two or three cycles. The link rate
                                                of one frame per cycle holds while all four lanes take part.
+Event boundary in the record rate              Events of 100 one-hit records per lane reach 99% of the record
+                                               rate (``test=workload``), because each event close costs the
+                                               write side one cycle.
+Lane registers on both sides of a macro row    Placement puts part of a lane's read registers in the top band
+                                               and part in the bottom band, so about 900 nets cross each row
+                                               against about 220 planned. The layout closes, but the detours
+                                               raise clock skew from 0.12 to 0.30 ns (run 03).
+Mutants that change no port                    Three survivors only hold a lane's clock gate open longer
+                                               (``lane_busy`` and the gate enable), and no port shows them.
+                                               One writes a lane's open-event truncation flag into its table
+                                               place in every cycle. That place is free, released, or holds
+                                               the oldest entry of a full table, which is never a truncated
+                                               one because nothing closes behind a truncated entry. This was
+                                               reasoned and checked over every bench run, but a proof did not
+                                               finish. The mutant bars are met.
 ============================================== ===============================================================

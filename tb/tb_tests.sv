@@ -225,6 +225,32 @@ package warrigal_tb_tests;
     task test_truncate();
       logic [5:0] held_tag;
       start(6'($urandom()));
+
+      // No event can close behind a truncated entry, because it leaves the
+      // buffer full. The 15 empty events therefore go first, and the event
+      // truncated in every lane fills the table. One more event after each
+      // round moves the truncated entry on by one table place, so that every
+      // place holds it under a full table once.
+      auto_readout = 1'b0;
+      for (int round = 0; round < 16; round++) begin
+        held_tag = port_tag[0];
+        repeat (15)
+          send_counts('{0, 0, 0, 0, 0, 0, 0, 0}, 1);
+        send_uniform(150, 1);
+        wait_sources(4000);
+        cycles(20);
+        for (int held = 0; held < 16; held++)
+          request(6'(held_tag + held));
+        drain(12000);
+        held_tag = port_tag[0];
+        send_counts('{0, 0, 0, 0, 0, 0, 0, 0}, 1);
+        wait_sources(4000);
+        cycles(20);
+        request(held_tag);
+        drain(4000);
+      end
+      check_counters();
+      state.model.closed_tags.delete();
       auto_readout = 1'b1;
 
       // 300 records in lane 1, exactly 256 in lane 2, 257 in lane 0
