@@ -487,6 +487,14 @@ bottom band                     packers, frame merger, frame FIFO,
                                 readout control and AXI registers at the left
 =============================== ==============================================
 
+The outline was fixed at RTL freeze. The die is 2664.00 x 892.08 um
+(2.376 mm2) and the core 2643.84 x 869.40 um (2.299 mm2), an aspect ratio
+of 3.04. Cells and macros fill 51.95% of the core at the floorplan. At
+exactly 3:1 the 52% core would be about 2586 um wide, too narrow for three
+80 um channels beside four macros (2642 um), so the core is widened at the
+same area. The keep-out is 396.96 x 306.18 um at the core's lower right
+corner, extended to the die edge. The middle channel is 191.18 um high.
+
 Pins are placed by edge: ``col0`` to ``col7`` left to right on the top edge
 with ``clk`` and ``axi_clk_en`` at its centre, the frame port on the bottom
 edge clear of the keep-out, and the readout request, AXI port, resets, test
@@ -550,3 +558,11 @@ shared shifter for cut fields (8,090 cells against 3,200 planned) and because
 the library has no enable flip-flops, so every held register costs a
 multiplexer. The planned size is corrected to 38,000 cells. The locked
 ceiling of 66,000 cells is unchanged.
+
+12. RTL freeze
+==============
+
+The RTL is frozen from the commit that sets ``FRAME_FIFO_DEPTH`` to 2. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, and coverage runs at every landing. The testbench reached 99.7% of
+lines and 98.7% of branches before the freeze, against the bar of 90%.

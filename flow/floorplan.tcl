@@ -73,6 +73,12 @@ if {$core_width < $least_width} {
     }
 }
 
+# The outline was fixed at RTL freeze, from the computation above
+if {[llength $frozen_core_size] == 2} {
+    lassign $frozen_core_size core_width core_height
+    set channel_count 3
+}
+
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

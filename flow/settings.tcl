@@ -44,6 +44,10 @@ set aspect_ratio          3.0
 set max_aspect_ratio      3.3
 set utilization_tolerance 0.02
 
+# Core fixed at RTL freeze (width and height in um); empty to size the core
+# from the synthesized area again
+set frozen_core_size      {2643.84 869.40}
+
 # Die to core margin, a whole number of sites in x and of rows in y
 set core_margin_x         10.08
 set core_margin_y         11.34

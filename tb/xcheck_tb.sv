@@ -78,9 +78,11 @@ module xcheck_tb;
   // AXI phase, high in one cycle of two
   always @(posedge clk) axi_clk_en <= ~axi_clk_en;
 
-  // Control outputs, every bit must be 0 or 1
-  function automatic logic [20:0] control_outputs();
-    return {col_ready, frame_valid, awready, wready, bvalid, arready, rvalid, scan_out};
+  // Handshake outputs, every bit must be 0 or 1. scan_out is left out,
+  // because in functional mode it shows the last flop of a chain, which may
+  // be a data register that no reset clears.
+  function automatic logic [13:0] control_outputs();
+    return {col_ready, frame_valid, awready, wready, bvalid, arready, rvalid};
   endfunction
 
   initial begin
