@@ -502,6 +502,17 @@ and scan pins on the left edge. Signals use Metal1 to Metal5. The power grid
 uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps,
 with its block pins on TopMetal1. TopMetal2 is never used.
 
+The grid is sized for the 3% drop (36 mV) at 100 mW, or 83 mA at 1.2 V, of
+which the SRAMs take about half. TopMetal1 straps are 6 um wide at a pitch of
+40 um. One strap carries about 1.3 mA over the core height of about 3 ohm,
+which gives 0.5 mV when fed at both ends and 2 mV from one end. The 40 um
+pitch lets both nets cross every row segment between the SRAMs, and the
+width keeps TopMetal1 at 30% density, above the least of 25%. Metal5 straps
+(2 um at 25 um) cross every SRAM to join its Metal4 supply stripes. Over the
+cells Metal5 runs parallel to the rails and would join nothing, so it carries
+no straps there. The sign-off run reads 0.24% on VDD and 0.13% on VSS at
+82 mW on the workload run, with every TopMetal1 pin as an ideal supply.
+
 10. Timing budgets
 ==================
 
