@@ -123,6 +123,67 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	tail -1 $(FLOW_DIR)/gds.log
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR    := $(BUILD_DIR)/views
+VIEW_STEM    := $(VIEWS_DIR)/warrigal_enc
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Parasitics of each corner, as the finishing stage extracts them
+parasitics_slow_1p08V_125C := $(FLOW_DIR)/final_slow.spef
+parasitics_typ_1p20V_25C   := $(FLOW_DIR)/final.spef
+parasitics_fast_1p32V_m40C := $(FLOW_DIR)/final_fast.spef
+VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(parasitics_$(corner)))
+
+VIEW_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).spef)
+VIEW_FILES := $(VIEW_STEM).lef $(VIEW_LIBS) $(VIEW_STEM).v $(VIEW_STEM).gds $(VIEW_SPEFS) \
+              $(VIEW_STEM)_func.sdc $(VIEW_STEM)_shift.sdc
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+# Written by the finishing stage beside its database
+$(FLOW_DIR)/final.v $(VIEW_PARASITICS): $(FLOW_DIR)/final.odb ;
+
+$(VIEWS_DIR)/views.md5: flow/views.tcl $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/final.odb \
+                        $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(VIEW_PARASITICS) FORCE
+	$(call content_stamp,$@)
+
+# $(call view_session,CORNER,ABSTRACT): the timing model of one corner, and
+# the abstract where ABSTRACT names its file
+define view_session
+$(FLOW_ENV) FLOW_VIEWS=$(VIEWS_DIR) FLOW_CORNER=$(1) FLOW_SPEF=$(parasitics_$(1)) \
+    FLOW_ABSTRACT=$(2) \
+    $(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/views_$(1).log) \
+    || (rm -f $(VIEW_STEM)_$(1).lib $(2); tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1)
+endef
+
+$(VIEW_STEM).lef $(VIEW_STEM)_slow_1p08V_125C.lib &: $(VIEWS_DIR)/views.md5
+	$(call view_session,slow_1p08V_125C,$(VIEW_STEM).lef)
+
+$(VIEW_STEM)_typ_1p20V_25C.lib $(VIEW_STEM)_fast_1p32V_m40C.lib: $(VIEW_STEM)_%.lib: $(VIEWS_DIR)/views.md5
+	$(call view_session,$*,)
+
+# Copies of the netlist, layout, parasitics and constraints
+$(VIEW_STEM).v: $(VIEWS_DIR)/views.md5
+	cp $(FLOW_DIR)/final.v $@
+
+$(VIEW_STEM).gds: $(VIEWS_DIR)/views.md5
+	cp $(FLOW_DIR)/final.gds $@
+
+$(VIEW_SPEFS): $(VIEW_STEM)_%.spef: $(VIEWS_DIR)/views.md5
+	cp $(parasitics_$*) $@
+
+$(VIEW_STEM)_func.sdc: $(VIEWS_DIR)/views.md5
+	cp $(FUNC_SDC) $@
+
+$(VIEW_STEM)_shift.sdc: $(VIEWS_DIR)/views.md5
+	cp $(SHIFT_SDC) $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

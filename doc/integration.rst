@@ -1,0 +1,209 @@
+.. ============================================================================
+.. integration.rst  Hand-off views and chip integration notes
+.. ============================================================================
+
+==============================
+Warrigal-ENC integration notes
+==============================
+
+1. Block
+========
+
+``warrigal_enc`` is delivered as one hardened block in IHP SG13G2, with one
+supply (``VDD``, ``VSS``), its own clock tree and eight SRAM macros inside.
+The die is 2664.00 x 892.08 um with its origin at the lower left corner.
+Signals are routed on Metal1 to Metal5, and the power grid ends in TopMetal1
+straps that are also the supply pins. The block holds no TopMetal2 shape, so
+that layer is left to the chip top. Ports and registers are specified in the
+Warrigal-ENC interface specification, and clocks, resets and budgets in the
+Warrigal-ENC specification, sections 2 and 10.
+
+2. Views
+========
+
+``make views`` writes the hand-off views into ``build/views`` from the
+finished layout. The timing models and the abstract are written by the
+layout tool from the routed database. The other files are copies of what the
+finishing and GDS stages wrote and of the block's constraints. The next table
+lists the views.
+
+==================================== =======================================================
+file                                 content
+==================================== =======================================================
+``warrigal_enc.lef``                 abstract: outline, pins with antenna data, obstructions
+``warrigal_enc_slow_1p08V_125C.lib`` timing model, slow corner (1.08 V, 125 C)
+``warrigal_enc_typ_1p20V_25C.lib``   timing model, typical corner (1.20 V, 25 C)
+``warrigal_enc_fast_1p32V_m40C.lib`` timing model, fast corner (1.32 V, -40 C)
+``warrigal_enc.v``                   routed netlist without filler cells
+``warrigal_enc.gds``                 layout with the cells and SRAMs merged in
+``warrigal_enc_<corner>.spef``       extracted parasitics of each corner
+``warrigal_enc_func.sdc``            block constraints, functional mode
+``warrigal_enc_shift.sdc``           block constraints, scan shift mode
+==================================== =======================================================
+
+Each timing model is written in a session that loads only its own corner,
+because a session with several corners mixes their figures (the fast model
+then took the slow corner's minimum period). The SRAMs are timed with the
+kit's fast views at -55 C in the fast model. The models come from the
+functional constraints without their ``set_driving_cell`` line, so that no
+driver, the clock pin's included, can be counted into the arcs. They carry the
+block's clock insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``) and no OCV derate. With the 5% derate applied by
+the top, a clock-to-output arc read from a model agrees with flat timing of
+the same parasitics to within 2 ps.
+
+The typical parasitics are the nominal extraction. The slow and fast files
+carry the same values with the capacitance unit scaled to 1.12 PF and
+0.88 PF in their ``*C_UNIT`` line, so a reader must honour that line.
+
+The abstract closes every layer from Metal1 to TopMetal1 over the whole
+outline, so the top routes over the block in TopMetal2 only.
+
+3. Pins
+=======
+
+3.1 Signal pins
+---------------
+
+The 1007 signal pins lie on three edges, on the cells' track grid, as the
+next table gives. Each pin is 0.20 um wide and reaches 0.72 um into the
+block. The right edge holds no pin. Coordinates are pin centres in um.
+
+====== ====== ===== ==========================================================
+edge   layer  pins  ports along the edge
+====== ====== ===== ==========================================================
+top    Metal2 818   ``col0`` to ``col3`` left to right (x 11.52 to 1310.40)
+                    ``clk`` (x 1327.20) and ``axi_clk_en`` (x 1336.80)
+                    ``col4`` to ``col7`` left to right (x 1353.60 to 2652.48)
+bottom Metal2 68    frame port (x 999.84 to 1267.68)
+left   Metal3 121   ``rdo_*``, ``s_axi_*``, scan chains 0 and 1 (y 22.68 to 317.52)
+                    ``rst_n``, ``test_mode``, ``scan_en``, scan chains 2 and 3
+                    (y 479.22 to 617.40)
+                    scan chains 4 and 5 (y 789.18 to 858.90)
+====== ====== ===== ==========================================================
+
+Each column port keeps its valid, ready and data pins together.
+
+3.2 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are each 66 TopMetal1 straps, 6 um wide, that run over
+the core height (y from about 11 to 881 um). The ``VDD`` straps are centred at
+x = 40.08 + 40k um and the ``VSS`` straps at x = 20.08 + 40k um, for k = 0
+to 65. The SRAM array supply is joined to ``VDD`` inside the block. The top
+connects the straps from TopMetal2 through TopVia2. The grid was sized for
+a 3% drop, and the sign-off run reads 0.24% on ``VDD`` and 0.13% on ``VSS``
+at 82 mW with every strap fed as an ideal supply. The drop of the top's own
+grid adds to these.
+
+4. Clocks
+=========
+
+``clk`` has a period of 7.5 ns. Port budgets count from the mean clock
+arrival at the block's registers, which the sign-off run reads 1.68 ns
+(slow), 1.05 ns (typical) and 0.70 ns (fast) after the ``clk`` pin. A top that balances its own registers against the
+block's must therefore reach the ``clk`` pin that much earlier.
+
+``axi_clk`` is made inside the block by a clock gate on ``clk`` whose
+enable is ``axi_clk_en``. The chip clock unit drives ``axi_clk_en`` high in
+one ``clk`` cycle of two and gives the same enable to the AXI bridge, which
+runs on ``clk`` with that enable as its phase. The gate passes the ``clk``
+edge that follows each enabled cycle, so ``axi_clk`` has a period of 15 ns
+and is high for 3.75 ns. ``axi_clk_en`` must meet the gate's setup and hold
+like any other input, and no reset of the block stops or shifts
+``axi_clk``. Because ``axi_clk`` exists only inside the block, every arc of
+the models refers to ``clk``. The AXI budgets of section 6 count from the
+``axi_clk`` edges, which follow every second ``clk`` edge.
+
+``s_axi_awvalid`` and ``s_axi_wvalid`` reach ``s_axi_awready`` and
+``s_axi_wready`` through logic alone. These are the only combinational arcs
+of the models, so a path from the bridge's valid to its ready runs through
+the block within one ``axi_clk`` cycle.
+
+5. Resets
+=========
+
+Both resets are active low and are synchronized inside the block, so each
+asserts and releases its domain at a clock edge. The next table gives their
+minimum lengths.
+
+=================== =========== ======================================
+reset               domain      minimum length
+=================== =========== ======================================
+``rst_n``           ``clk``     4 ``clk`` cycles
+``s_axi_aresetn``   ``axi_clk`` 4 ``axi_clk`` cycles (8 ``clk`` cycles)
+=================== =========== ======================================
+
+Each reset may be asserted alone. The AXI port keeps working through a core
+reset, and the core keeps working through an AXI reset with the reset
+values of ``CONTROL``. In test mode (``test_mode`` = 1) both synchronizers
+are bypassed.
+
+6. Port budgets
+===============
+
+Every port is timed against the budget below, from the mean register clock
+arrival of section 4. The input delay is the time that the top takes before
+the block's pin, and the output delay the time that it needs after it. The
+block closes timing against these budgets, so the top must stay within
+them.
+
+=============== =========== =============== ================ ==================
+interface       clock       input (min,max) output (min,max) driver, load
+=============== =========== =============== ================ ==================
+``col*``        ``clk``     0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
+``rdo_*``       ``clk``     0.0, 3.75 ns                     buf_2, 10 fF
+``frame_*``     ``clk``     0.0, 3.4 ns     0.0, 3.4 ns      buf_2, 20 fF
+``s_axi_*``     ``axi_clk`` 0.0, 6.0 ns     0.0, 6.0 ns      buf_2, 10 fF
+other           ``clk``     0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
+every (shift)   ``clk``     0.0, 10.0 ns    0.0, 10.0 ns     buf_2, 10 fF
+=============== =========== =============== ================ ==================
+
+The driver (``sg13g2_buf_2``) and load stand in for the top while the block
+is closed. They are not part of the models.
+
+7. Keep-out
+===========
+
+The lower right corner of the block, x 2256.96 to 2664.00 um and y 0 to
+317.52 um, is kept for the radiation monitor. The block has no rows, cells
+or shapes on Metal1 to Metal4 there, and the top must route nothing on
+these layers above it. Only the block's TopMetal1 straps and a few Metal5
+wires along its upper edge cross it. The abstract closes the keep-out
+together with the rest of the outline.
+
+8. TopMetal2
+============
+
+TopMetal2 belongs to the chip top over the whole block. Lines of the top
+wider than 5 um that run side by side for over 50 um must be kept 5 um
+apart (the kit's rule TM2.bR), in power straps too.
+
+9. Scan
+=======
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0. In shift
+mode both are 1, ``clk`` has a period of 50 ns, and six chains run from
+``scan_in[k]`` to ``scan_out[k]``. The models hold functional timing only,
+so the top times shift mode flat, from the netlist, the parasitics and
+``warrigal_enc_shift.sdc``.
+
+10. What the views leave out
+============================
+
+The following is not in the views:
+
+* shift-mode timing (section 9),
+* timing arcs of ``test_mode`` and ``scan_en``, which functional mode holds
+  constant,
+* timing arcs of the AXI bits that the register map never reads
+  (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:9]``,
+  ``s_axi_wdata[7:4]``, ``s_axi_wstrb[3:2]``) and of ``s_axi_bresp`` and
+  ``s_axi_rresp``, which are tied to OKAY,
+* OCV derates, crosstalk and power data, which the top applies or takes
+  from the block's sign-off,
+* the radiation monitor and any wiring to it.
+
+The constraint files are the block's own. They source the sign-off tool's
+SDC helper for the mean clock arrival and read ``::clock_tree_built``, so
+they serve flat timing of the block and are no budget file for the top.
