@@ -18,6 +18,7 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 02  pre-RTL  placement        +1.050  0     -0.647  n/a      n/a   738,920    setup repair after legal placement
 03  95a1bc8  detailed route   +0.733  0     +0.048  0        0     812,463    tree with early SRAM clock, no layer
                                                                               reductions, LEF via resistance
+04  fc83a58  placement        +1.148  0     -0.648  n/a      n/a   773,582    placed slack within 5% of the period
 04  fc83a58  final, sign-off  +0.862  0     +0.052  0        0     801,979    base revision signed off
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 

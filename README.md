@@ -21,6 +21,7 @@ results. Every figure names the run that gave it. The runs are listed in
 | target | limit | measured | run |
 |---|---|---|---|
 | clock period | 7.5 ns | met, setup slack +0.862 ns (slow corner) | R04 |
+| placed setup slack | >= -0.375 ns | +1.148 ns, TNS 0 (slow corner) | R04, placement |
 | hold, 40 ps uncertainty | slack >= 0 | +0.052 ns (fast corner) | R04 |
 | max transition, core nets | 1.2 ns | no violation (electrical check) | R04 |
 | clock-path transition | 0.6 ns | 0.273 ns worst tree pin (slow) | R04, own check |
