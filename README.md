@@ -41,7 +41,9 @@ results. Every figure names the run that gave it. The runs are listed in
 
 Run R04 is the whole sign-off run recorded in `runs/signoff.csv`, on the
 layout that `make signoff` built from commit fc83a58. Power on the workload
-run is 82.0 mW.
+run is 82.0 mW. The record rate counts records accepted at the ports, which
+the two port slots of a lane let run slightly ahead of the write rate at the
+start of the window, so it can read above 100%.
 
 ## Status
 
