@@ -115,10 +115,10 @@ like any other input, and no reset of the block stops or shifts
 the models refers to ``clk``. The AXI budgets of section 6 count from the
 ``axi_clk`` edges, which follow every second ``clk`` edge.
 
-``s_axi_awvalid`` and ``s_axi_wvalid`` reach ``s_axi_awready`` and
-``s_axi_wready`` through logic alone. These are the only combinational arcs
-of the models, so a path from the bridge's valid to its ready runs through
-the block within one ``axi_clk`` cycle.
+Every output port, the AXI readies included, is driven by a register, so
+the models have no combinational arc from an input to an output. A write is
+accepted one ``axi_clk`` cycle after both valids are seen (Warrigal-ENC
+interface specification, section 2).
 
 5. Resets
 =========

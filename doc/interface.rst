@@ -70,22 +70,33 @@ request                         with ``rdo_valid``           ``rdo_valid`` is hi
 frame port     the link         n/a                          ``frame_valid`` stays high and
                (``frame_ready``                              data and type unchanged until
                low)                                          accepted
-AXI write      both             address and data until       ``awready`` and ``wready`` rise
-                                accepted                     together, only when both valids
-                                                             are high and no response is
-                                                             pending; ``bvalid`` rises at the
-                                                             next ``axi_clk`` edge and holds
-                                                             until ``bready``
-AXI read       both             address until accepted       ``arready`` is high while no read
-                                                             response is pending; ``rvalid``
-                                                             rises at the next ``axi_clk``
-                                                             edge with ``rdata`` and holds
-                                                             until ``rready``
+AXI write      both             address and data until       ``awready`` and ``wready`` are one
+                                accepted                     register output; it rises at the
+                                                             ``axi_clk`` edge after a cycle in
+                                                             which both valids are high, it is
+                                                             low, and no response is pending
+                                                             or ``bready`` is high, and falls
+                                                             at the next edge; ``bvalid`` rises
+                                                             at the edge of the transfer and
+                                                             holds until ``bready``
+AXI read       both             address until accepted       ``arready`` is a register output,
+                                                             high in every cycle with no read
+                                                             response pending, from the first
+                                                             ``axi_clk`` edge after reset;
+                                                             ``rvalid`` rises at the edge of
+                                                             the transfer with ``rdata`` and
+                                                             holds until ``rready``
 ============== ================ ============================ ==================================
 
 A column port accepts at most one record every two cycles. ``frame_ready``
-may fall while ``frame_valid`` is high. ``bresp`` and ``rresp`` are always
-``OKAY`` (0).
+may fall while ``frame_valid`` is high. Every AXI output is driven by a
+register, so no path runs from an input port to an output port. A write
+therefore takes two ``axi_clk`` cycles from the cycle in which both valids
+are high, and back-to-back writes with ``bready`` high are accepted every
+second cycle. A read is accepted in the cycle in which ``arvalid`` rises,
+unless the previous response is still waiting for ``rready``. While
+``s_axi_aresetn`` is asserted all AXI outputs are low, and no transfer takes
+place. ``bresp`` and ``rresp`` are always ``OKAY`` (0).
 
 3. Registers
 ============

@@ -53,23 +53,30 @@ module axi_regs (
     // Write channel
     // ========================================================================
 
+    logic              write_ready;
     logic              write;
     logic [5:0]        write_word;
     logic [7:0]        clear_request;
 
-    assign write         = rst_axi_n & s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid;
-    assign s_axi_awready = write;
-    assign s_axi_wready  = write;
+    // Both readies come from one register, which rises one edge after both
+    // valids are seen, so that no path runs from an input to an output.
+    assign write         = write_ready & s_axi_awvalid & s_axi_wvalid;
+    assign s_axi_awready = write_ready;
+    assign s_axi_wready  = write_ready;
     assign s_axi_bresp   = 2'b00;
     assign write_word    = s_axi_awaddr[7:2];
 
     always_ff @(posedge axi_clk or negedge rst_axi_n) begin
         if (!rst_axi_n) begin
+            write_ready   <= 1'b0;
             s_axi_bvalid  <= 1'b0;
             lane_enable   <= 4'hf;
             force_raw     <= 1'b0;
             clear_request <= '0;
         end else begin
+            write_ready <= s_axi_awvalid & s_axi_wvalid & ~write_ready &
+                           (~s_axi_bvalid | s_axi_bready);
+
             if (write) begin
                 s_axi_bvalid <= 1'b1;
             end else if (s_axi_bready) begin
@@ -124,8 +131,9 @@ module axi_regs (
     // which is its value once the clear has acted.
     logic [5:0]        read_word;
     logic [31:0]       read_value;
+    logic              read;
 
-    assign s_axi_arready = rst_axi_n & ~s_axi_rvalid;
+    assign read          = s_axi_arvalid & s_axi_arready;
     assign s_axi_rresp   = 2'b00;
     assign read_word     = s_axi_araddr[7:2];
 
@@ -147,14 +155,17 @@ module axi_regs (
 
     always_ff @(posedge axi_clk or negedge rst_axi_n) begin
         if (!rst_axi_n) begin
-            s_axi_rvalid <= 1'b0;
-            s_axi_rdata  <= '0;
+            s_axi_arready <= 1'b0;
+            s_axi_rvalid  <= 1'b0;
+            s_axi_rdata   <= '0;
         end else begin
-            if (s_axi_arvalid & s_axi_arready) begin
-                s_axi_rvalid <= 1'b1;
-                s_axi_rdata  <= read_value;
-            end else if (s_axi_rready) begin
-                s_axi_rvalid <= 1'b0;
+            if (read) begin
+                s_axi_arready <= 1'b0;
+                s_axi_rvalid  <= 1'b1;
+                s_axi_rdata   <= read_value;
+            end else if (s_axi_rready | ~s_axi_rvalid) begin
+                s_axi_arready <= 1'b1;
+                s_axi_rvalid  <= 1'b0;
             end
         end
     end

@@ -94,3 +94,8 @@ min = 100
 [[goal]]
 figure = "bench_read_to_frame_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: die 2664.00 x 892.08 um, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2376600
