@@ -25,6 +25,9 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(TOOL_THREADS) $(3) > $(4) 
 # FLOW_THREADS and, for the floorplan, FLOW_NETLIST
 layout_stage = FLOW_THREADS=$(TOOL_THREADS) $(LAYOUT) -exit $(1) > $(2) 2>&1
 
+# The own layout checks read DEF files in a session of the layout tool
+LAYOUT_CHECK = $(LAYOUT) -no_init -exit
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
