@@ -189,14 +189,14 @@ $(VIEW_STEM)_shift.sdc: $(VIEWS_DIR)/views.md5
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/place.def \
-	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	    $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CHECK FLOORPLAN)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # Bad input: frame_valid under the keep-out; the check must fail
 check-floorplan-bad: $(FLOW_DIR)/place.odb
 	$(PYTHON_EXE) tests/cases/make_floorplan_bad.py $(FLOW_DIR)/place.def $(FLOW_DIR)/bad_pin.def
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/bad_pin.def \
-	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
+	    $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CHECK FLOORPLAN)' $(FLOW_DIR)/check_floorplan_bad.log; \
 	    if [ $$status -eq 0 ]; then echo "check-floorplan passed a bad input"; exit 1; fi
 
@@ -210,7 +210,7 @@ check-clock-tree: $(FLOW_DIR)/final.odb
 	CHECK_CLOCK_DEF=$(CLOCK_TREE_DEF) CHECK_CLOCK_OUT=$(FLOW_DIR)/clock_tree \
 	CHECK_CLOCK_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" \
 	CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	    openroad -no_init -exit scripts/check_clock_tree.tcl > $(FLOW_DIR)/check_clock_tree.log 2>&1; \
+	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(FLOW_DIR)/check_clock_tree.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|CHECK CLOCK TREE)' $(FLOW_DIR)/check_clock_tree.log; exit $$status
 
 equivalence: $(FLOW_DIR)/place.odb $(SYNTH_DIR)/warrigal_enc.v

@@ -2,7 +2,7 @@
 # check_clock_tree.tcl  Clock-tree slew and skew on the final layout
 # ============================================================================
 #
-# openroad -no_init -exit scripts/check_clock_tree.tcl, with CHECK_CLOCK_DEF
+# Run as a script of the layout tool, with CHECK_CLOCK_DEF
 # naming the layout, CHECK_CLOCK_OUT a folder for the parasitics and scene
 # results, CHECK_CLOCK_MODES pairs of mode and SDC file, and
 # CHECK_CLOCK_SLEW_LIMIT and CHECK_CLOCK_SKEW_LIMIT in ns. The run with
@@ -285,7 +285,7 @@ if {[catch {
             file delete -force $result
             set log $out_dir/${mode}_$corner.log
             set ::env(CHECK_CLOCK_SCENE) [list $mode [file normalize $sdc] $corner]
-            if {[catch {exec openroad -no_init -exit [file normalize [info script]] > $log 2>@1}]
+            if {[catch {exec [info nameofexecutable] -no_init -exit [file normalize [info script]] > $log 2>@1}]
                 || ![file exists $result]} {
                 fail "$mode $corner: the scene could not run, see $log"
                 continue

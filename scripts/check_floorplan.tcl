@@ -2,7 +2,7 @@
 # check_floorplan.tcl  Placed design against floorplan and scan targets
 # ============================================================================
 #
-# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_FLOORPLAN_DEF
+# Run as a script of the layout tool, with CHECK_FLOORPLAN_DEF
 # and CHECK_PLACED_DEF naming the two layouts.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]

@@ -2,7 +2,7 @@
 # check_hold_buffers.tcl  Hold repair cells as a share of cell area
 # ============================================================================
 #
-# openroad -no_init -exit scripts/check_hold_buffers.tcl, with CHECK_DEF
+# Run as a script of the layout tool, with CHECK_DEF
 # naming the layout and HOLD_LIMIT_PCT the largest share allowed.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]

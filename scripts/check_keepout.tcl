@@ -2,7 +2,7 @@
 # check_keepout.tcl  Utilization and keep-out of the routed layout
 # ============================================================================
 #
-# openroad -no_init -exit scripts/check_keepout.tcl, with CHECK_DEF naming
+# Run as a script of the layout tool, with CHECK_DEF naming
 # the routed layout, CHECK_FLOORPLAN_DEF the floorplan and MIN_FREE_ROW_PCT
 # the row area that must stay free of cells.
 

@@ -9,7 +9,6 @@ KIT_MODELS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-LAYOUT_CHECK     := openroad -no_init -exit
 
 # ----------------------------------------------------------------------------
 # Inputs and limits

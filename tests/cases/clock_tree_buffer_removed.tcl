@@ -2,7 +2,7 @@
 # clock_tree_buffer_removed.tcl  Final layout less one clock leaf buffer
 # ============================================================================
 #
-# openroad -no_init -exit tests/cases/clock_tree_buffer_removed.tcl, with
+# Run as a script of the layout tool, with
 # CHECK_CLOCK_DEF naming the final layout and CHECK_CLOCK_BAD_DEF the copy
 # to write. The clock tree check must fail on the copy.
 

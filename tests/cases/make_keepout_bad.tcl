@@ -2,7 +2,7 @@
 # make_keepout_bad.tcl  Cell, wire and via moved into the keep-out
 # ============================================================================
 #
-# openroad -no_init -exit tests/cases/make_keepout_bad.tcl, with CHECK_DEF
+# Run as a script of the layout tool, with CHECK_DEF
 # naming the layout to copy and BAD_DEF the copy to write.
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
