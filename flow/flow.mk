@@ -65,7 +65,7 @@ $(eval $(call layout_rule,floorplan,$(SYNTH_DIR)/warrigal_enc.v))
 $(eval $(call layout_rule,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_rule,pins,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call layout_rule,pdn,$(FLOW_DIR)/pins.odb))
-$(eval $(call layout_rule,place,flow/scan_stitch.tcl $(FLOW_DIR)/pdn.odb))
+$(eval $(call layout_rule,place,flow/scan_stitch.tcl flow/read_regions.tcl flow/read_registers.tcl $(FLOW_DIR)/pdn.odb))
 
 # Placed timing, utilization, constraint checks and the picture
 $(FLOW_DIR)/report.md5: flow/report.tcl flow/image.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb FORCE

@@ -9,6 +9,14 @@ open_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Read register fences
+# ----------------------------------------------------------------------------
+
+if {$read_regions} {
+    source [file join [file dirname [info script]] read_regions.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -48,6 +56,16 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# The fences go once the registers are legal. Clock and repair buffers join
+# no group, so later stages would push every buffer for these registers out
+# of the strips, away from its loads.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 global_connect
 check_supply_pins

@@ -120,6 +120,17 @@ set place_density         0.60
 set place_seed            1
 set channel_density       0.30
 
+# Fences for each lane's read registers and first encoder stage at its
+# SRAMs' data pins, whole rows deep at the density below. They are off:
+# with them the routed layout came out worse (Run 05), and
+# FLOW_READ_REGIONS=1 builds it so.
+set read_regions          0
+if {[info exists ::env(FLOW_READ_REGIONS)]} {
+    set read_regions      $::env(FLOW_READ_REGIONS)
+}
+set read_region_type      INCLUSIVE
+set read_region_density   0.80
+
 # ----------------------------------------------------------------------------
 # Timing scenes
 # ----------------------------------------------------------------------------
