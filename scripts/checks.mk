@@ -210,3 +210,51 @@ check-tm2-spacing-bad:
 	@mkdir -p $(CHECKS_DIR)/tm2_spacing_bad
 	$(PYTHON_EXE) tests/cases/make_tm2_bad.py $(CHECKS_DIR)/tm2_spacing_bad/tm2_bad.gds
 	$(call tm2_spacing,$(CHECKS_DIR)/tm2_spacing_bad,$(CHECKS_DIR)/tm2_spacing_bad/tm2_bad.gds)
+
+# ----------------------------------------------------------------------------
+# Lane clock gates
+# ----------------------------------------------------------------------------
+
+.PHONY: check-gating check-gating-bad
+
+own-checks: check-gating
+
+GATING_DIR    ?= $(CHECKS_DIR)/rtl/gating
+GATING_RTL    ?= $(RTL_FILES)
+GATING_RUNS   := gating enables
+GATING_BENCH  := model/warrigal_model.sv tb/tb_drivers.sv tb/tb_checks.sv tb/tb_env.sv \
+                 tb/tb_tests.sv tb/tb_control.sv tb/tb_workload.sv tb/warrigal_enc_tb.sv \
+                 tb/warrigal_enc_gating_tb.sv
+GATING_BAD    := tests/cases/lane_gate_held_open.patch
+
+# The probe testbench names the gated clocks inside the design, so it runs on
+# RTL only: $(call gate_rule,FOLDER,DESIGN_FILES,RUN)
+define gate_rule
+@mkdir -p $(1)/$(3)
+@printf '%s\n' $(KIT_MODELS) $(2) $(GATING_BENCH) +test=$(3) > $(1)/$(3)/files.f
+@echo "run $(3)"
+@$(call check_simulation,$(1)/$(3)/files.f,warrigal_enc_gating_tb,$(1)/$(3)/simulation.log); \
+    $(call judge,$(1)/$(3)/simulation.log,GATE RULE)
+
+endef
+
+check-gating:
+	@echo "lane clock gates of the RTL in $(patsubst %/,%,$(dir $(firstword $(GATING_RTL))))"
+	$(call require,$(GATING_RTL) $(GATING_BENCH),GATE RULE)
+	$(foreach run,$(GATING_RUNS),$(call gate_rule,$(GATING_DIR),$(GATING_RTL),$(run)))
+
+# Bad input: a copy of the RTL with lane 1's gate enable held at 1. The check
+# must fail on it, so this target fails when the check passes.
+check-gating-bad:
+	@echo "lane clock gates with lane 1's gate held open"
+	$(call require,$(RTL_FILES) $(GATING_BAD),GATE RULE)
+	@rm -rf $(CHECKS_DIR)/rtl/gating_bad
+	@mkdir -p $(CHECKS_DIR)/rtl/gating_bad
+	@cp -r rtl $(CHECKS_DIR)/rtl/gating_bad/rtl
+	@patch -s -p1 -d $(CHECKS_DIR)/rtl/gating_bad < $(GATING_BAD) \
+	    || { echo "GATE RULE: the fault did not apply"; exit 2; }
+	@if $(MAKE) --no-print-directory check-gating GATING_DIR=$(CHECKS_DIR)/rtl/gating_bad \
+	        GATING_RTL="$(addprefix $(CHECKS_DIR)/rtl/gating_bad/,$(RTL_FILES))"; then \
+	    echo "GATE RULE: the check passed with a gate held open"; exit 1; \
+	fi
+	@echo "GATE RULE: the check failed with a gate held open, as it must"

@@ -269,6 +269,120 @@ package warrigal_tb_checks;
   endclass
 
   // ==========================================================================
+  // Lane clock gates
+  // ==========================================================================
+
+  // A lane's gated clock must not tick while the lane is disabled and holds
+  // no records. The lane counts as disabled when CONTROL.LANE_EN[k] is clear
+  // and its current event was sampled disabled, and as empty when no closed,
+  // released or partly sent event has records of it. Only after DRAIN cycles
+  // in that state are edges counted, to cover the read-to-frame pipeline of
+  // 7 cycles, a discard acting some cycles after its request and the gate's
+  // own latch. The gated clocks have no port, so their edges come only from
+  // the probe testbench; the main testbench keeps the state alone.
+  class gate_watch;
+    localparam int DRAIN = 16;
+
+    frame_checker parser;
+    bit           probed;
+    int           quiet_cycles [LANES];
+    int           idle_cycles  [LANES];
+    int           idle_edges   [LANES];
+    int           all_edges    [LANES];
+
+    function new(frame_checker parser);
+      this.parser = parser;
+      probed = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        quiet_cycles[lane] = 0;
+        idle_cycles[lane]  = 0;
+        idle_edges[lane]   = 0;
+        all_edges[lane]    = 0;
+      end
+    endfunction
+
+    function bit enabled_or_holding(int lane);
+      if (state.model.lane_en[lane])
+        return 1'b1;
+      if (state.model.aligned && state.model.next_enable[lane])
+        return 1'b1;
+      foreach (state.model.closed[lane][i])
+        if (state.model.closed[lane][i].count > 0)
+          return 1'b1;
+      foreach (state.model.expected[i])
+        if (state.model.expected[i].count[lane] > 0)
+          return 1'b1;
+      if (parser.current != null && parser.current.count[lane] > 0)
+        return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Called at every clk edge by the monitor
+    function void update();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!state.checks_on || enabled_or_holding(lane))
+          quiet_cycles[lane] = 0;
+        else
+          quiet_cycles[lane]++;
+        if (idle(lane))
+          idle_cycles[lane]++;
+      end
+    endfunction
+
+    function bit idle(int lane);
+      return quiet_cycles[lane] > DRAIN;
+    endfunction
+
+    // Called at every rising edge of a lane's gated clock
+    function void gated_edge(int lane);
+      probed = 1'b1;
+      all_edges[lane]++;
+      if (!idle(lane))
+        return;
+      if (idle_edges[lane] == 0)
+        state.fail($sformatf("lane %0d gated clock ticks while the lane is disabled and empty (%0d cycles)",
+                             lane, quiet_cycles[lane]));
+      idle_edges[lane]++;
+    endfunction
+
+    // Verdict of the probe testbench. A lane that was never disabled and
+    // empty, or whose gated clock never ticked, leaves the rule untested.
+    function void report();
+      string faults;
+      int    least;
+      if (!probed)
+        return;
+      faults = "";
+      least  = idle_cycles[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        $display("NOTE lane %0d gated clock: %0d edges, %0d cycles disabled and empty, %0d edges in them",
+                 lane, all_edges[lane], idle_cycles[lane], idle_edges[lane]);
+        if (idle_cycles[lane] < least)
+          least = idle_cycles[lane];
+        if (idle_edges[lane] > 0)
+          faults = {faults, faults == "" ? "" : ", ",
+                    $sformatf("lane %0d ticked %0d times while disabled and empty", lane,
+                              idle_edges[lane])};
+        else if (idle_cycles[lane] == 0)
+          faults = {faults, faults == "" ? "" : ", ",
+                    $sformatf("lane %0d never disabled and empty", lane)};
+        else if (all_edges[lane] == 0)
+          faults = {faults, faults == "" ? "" : ", ",
+                    $sformatf("lane %0d gated clock never ticked", lane)};
+      end
+      if (faults == "" && state.total_errors() == 0)
+        $display("GATE RULE: PASS (no gated edge in %0d or more cycles disabled and empty per lane)",
+                 least);
+      else if (faults == "")
+        $display("GATE RULE: FAIL (%0d bench errors)", state.total_errors());
+      else
+        $display("GATE RULE: FAIL (%s)", faults);
+    endfunction
+  endclass
+
+  gate_watch gates;
+
+  // ==========================================================================
   // Port monitor
   // ==========================================================================
 
@@ -291,6 +405,14 @@ package warrigal_tb_checks;
     bit          write_handshake;
     bit          read_handshake;
     bit          axi_reset_edge;
+    bit          expect_write_ready;
+    bit          expect_bvalid;
+    bit          expect_arready;
+    bit          expect_rvalid;
+    bit          expect_rdata_known;
+    logic [31:0] expect_rdata;
+    bit          read_expected_known;
+    logic [31:0] read_expected;
 
     // Logs for the figures
     bit          logging;
@@ -310,6 +432,11 @@ package warrigal_tb_checks;
       write_handshake   = 1'b0;
       read_handshake    = 1'b0;
       axi_reset_edge    = 1'b0;
+      expect_write_ready = 1'b0;
+      expect_bvalid      = 1'b0;
+      expect_arready     = 1'b0;
+      expect_rvalid      = 1'b0;
+      expect_rdata_known = 1'b0;
       logging           = 1'b0;
       frames_total      = 0;
       requests_taken    = 0;
@@ -345,6 +472,8 @@ package warrigal_tb_checks;
       else
         state.axi_edge_now = 1'b0;
       core_sync();
+      if (gates != null)
+        gates.update();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -448,13 +577,17 @@ package warrigal_tb_checks;
       axi_sample_t sample;
       sample.awvalid = bus.awvalid;
       sample.awready = bus.awready;
+      sample.awaddr  = bus.awaddr;
       sample.wvalid  = bus.wvalid;
       sample.wready  = bus.wready;
+      sample.wdata   = bus.wdata;
+      sample.wstrb   = bus.wstrb;
       sample.bvalid  = bus.bvalid;
       sample.bready  = bus.bready;
       sample.bresp   = bus.bresp;
       sample.arvalid = bus.arvalid;
       sample.arready = bus.arready;
+      sample.araddr  = bus.araddr;
       sample.rvalid  = bus.rvalid;
       sample.rready  = bus.rready;
       sample.rdata   = bus.rdata;
@@ -462,26 +595,30 @@ package warrigal_tb_checks;
       return sample;
     endfunction
 
-    // AXI outputs may only change at an axi_clk edge; a response's data only
-    // counts while its valid is high
+    // Every AXI output is a register on axi_clk, so none may change at a clk
+    // edge that is not an axi_clk edge
     function void check_axi_outputs();
       axi_sample_t sample;
-      bit          changed;
-      sample  = read_axi();
-      changed = {sample.awready, sample.wready, sample.bvalid, sample.arready, sample.rvalid} !==
-                {axi_previous.awready, axi_previous.wready, axi_previous.bvalid,
-                 axi_previous.arready, axi_previous.rvalid};
-      if (sample.bvalid && axi_previous.bvalid && sample.bresp !== axi_previous.bresp)
-        changed = 1'b1;
-      if (sample.rvalid && axi_previous.rvalid &&
-          {sample.rdata, sample.rresp} !== {axi_previous.rdata, axi_previous.rresp})
-        changed = 1'b1;
-      if (axi_checks_on && !axi_previous_edge && changed)
-        state.fail($sformatf("an AXI output changed at a clk edge that is not an axi_clk edge: awready %b wready %b bvalid %b arready %b rvalid %b",
+      sample = read_axi();
+      if (axi_checks_on && !axi_previous_edge &&
+          {sample.awready, sample.wready, sample.bvalid, sample.bresp, sample.arready,
+           sample.rvalid, sample.rdata, sample.rresp} !==
+          {axi_previous.awready, axi_previous.wready, axi_previous.bvalid, axi_previous.bresp,
+           axi_previous.arready, axi_previous.rvalid, axi_previous.rdata, axi_previous.rresp})
+        state.fail($sformatf("an AXI output changed at a clk edge that is not an axi_clk edge: awready %b wready %b bvalid %b arready %b rvalid %b rdata 0x%08h",
                              sample.awready, sample.wready, sample.bvalid, sample.arready,
-                             sample.rvalid));
+                             sample.rvalid, sample.rdata));
       axi_previous      = sample;
       axi_previous_edge = bus.axi_clk_en === 1'b1;
+    endfunction
+
+    // Read data that the monitor can predict at the transfer edge
+    function bit read_known(logic [7:0] address);
+      case ({address[7:2], 2'b00})
+        REG_CHIP_ID, REG_CONTROL : return 1'b1;
+        REG_STATUS               : return 1'b0;
+        default                  : return address[7:2] > 6'h0B || address[7:2] == 6'h03;
+      endcase
     endfunction
 
     function void axi_edge();
@@ -493,23 +630,36 @@ package warrigal_tb_checks;
       state.axi_edge_now = 1'b1;
       state.axi_edge_count++;
       state.axi_sample = sample;
-      if (axi_checks_on) begin
-        if (in_reset)
-          axi_reset_outputs(sample);
-        else
-          axi_contract(sample);
-      end
+      if (axi_checks_on)
+        axi_contract(sample);
       write_handshake = axi_checks_on && !in_reset && sample.awvalid && sample.awready &&
                         sample.wvalid && sample.wready;
       read_handshake  = axi_checks_on && !in_reset && sample.arvalid && sample.arready;
+
+      // A read at the edge of a write returns the value before it
+      if (read_handshake) begin
+        read_expected_known = read_known(sample.araddr);
+        read_expected       = state.model.read_value(sample.araddr);
+      end
       if (write_handshake)
-        state.model.write_register(bus.awaddr, bus.wdata, bus.wstrb);
+        state.model.write_register(sample.awaddr, sample.wdata, sample.wstrb);
+      axi_next(sample);
       axi_held = sample;
+
       state.axi_sync[1] = state.axi_sync[0];
       state.axi_sync[0] = bus.s_axi_aresetn === 1'b1;
       now_reset = !state.axi_sync[1];
       axi_reset_edge = now_reset && !in_reset;
       state.axi_reset_active = now_reset;
+
+      // The internal reset clears every AXI register while it is asserted and
+      // at the edge that releases it
+      if (now_reset || in_reset) begin
+        expect_write_ready = 1'b0;
+        expect_bvalid      = 1'b0;
+        expect_arready     = 1'b0;
+        expect_rvalid      = 1'b0;
+      end
       if (axi_reset_edge) begin
         state.model.set_control(CONTROL_RESET[3:0], CONTROL_RESET[8]);
         state.axi_reset_count++;
@@ -521,45 +671,60 @@ package warrigal_tb_checks;
         state.axi_release_edge = state.axi_edge_count;
     endfunction
 
-    function void axi_reset_outputs(axi_sample_t sample);
-      if ({sample.awready, sample.wready, sample.arready, sample.bvalid, sample.rvalid} !== 5'b0)
-        state.fail($sformatf("AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                             sample.awready, sample.wready, sample.arready, sample.bvalid,
-                             sample.rvalid));
+    // Outputs after this edge from the outputs and inputs before it
+    function void axi_next(axi_sample_t sample);
+      bit write_transfer;
+      bit read_transfer;
+      write_transfer = sample.awvalid && sample.wvalid && expect_write_ready;
+      read_transfer  = sample.arvalid && expect_arready;
+      expect_write_ready = sample.awvalid && sample.wvalid && !expect_write_ready &&
+                           (!expect_bvalid || sample.bready);
+      expect_bvalid      = write_transfer || (expect_bvalid && !sample.bready);
+      if (read_transfer) begin
+        expect_rdata_known = read_expected_known;
+        expect_rdata       = read_expected;
+      end else if (expect_rvalid && !sample.rready) begin
+        expect_rdata_known = 1'b1;
+        expect_rdata       = sample.rdata;
+      end
+      expect_rvalid  = read_transfer || (expect_rvalid && !sample.rready);
+      expect_arready = !expect_rvalid;
     endfunction
 
     function void axi_contract(axi_sample_t sample);
-      if ($isunknown({sample.awready, sample.wready, sample.arready, sample.bvalid,
-                      sample.rvalid}))
-        state.fail("an AXI handshake output is unknown");
-      if (sample.awready !== sample.wready)
-        state.fail($sformatf("awready %b and wready %b differ", sample.awready, sample.wready));
-      if (sample.awready === 1'b1 && !(sample.awvalid && sample.wvalid))
-        state.fail("awready high without both write valids");
-      if (sample.awready === 1'b1 && sample.bvalid === 1'b1)
-        state.fail("write accepted with a response pending");
-      if (sample.arready === 1'b1 && sample.rvalid === 1'b1)
-        state.fail("arready high with a read response pending");
-      if (sample.arready !== 1'b1 && sample.rvalid !== 1'b1 &&
-          state.axi_edge_count > state.axi_release_edge + 1)
-        state.fail("arready low with no read response pending");
-      if (sample.bvalid === 1'b1 && sample.bresp !== 2'b00)
-        state.fail($sformatf("bresp %b", sample.bresp));
-      if (sample.rvalid === 1'b1 && sample.rresp !== 2'b00)
-        state.fail($sformatf("rresp %b", sample.rresp));
-      if (axi_reset_edge)
+      string text;
+      text = $sformatf("axi edge %0d: aw %b%b w %b%b b %b%b ar %b%b r %b%b", state.axi_edge_count,
+                       sample.awvalid, sample.awready, sample.wvalid, sample.wready,
+                       sample.bvalid, sample.bready, sample.arvalid, sample.arready,
+                       sample.rvalid, sample.rready);
+      if (sample.awready !== expect_write_ready || sample.wready !== expect_write_ready)
+        state.fail($sformatf("awready %b wready %b, expected %b (%s)", sample.awready,
+                             sample.wready, expect_write_ready, text));
+      if (sample.bvalid !== expect_bvalid)
+        state.fail($sformatf("bvalid %b, expected %b (%s)", sample.bvalid, expect_bvalid, text));
+      if (sample.arready !== expect_arready)
+        state.fail($sformatf("arready %b, expected %b (%s)", sample.arready, expect_arready,
+                             text));
+      if (sample.rvalid !== expect_rvalid)
+        state.fail($sformatf("rvalid %b, expected %b (%s)", sample.rvalid, expect_rvalid, text));
+      if (sample.bresp !== 2'b00 || sample.rresp !== 2'b00)
+        state.fail($sformatf("bresp %b rresp %b, expected OKAY", sample.bresp, sample.rresp));
+      if (expect_rvalid && expect_rdata_known && sample.rdata !== expect_rdata)
+        state.fail($sformatf("rdata 0x%08h, expected 0x%08h (%s)", sample.rdata, expect_rdata,
+                             text));
+
+      // The bench's own master keeps each valid and payload until accepted
+      if (state.axi_reset_active)
         return;
-      if (write_handshake && sample.bvalid !== 1'b1)
-        state.fail("bvalid not high at the axi_clk edge after the write transfer");
-      if (read_handshake && sample.rvalid !== 1'b1)
-        state.fail("rvalid not high at the axi_clk edge after the read transfer");
-      if (axi_held.bvalid && !axi_held.bready &&
-          (sample.bvalid !== 1'b1 || sample.bresp !== axi_held.bresp))
-        state.fail("write response withdrawn before bready");
-      if (axi_held.rvalid && !axi_held.rready &&
-          (sample.rvalid !== 1'b1 || sample.rdata !== axi_held.rdata ||
-           sample.rresp !== axi_held.rresp))
-        state.fail("read response changed before rready");
+      if (axi_held.awvalid && !axi_held.awready &&
+          (sample.awvalid !== 1'b1 || sample.awaddr !== axi_held.awaddr))
+        state.fail("bench withdrew or changed the write address before it was accepted");
+      if (axi_held.wvalid && !axi_held.wready &&
+          (sample.wvalid !== 1'b1 || {sample.wdata, sample.wstrb} !== {axi_held.wdata, axi_held.wstrb}))
+        state.fail("bench withdrew or changed the write data before it was accepted");
+      if (axi_held.arvalid && !axi_held.arready &&
+          (sample.arvalid !== 1'b1 || sample.araddr !== axi_held.araddr))
+        state.fail("bench withdrew or changed the read address before it was accepted");
     endfunction
   endclass
 

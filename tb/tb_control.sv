@@ -22,7 +22,14 @@ package warrigal_tb_control;
         "resets":   test_resets();
         "restart":  test_restart();
         "requests": test_requests();
-        "enables":  test_enables();
+        "enables":  begin
+          test_enables();
+          test_gating();
+        end
+        "gating":   begin
+          start(6'($urandom()));
+          test_gating();
+        end
         default:    test_axi();
       endcase
       finish();
@@ -396,6 +403,64 @@ package warrigal_tb_control;
         state.fail("event released before its last lane closed it");
       pause_ports(8'b1000_0000, 1'b0);
       drain(3000);
+
+      // The head moves on to an event that one lane has not closed yet, in
+      // every lane and at every place of the end-pointer table. Each round
+      // takes nine events, so that the next round starts one place further
+      // on, modulo 16.
+      for (int round = 0; round < 16; round++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          head_before_open_event(lane, (round + lane) % 2 == 1);
+        head = port_tag[0];
+        plain_events(1);
+        wait_closed(head, 3000);
+        request(head);
+        drain(3000);
+      end
+      check_counters();
+    endtask
+
+    // Event E is closed in every lane and E+1 in every lane but one, whose
+    // odd port holds its record back. A request for E+1 discards E, or E is
+    // released just before, and the request must then wait until the lane
+    // closes E+1 too. The request for E+1 meets the new head in the cycle
+    // after the head moved, from the queue after a discard and from the
+    // request register after a release.
+    task head_before_open_event(int lane, bit release_first);
+      logic [5:0]     head;
+      bit [PORTS-1:0] held;
+      int             finished;
+      int             waited;
+      head = port_tag[0];
+      plain_events(1);
+      wait_sources(3000);
+
+      held = '0;
+      held[2 * lane + 1] = 1'b1;
+      pause_ports(held, 1'b1);
+      plain_events(1);
+      waited = 0;
+      foreach (sources[port])
+        while (!held[port] && !sources[port].idle() && waited < 3000) begin
+          cycles(1);
+          waited++;
+        end
+      cycles(12);
+
+      finished = parser.finished.size();
+      if (release_first)
+        request(head);
+      request(6'(head + 1));
+      cycles(40);
+      for (int i = finished; i < parser.finished.size(); i++)
+        if (parser.finished[i].tag == 6'(head + 1))
+          state.fail($sformatf("event %0d released before lane %0d closed it", 6'(head + 1),
+                               lane));
+      if (parser.current != null && parser.current.tag == 6'(head + 1))
+        state.fail($sformatf("event %0d sent before lane %0d closed it", 6'(head + 1), lane));
+      pause_ports(held, 1'b0);
+      wait_sources(3000);
+      drain(3000);
     endtask
 
     // ========================================================================
@@ -574,6 +639,77 @@ package warrigal_tb_control;
     endtask
 
     // ========================================================================
+    // Lane clock gates
+    // ========================================================================
+
+    // Change one lane enable while the other lanes carry traffic. The lane's
+    // ports are held for a while first, so that no event of the lane closes
+    // near the write and its sampling is known.
+    task lane_enable_write(int lane, bit on);
+      bit [PORTS-1:0] held;
+      logic [3:0]     lanes;
+      held = '0;
+      held[2 * lane]     = 1'b1;
+      held[2 * lane + 1] = 1'b1;
+      pause_ports(held, 1'b1);
+      cycles(20);
+      lanes       = state.model.lane_en;
+      lanes[lane] = on;
+      reg_write(REG_CONTROL, {28'h0, lanes}, 4'b0001);
+      cycles(4);
+      pause_ports(held, 1'b0);
+    endtask
+
+    // Each lane in turn is disabled in mid-traffic, drains, stays disabled
+    // and empty for a few hundred cycles while the others work, and is then
+    // enabled again
+    task test_gating();
+      logic [5:0] tag;
+      event_data  found;
+      int         idle_start;
+      int         waited;
+      auto_readout = 1'b1;
+      stall_pct    = 10;
+      set_gaps(10);
+      for (int lane = 0; lane < LANES; lane++) begin
+        traffic(3);
+        cycles(60);
+        lane_enable_write(lane, 1'b0);
+
+        idle_start = gates.idle_cycles[lane];
+        waited     = 0;
+        while (gates.idle_cycles[lane] - idle_start < 300) begin
+          if (sources_idle())
+            traffic(1);
+          cycles(1);
+          if (++waited > 4000) begin
+            state.fail($sformatf("lane %0d never became disabled and empty", lane));
+            break;
+          end
+        end
+
+        // The lane may already have sampled its next event, so the event
+        // after that one is the first that must carry its records
+        lane_enable_write(lane, 1'b1);
+        tag = 6'(port_tag[0] + 1);
+        send_uniform(2, 3);
+        send_uniform(2, 3);
+        traffic(2);
+        wait_sources(4000);
+        drain(4000);
+        found = find_event(tag);
+        if (found == null)
+          state.fail($sformatf("event %0d after lane %0d was enabled again was never sent", tag,
+                               lane));
+        else if (!found.enabled[lane] || found.count[lane] != 4)
+          state.fail($sformatf("lane %0d did not resume: event %0d has enable %0d and %0d records",
+                               lane, tag, found.enabled[lane], found.count[lane]));
+      end
+      stall_pct = 0;
+      set_gaps(0);
+    endtask
+
+    // ========================================================================
     // Registers
     // ========================================================================
 
@@ -673,6 +809,215 @@ package warrigal_tb_control;
       auto_readout = 1'b1;
     endtask
 
+    // ------------------------------------------------------------------------
+    // Scripted AXI requests
+    // ------------------------------------------------------------------------
+
+    function axi_request_t write_request(logic [7:0] address, logic [31:0] data,
+                                         logic [3:0] strobe, int address_wait = 0,
+                                         int data_wait = 0);
+      axi_request_t request;
+      request.write        = 1'b1;
+      request.address      = address;
+      request.data         = data;
+      request.strobe       = strobe;
+      request.address_wait = address_wait;
+      request.data_wait    = data_wait;
+      return request;
+    endfunction
+
+    function axi_request_t read_request(logic [7:0] address, int address_wait = 0);
+      axi_request_t request;
+      request.write        = 1'b0;
+      request.address      = address;
+      request.data         = '0;
+      request.strobe       = '0;
+      request.address_wait = address_wait;
+      request.data_wait    = 0;
+      return request;
+    endfunction
+
+    task run_script(string what, axi_request_t requests[$], int bready_hold, int rready_hold,
+                    output int write_edges[$], output int read_edges[$],
+                    output logic [31:0] read_data[$]);
+      int status;
+      axi.run_requests(requests, bready_hold, rready_hold, write_edges, read_edges, read_data,
+                       status);
+      if (status != 0)
+        state.fail($sformatf("%s: scripted requests ended with status %0d", what, status));
+    endtask
+
+    function void expect_spacing(string what, int edges[$], int spacing);
+      for (int i = 1; i < edges.size(); i++)
+        if (edges[i] - edges[i - 1] != spacing)
+          state.fail($sformatf("%s: transfers at axi edges %p, expected %0d apart", what, edges,
+                               spacing));
+    endfunction
+
+    function void expect_data(string what, logic [31:0] data[$], int index, logic [31:0] want);
+      if (index >= data.size())
+        state.fail($sformatf("%s: read %0d missing", what, index));
+      else if (data[index] !== want)
+        state.fail($sformatf("%s: read %0d gave 0x%08h, expected 0x%08h", what, index,
+                             data[index], want));
+    endfunction
+
+    // Write CONTROL and read CHIP_ID, CONTROL and EVT_SENT from the first
+    // axi_clk cycle after a reset input rises. After an AXI reset the read
+    // of CONTROL meets the write at one edge, otherwise it is accepted one
+    // edge ahead of it, and either way it returns the old value.
+    task first_cycle_access(string what, logic [31:0] old_control, bit axi_was_reset);
+      axi_request_t requests[$];
+      int           write_edges[$];
+      int           read_edges[$];
+      logic [31:0]  data[$];
+      logic [31:0]  events_sent;
+      events_sent = state.model.read_value(REG_EVT_SENT);
+      requests.push_back(write_request(REG_CONTROL, 32'h0000_0105, 4'b0011));
+      requests.push_back(read_request(REG_CONTROL));
+      requests.push_back(read_request(REG_CHIP_ID));
+      requests.push_back(read_request(REG_EVT_SENT));
+      run_script(what, requests, 0, 0, write_edges, read_edges, data);
+      if (write_edges.size() == 1 && read_edges.size() > 0 &&
+          read_edges[0] != write_edges[0] - (axi_was_reset ? 0 : 1))
+        state.fail($sformatf("%s: first read at axi edge %0d, write at %0d", what,
+                             read_edges[0], write_edges[0]));
+      expect_data(what, data, 0, old_control);
+      expect_data(what, data, 1, CHIP_ID_VALUE);
+      expect_data(what, data, 2, events_sent);
+      reg_expect(REG_CONTROL, 32'h0000_0105, what);
+      reg_write(REG_CONTROL, 32'h0000_000F, 4'b0011);
+    endtask
+
+    task axi_directed();
+      axi_request_t requests[$];
+      int           write_edges[$];
+      int           read_edges[$];
+      logic [31:0]  data[$];
+      logic [31:0]  value;
+      logic [31:0]  control;
+      auto_readout = 1'b1;
+      wait_sources(6000);
+      drain(6000);
+      raw_uncertain(1'b1);
+
+      // Each arrival order with gaps of 0 to 3 cycles
+      for (int gap = 0; gap <= 3; gap++)
+        for (int order = 0; order < 2; order++) begin
+          value = {23'h0, 1'(order), 4'h0, 4'(gap * 2 + order)};
+          requests.delete();
+          requests.push_back(write_request(REG_CONTROL, value, 4'b0011, order ? gap : 0,
+                                           order ? 0 : gap));
+          run_script("arrival order", requests, 0, 0, write_edges, read_edges, data);
+          reg_expect(REG_CONTROL, value, $sformatf("%s first, gap %0d",
+                                                   order ? "data" : "address", gap));
+        end
+
+      // Back-to-back writes and reads, every second edge with the readies high
+      requests.delete();
+      for (int i = 0; i < 4; i++)
+        requests.push_back(write_request(REG_CONTROL, 32'h0000_0100 | 32'(i + 9), 4'b0011));
+      run_script("back-to-back writes", requests, 0, 0, write_edges, read_edges, data);
+      expect_spacing("back-to-back writes", write_edges, 2);
+      requests.delete();
+      requests.push_back(read_request(REG_CONTROL));
+      requests.push_back(read_request(REG_CHIP_ID));
+      requests.push_back(read_request(8'h30));
+      requests.push_back(read_request(REG_CONTROL));
+      run_script("back-to-back reads", requests, 0, 0, write_edges, read_edges, data);
+      expect_spacing("back-to-back reads", read_edges, 2);
+      expect_data("back-to-back reads", data, 0, 32'h0000_010C);
+      expect_data("back-to-back reads", data, 1, CHIP_ID_VALUE);
+      expect_data("back-to-back reads", data, 2, 32'h0);
+      expect_data("back-to-back reads", data, 3, 32'h0000_010C);
+
+      // Responses held for several cycles while the next requests wait
+      for (int hold = 1; hold <= 5; hold += 2) begin
+        requests.delete();
+        for (int i = 0; i < 3; i++)
+          requests.push_back(write_request(REG_CONTROL, 32'(hold * 3 + i), 4'b0011));
+        run_script("bready held low", requests, hold, 0, write_edges, read_edges, data);
+        expect_spacing($sformatf("bready held low %0d cycles", hold), write_edges, hold + 2);
+        requests.delete();
+        repeat (3)
+          requests.push_back(read_request(REG_CONTROL));
+        run_script("rready held low", requests, 0, hold, write_edges, read_edges, data);
+        expect_spacing($sformatf("rready held low %0d cycles", hold), read_edges, hold + 2);
+        for (int i = 0; i < 3; i++)
+          expect_data("rready held low", data, i, 32'(hold * 3 + 2) & 32'h0000_010F);
+      end
+
+      // Writes and reads in flight together; a read of CONTROL returns the
+      // value of the last write accepted at an earlier edge
+      for (int hold = 0; hold <= 3; hold++) begin
+        control = state.model.read_value(REG_CONTROL);
+        requests.delete();
+        requests.push_back(write_request(REG_CONTROL, 32'h0000_0003, 4'b0011, 0, hold));
+        requests.push_back(read_request(REG_CONTROL));
+        requests.push_back(read_request(REG_CHIP_ID, hold));
+        requests.push_back(write_request(REG_EVT_SENT, $urandom(), 4'($urandom())));
+        requests.push_back(read_request(REG_CONTROL));
+        requests.push_back(write_request(REG_CONTROL, 32'h0000_010A, 4'b0011, hold));
+        requests.push_back(read_request(REG_CONTROL));
+        requests.push_back(read_request(REG_CONTROL, 1));
+        run_script("writes and reads together", requests, hold, 3 - hold, write_edges,
+                   read_edges, data);
+        if (write_edges.size() == 3 && read_edges.size() == 5 && data.size() == 5) begin
+          for (int i = 0; i < 5; i++) begin
+            if (i == 1) begin
+              expect_data("writes and reads together", data, i, CHIP_ID_VALUE);
+              continue;
+            end
+            value = control;
+            if (write_edges[0] < read_edges[i])
+              value = 32'h0000_0003;
+            if (write_edges[2] < read_edges[i])
+              value = 32'h0000_010A;
+            expect_data($sformatf("writes and reads together, hold %0d", hold), data, i, value);
+          end
+        end
+      end
+      reg_expect(REG_CONTROL, 32'h0000_010A, "after writes and reads together");
+      reg_write(REG_CONTROL, 32'h0000_000F, 4'b0011);
+      reg_expect(REG_EVT_SENT, 32'h0, "after its clear");
+
+      // Accesses from the first cycle after each reset, in both phases
+      // An event is sent first so that the AXI reset meets a counter that is
+      // not zero; after a core reset the restart discards the first event
+      for (int phase = 0; phase < 2; phase++) begin
+        send_uniform(1, 2);
+        send_uniform(1, 2);
+        wait_sources(3000);
+        drain(3000);
+        align_phase(1'(phase));
+        axi_reset(8);
+        first_cycle_access($sformatf("after AXI reset, phase %0d", phase), CONTROL_RESET, 1'b1);
+        reg_write(REG_CONTROL, 32'h0000_0005, 4'b0001);
+        align_phase(1'(phase));
+        core_reset(4);
+        first_cycle_access($sformatf("after core reset, phase %0d", phase), 32'h0000_0005, 1'b0);
+        reg_write(REG_CONTROL, 32'h0000_0107, 4'b0011);
+        align_phase(1'(phase));
+        fork
+          core_reset(4);
+          axi_reset(8);
+        join
+        first_cycle_access($sformatf("after both resets, phase %0d", phase), CONTROL_RESET, 1'b1);
+      end
+      check_counters();
+      raw_uncertain(1'b0);
+
+      // Counters count again after the resets and clear by any write
+      send_uniform(2, 3);
+      send_uniform(1, 2);
+      wait_sources(3000);
+      drain(3000);
+      check_counters();
+      reg_write(REG_FRAMES_SENT, 32'hFFFF_FFFF, 4'hF);
+      reg_write(REG_EVT_SENT, 32'h0, 4'h0);
+      check_counters();
+    endtask
+
     task test_axi();
       logic [7:0] unmapped [9] = '{8'h0C, 8'h30, 8'h34, 8'h3C, 8'h40, 8'h7C, 8'h80, 8'hC4, 8'hFC};
       start(6'($urandom()));
@@ -752,6 +1097,7 @@ package warrigal_tb_control;
       wait_sources(3000);
       drain(3000);
       clear_collision();
+      axi_directed();
       send_uniform(2, 3);
     endtask
   endclass

@@ -17,18 +17,33 @@ package warrigal_tb_drivers;
   typedef struct packed {
     logic        awvalid;
     logic        awready;
+    logic [7:0]  awaddr;
     logic        wvalid;
     logic        wready;
+    logic [31:0] wdata;
+    logic [3:0]  wstrb;
     logic        bvalid;
     logic        bready;
     logic [1:0]  bresp;
     logic        arvalid;
     logic        arready;
+    logic [7:0]  araddr;
     logic        rvalid;
     logic        rready;
     logic [31:0] rdata;
     logic [1:0]  rresp;
   } axi_sample_t;
+
+  // One request of a scripted AXI sequence. The waits count axi_clk cycles
+  // from the acceptance of the channel's previous request, or from the start.
+  typedef struct {
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          address_wait;
+    int          data_wait;
+  } axi_request_t;
 
   // Values the bench drives onto the inputs and the values the top samples
   // before each rising clk edge. The top copies them to and from the ports,
@@ -260,35 +275,44 @@ package warrigal_tb_drivers;
       while (!state.axi_edge_now);
     endtask
 
-    // Status: 0 done, 1 lost in an AXI reset, 2 timed out
+    // Status: 0 done, 1 lost in an AXI reset, 2 timed out. Each channel
+    // keeps its valid and payload until its own handshake, and readiness is
+    // only judged from the values seen before an edge.
     task write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                output int status);
       int          waited;
       int          delay;
-      bit          accepted;
+      bit          address_done;
+      bit          data_done;
       axi_sample_t sample;
       next_edge();
-      bus.awaddr  = address;
-      bus.wdata   = data;
-      bus.wstrb   = strobe;
-      bus.awvalid = address_lead >= 0;
-      bus.wvalid  = address_lead <= 0;
-      accepted    = 1'b0;
-      waited      = 0;
-      while (!accepted) begin
+      bus.awaddr   = address;
+      bus.wdata    = data;
+      bus.wstrb    = strobe;
+      bus.awvalid  = address_lead >= 0;
+      bus.wvalid   = address_lead <= 0;
+      address_done = 1'b0;
+      data_done    = 1'b0;
+      waited       = 0;
+      while (!(address_done && data_done)) begin
         next_edge();
         sample = state.axi_sample;
-        if (waited + 1 >= address_lead && waited + 1 >= -address_lead) begin
-          bus.awvalid = 1'b1;
-          bus.wvalid  = 1'b1;
-        end
         if (state.axi_reset_active) begin
           idle_write();
           status = 1;
           return;
         end
-        if (sample.awready && sample.wready) begin
-          accepted       = 1'b1;
+        if (sample.awvalid && sample.awready) begin
+          address_done = 1'b1;
+          bus.awvalid  = 1'b0;
+          bus.awaddr   = 8'($urandom());
+        end
+        if (sample.wvalid && sample.wready) begin
+          data_done = 1'b1;
+          bus.wvalid = 1'b0;
+          bus.wdata  = $urandom();
+        end
+        if (address_done && data_done) begin
           write_edge     = state.axi_edge_count;
           write_clk_edge = state.edge_count;
         end else if (++waited > timeout) begin
@@ -297,13 +321,13 @@ package warrigal_tb_drivers;
           status = 2;
           return;
         end
+        if (waited >= -address_lead && !address_done)
+          bus.awvalid = 1'b1;
+        if (waited >= address_lead && !data_done)
+          bus.wvalid = 1'b1;
       end
-      bus.awvalid = 1'b0;
-      bus.wvalid  = 1'b0;
-      bus.awaddr  = 8'($urandom());
-      bus.wdata   = $urandom();
-      delay       = $urandom_range(response_delay_max);
-      waited      = 0;
+      delay  = $urandom_range(response_delay_max);
+      waited = 0;
       forever begin
         if (delay == 0)
           bus.bready = 1'b1;
@@ -349,7 +373,7 @@ package warrigal_tb_drivers;
           status = 1;
           return;
         end
-        if (sample.arready) begin
+        if (sample.arvalid && sample.arready) begin
           accepted  = 1'b1;
           read_edge = state.axi_edge_count;
         end else if (++waited > timeout) begin
@@ -383,6 +407,138 @@ package warrigal_tb_drivers;
           delay--;
         if (++waited > timeout) begin
           state.fail($sformatf("AXI read of 0x%02h never answered", address));
+          idle_read();
+          status = 2;
+          return;
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scripted requests on all channels at once
+    // ------------------------------------------------------------------------
+
+    // Writes go out on AW and W and reads on AR, each channel in list order
+    // and independent of the others, so requests of both kinds are in flight
+    // together. A response waits hold cycles with its ready low before the
+    // ready rises. Gives the axi_clk edge of each write and read transfer and
+    // the data of each read; status as for write and read.
+    task run_requests(input axi_request_t requests[$], input int bready_hold,
+                      input int rready_hold, output int write_edges[$],
+                      output int read_edges[$], output logic [31:0] read_data[$],
+                      output int status);
+      axi_request_t writes[$];
+      axi_request_t reads[$];
+      int          address_next;
+      int          data_next;
+      int          read_next;
+      int          address_wait;
+      int          data_wait;
+      int          read_wait;
+      int          responses;
+      int          b_held;
+      int          r_held;
+      int          waited;
+      axi_sample_t sample;
+      foreach (requests[i])
+        if (requests[i].write)
+          writes.push_back(requests[i]);
+        else
+          reads.push_back(requests[i]);
+      write_edges.delete();
+      read_edges.delete();
+      read_data.delete();
+      address_next = 0;
+      data_next    = 0;
+      read_next    = 0;
+      address_wait = writes.size() > 0 ? writes[0].address_wait : 0;
+      data_wait    = writes.size() > 0 ? writes[0].data_wait : 0;
+      read_wait    = reads.size() > 0 ? reads[0].address_wait : 0;
+      responses    = 0;
+      b_held       = 0;
+      r_held       = 0;
+      waited       = 0;
+      next_edge();
+      forever begin
+
+        // Drive for the coming cycle
+        if (!bus.awvalid && address_next < writes.size()) begin
+          if (address_wait <= 0) begin
+            bus.awvalid = 1'b1;
+            bus.awaddr  = writes[address_next].address;
+          end else
+            address_wait--;
+        end
+        if (!bus.wvalid && data_next < writes.size()) begin
+          if (data_wait <= 0) begin
+            bus.wvalid = 1'b1;
+            bus.wdata  = writes[data_next].data;
+            bus.wstrb  = writes[data_next].strobe;
+          end else
+            data_wait--;
+        end
+        if (!bus.arvalid && read_next < reads.size()) begin
+          if (read_wait <= 0) begin
+            bus.arvalid = 1'b1;
+            bus.araddr  = reads[read_next].address;
+          end else
+            read_wait--;
+        end
+        bus.bready = b_held >= bready_hold;
+        bus.rready = r_held >= rready_hold;
+
+        next_edge();
+        sample = state.axi_sample;
+        if (state.axi_reset_active) begin
+          idle_write();
+          idle_read();
+          status = 1;
+          return;
+        end
+
+        // Handshakes at the edge just passed
+        if (sample.awvalid && sample.awready) begin
+          bus.awvalid = 1'b0;
+          bus.awaddr  = 8'($urandom());
+          write_edges.push_back(state.axi_edge_count);
+          if (++address_next < writes.size())
+            address_wait = writes[address_next].address_wait;
+        end
+        if (sample.wvalid && sample.wready) begin
+          bus.wvalid = 1'b0;
+          bus.wdata  = $urandom();
+          if (++data_next < writes.size())
+            data_wait = writes[data_next].data_wait;
+        end
+        if (sample.arvalid && sample.arready) begin
+          bus.arvalid = 1'b0;
+          bus.araddr  = 8'($urandom());
+          read_edges.push_back(state.axi_edge_count);
+          if (++read_next < reads.size())
+            read_wait = reads[read_next].address_wait;
+        end
+        if (sample.bvalid && sample.bready) begin
+          responses++;
+          b_held = 0;
+        end else if (sample.bvalid)
+          b_held++;
+        if (sample.rvalid && sample.rready) begin
+          read_data.push_back(sample.rdata);
+          r_held = 0;
+        end else if (sample.rvalid)
+          r_held++;
+
+        if (responses == writes.size() && read_data.size() == reads.size()) begin
+          bus.bready = 1'b0;
+          bus.rready = 1'b0;
+          status = 0;
+          return;
+        end
+        if (++waited > timeout * (requests.size() + 1)) begin
+          state.fail($sformatf("scripted AXI requests stuck: %0d of %0d writes and %0d of %0d reads accepted, %0d and %0d answered",
+                               write_edges.size(), writes.size(), read_edges.size(),
+                               reads.size(), responses, read_data.size()));
+          idle_write();
           idle_read();
           status = 2;
           return;

@@ -43,6 +43,8 @@ package warrigal_tb_env;
       parser   = new();
       monitor  = new(bus, sources, parser);
       monitor_instance = monitor;
+      if (gates == null)
+        gates = new(parser);
       stall_pct      = 0;
       manual_ready   = 1'b0;
       manual_request = 1'b0;
@@ -412,6 +414,7 @@ package warrigal_tb_env;
       drain(20000);
       check_counters();
       cycles(4);
+      gates.report();
       $display("NOTE cycles %0d, frames %0d, events %0d, fields %0d, requests %0d (%0d ignored in reset)",
                state.edge_count, monitor.frames_total, parser.events_done, parser.fields_done,
                monitor.requests_taken, monitor.requests_ignored);

@@ -236,7 +236,7 @@ module warrigal_enc_tb;
         data = new();
         data.run(test);
       end
-      "resets", "restart", "requests", "enables", "axi": begin
+      "resets", "restart", "requests", "enables", "gating", "axi": begin
         control = new();
         control.run(test);
       end
