@@ -9,6 +9,7 @@ CONFIG    := signoff/warrigal_enc.toml
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 .PHONY: all test ci signoff clean
 
@@ -32,13 +33,15 @@ ci: test place check-floorplan equivalence early
 # ----------------------------------------------------------------------------
 
 # Every level from the RTL to GDS, the sign-off command, then the own checks
-# that it does not make; the first failure sets the exit status
+# that it does not make, for the base revision and then its production ECO;
+# the first failure sets the exit status
 own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
-signoff: gds finish
+signoff: gds finish eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) -k own-checks check-clock-tree || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -577,3 +577,96 @@ The RTL is frozen from the commit that sets ``FRAME_FIFO_DEPTH`` to 2. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, and coverage runs at every landing. The testbench reached 99.7% of
 lines and 98.7% of branches before the freeze, against the bar of 90%.
+
+13. Production revision
+=======================
+
+13.1 Targets
+------------
+
+The production revision is made from the routed base revision by an ECO.
+Its radiation qualification raises the hold margin and tightens the
+transition limit. The function, the RTL and the base's scripts are
+unchanged. The next table gives its targets against the base's.
+
+=============================== =============== ==================
+figure                          base revision   production revision
+=============================== =============== ==================
+setup uncertainty               225 ps          225 ps
+hold uncertainty                40 ps           60 ps
+max transition, core nets       1.2 ns          0.8 ns
+max transition, clock paths     0.6 ns          0.6 ns
+clock skew                      0.6 ns          0.6 ns
+hold cells                      under 8% of     under 8% of
+                                cell area       cell area
+cells added, resized or moved   n/a             4% of counted cells
+=============================== =============== ==================
+
+The mode constraints of the production revision are ``func_eco.sdc`` and
+``shift_eco.sdc``. Each reads the base file of its mode and then sets the
+hold uncertainty and the transition limit above.
+
+13.2 Method
+-----------
+
+The ECO stage reads the base's final database and its parasitics at both
+corners, times both modes at both corners with the production constraints
+and removes the fillers. Macros, flops, clock gates, clock buffers and
+clock nets are marked so that no repair changes them. Repairs may add
+buffers (``sg13g2_buf_*``) and delay cells (``sg13g2_dlygate*``) and may
+give a combinational cell of the layout another drive strength. Every
+other library cell, and every cell that the base flow bars, is barred.
+Pin swaps, cloned gates, rebuilt logic and moves of unchanged cells are
+switched off.
+
+Each round repairs slew and load against 0.8 ns with 10% of each limit in
+hand, then hold with a margin of 30 ps at the 60 ps uncertainty, and setup
+where a scene misses it. Only the cells that the round added or resized
+are legalized, with every other cell locked. The wiring of every net whose
+pins changed or moved is removed, and those nets are routed again by the
+incremental global router and the detailed router. Antenna faults on them
+get diodes, for up to three passes. The layout is then extracted at both
+corners and timed again. A net that is still over the limit after routing
+and crosses a macro row gets a buffer at the channel nearest its pins in
+the next round, because the repair places buffers on the straight line over
+the macros while the router takes the net through a channel. The channels
+hold no rows, so the buffer is legalized at the channel's mouth. The stage
+runs up to five rounds and fails if any limit, router marker or antenna
+fault is left, or if the change budget is exceeded. Fillers are placed
+last.
+
+13.3 Change budget
+------------------
+
+The budget is 4% of the counted cells of the base's final layout, rounded
+down. Every instance counts except filler cells: logic, flops, tie cells,
+repair buffers, antenna diodes, the clock tree and the macros. Fillers are
+left out on both sides, because each ECO round removes and places them
+again and their number follows the free row area. The kit has no tap
+cells. The rebuilt base has 47,679 counted cells, so the budget is 1,907 (run 09).
+
+A cell of the ECO layout is compared with the base's cell of the same name.
+It is added if the base has no such cell, resized if its master differs,
+and moved if its master is the same but its place or orientation differs.
+Each changed cell counts once, and a resized cell that also moved counts as
+resized. A removed cell, a flop or macro that changed, an added cell that
+is no buffer, delay cell or antenna diode, and a resized cell that changed
+its function all fail the check.
+
+13.4 Verification
+-----------------
+
+The production revision has its own sign-off configuration with the locked
+limits of the base, its own modes and a frozen table. The table keeps the
+logic apart from sizes and buffers, the clock tree, the ports, the pins,
+their order and the outline, compared with the base's final layout. The
+locked limits state 40 ps and 1.2 ns for every clock and net, and a
+configuration that includes them can neither restate nor tighten them.
+Timing and the electrical check of the sign-off command take the 60 ps and
+the 0.8 ns from the production constraints, and the own check
+``make check-eco-limits`` reads both margins back from the timing session
+and every signal net's transition, in each mode at both corners. The
+project's own checks of the base revision run on the ECO's netlist, layout
+and GDS, together with the change check, the clock-tree check with the
+production constraints and a proof of the ECO netlist against the
+unchanged RTL.

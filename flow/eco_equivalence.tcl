@@ -1,0 +1,20 @@
+# ============================================================================
+# eco_equivalence.tcl  ECO netlist without fillers and scan outputs
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $::env(FLOW_ECO)/final.odb
+
+# The scan outputs are taken off as they are off the RTL reference
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match "$scan_output_ports\\\[*" [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+
+write_verilog -remove_cells $filler_cells $::env(FLOW_EQ_NETLIST)
