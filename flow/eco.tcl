@@ -21,6 +21,16 @@ set_dont_use $barred
 set frozen [freeze_clock_and_registers]
 puts "eco: [llength $barred] library cells barred, $frozen cells and their clock nets frozen"
 
+# Frozen cells stay locked through every round. Resizing a neighbour can
+# shift an unlocked flop by a site, which run 09 saw before this lock.
+set frozen_status {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Steps of a round
 # ----------------------------------------------------------------------------
@@ -213,6 +223,11 @@ global_connect
 check_supply_pins
 
 set antenna_nets [check_antennas -report_file $eco_dir/final_antennas.rpt]
+
+set block [ord::get_db_block]
+dict for {name status} $frozen_status {
+    [$block findInst $name] setPlacementStatus $status
+}
 
 # Written before extraction, which would drop the router's patches
 save_stage final

@@ -189,16 +189,19 @@ proc macro_channels {} {
                 lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
             }
         }
+        # A sliver between a macro and the core's side is no channel, so
+        # only gaps of the planned channel width count
+        set least [expr {round($::min_channel_width * [$block getDbUnitsPerMicron])}]
         set gaps {}
         set left [$core xMin]
         foreach span [lsort -integer -index 0 $spans] {
             lassign $span low high
-            if {$low > $left} {
+            if {$low - $left >= $least} {
                 lappend gaps $left $low
             }
             set left [expr {max($left, $high)}]
         }
-        if {$left < [$core xMax]} {
+        if {[$core xMax] - $left >= $least} {
             lappend gaps $left [$core xMax]
         }
         lappend channels [list $bottom $top $gaps]
