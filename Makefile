@@ -13,6 +13,9 @@ include flow/eco.mk
 
 .PHONY: all test ci signoff clean
 
+# The included files define targets of their own first
+.DEFAULT_GOAL := all
+
 all: place
 
 # ----------------------------------------------------------------------------
@@ -26,7 +29,7 @@ test:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD_DIR)/signoff_test
 
 # Everything that CI runs
-ci: test place check-floorplan equivalence early
+ci: test check-gating place check-floorplan equivalence early
 
 # ----------------------------------------------------------------------------
 # Sign-off
