@@ -21,25 +21,46 @@ Warrigal-ENC specification, sections 2 and 10.
 2. Views
 ========
 
-``make views`` writes the hand-off views into ``build/views`` from the
-finished layout. The timing models and the abstract are written by the
-layout tool from the routed database. The other files are copies of what the
-finishing and GDS stages wrote and of the block's constraints. The next table
-lists the views.
+Both revisions of the block are delivered: the base revision for the
+engineering run and the production ECO revision, which differs from it in
+hold margin and transition limit only (Warrigal-ENC specification, ECO
+section). ``make views`` writes the views of each revision into its own
+folder, ``build/views/base`` and ``build/views/eco`` (``make views-base``
+and ``make views-eco`` write one). The next table lists the views, which
+have the same names in both folders.
 
 ==================================== =======================================================
 file                                 content
 ==================================== =======================================================
+``warrigal_enc.gds``                 layout with the cells and SRAMs merged in
+``warrigal_enc.v``                   routed netlist without filler cells
+``warrigal_enc_func.sdc``            hand-off constraints, functional mode
+``warrigal_enc_shift.sdc``           hand-off constraints, scan shift mode
 ``warrigal_enc.lef``                 abstract: outline, pins with antenna data, obstructions
 ``warrigal_enc_slow_1p08V_125C.lib`` timing model, slow corner (1.08 V, 125 C)
 ``warrigal_enc_typ_1p20V_25C.lib``   timing model, typical corner (1.20 V, 25 C)
 ``warrigal_enc_fast_1p32V_m40C.lib`` timing model, fast corner (1.32 V, -40 C)
-``warrigal_enc.v``                   routed netlist without filler cells
-``warrigal_enc.gds``                 layout with the cells and SRAMs merged in
 ``warrigal_enc_<corner>.spef``       extracted parasitics of each corner
-``warrigal_enc_func.sdc``            block constraints, functional mode
-``warrigal_enc_shift.sdc``           block constraints, scan shift mode
 ==================================== =======================================================
+
+The next table gives the sources of each revision. The ECO constraint files
+read the base ones and then raise the hold uncertainty to 60 ps and lower
+the transition limit on core nets to 0.8 ns.
+
+========== ====================== ===================================================
+revision   layout                 mode constraints
+========== ====================== ===================================================
+base       ``build/flow/final.*`` ``constraints/func.sdc``, ``constraints/shift.sdc``
+ECO        ``build/eco/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+========== ====================== ===================================================
+
+The hand-off constraints are written by the timer from the final database
+after the clock tree, one file for each mode. They hold the clocks, the
+generated ``axi_clk``, case analysis, derates, limits, port drivers and
+loads, and the port budgets (section 6), all as plain numbers. They read
+no variable and source no other file, so any SDC reader can load them with
+the netlist, the parasitics and the kit's libraries. Each starts with a
+banner that says it is generated and by which script.
 
 Each timing model is written in a session that loads only its own corner,
 because a session with several corners mixes their figures (the fast model
@@ -58,6 +79,15 @@ carry the same values with the capacitance unit scaled to 1.12 PF and
 
 The abstract closes every layer from Metal1 to TopMetal1 over the whole
 outline, so the top routes over the block in TopMetal2 only.
+
+Two checks run on the views of each revision (``make check-views-base``,
+``make check-views-eco``). The first reads each hand-off SDC, one command at
+a time, into a fresh timer with the netlist, the slow parasitics and the
+kit's slow libraries. It fails on any command that errors or prints a
+warning, on any finding of ``check_setup``, and on any port budget, read
+back from the timer's paths, that differs from section 6. The second reads
+the slow timing model and fails on any arc from an input to an output that
+is not clocked (section 4).
 
 3. Pins
 =======
@@ -142,11 +172,10 @@ are bypassed.
 6. Port budgets
 ===============
 
-Every port is timed against the budget below, from the mean register clock
-arrival of section 4. The input delay is the time that the top takes before
-the block's pin, and the output delay the time that it needs after it. The
-block closes timing against these budgets, so the top must stay within
-them.
+Every port is timed against the budget below. The input delay is the time
+that the top takes before the block's pin, and the output delay the time
+that it needs after it. The block closes timing against these budgets, so
+the top must stay within them.
 
 =============== =========== =============== ================ ==================
 interface       clock       input (min,max) output (min,max) driver, load
@@ -158,6 +187,20 @@ interface       clock       input (min,max) output (min,max) driver, load
 other           ``clk``     0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
 every (shift)   ``clk``     0.0, 10.0 ns    0.0, 10.0 ns     buf_2, 10 fF
 =============== =========== =============== ================ ==================
+
+The budgets count from the mean clock arrival at the block's registers
+(section 4), not from the edge at the ``clk`` pin. Clock gates and SRAMs are
+not counted in the mean. In the hand-off constraints each budget is given
+against the clock pin of one register, the one whose arrival lies nearest
+the mean at the slow, typical and fast corners, for example::
+
+    set_input_delay 3.0000 -clock [get_clocks {clk}] -max -add_delay \
+        -reference_pin [get_pins {<register>/CLK}] [get_ports {col0_valid}]
+
+A reader that honours ``-reference_pin`` therefore times each port from
+that register's propagated clock arrival at every corner. The register is
+chosen afresh whenever the views are written, so its name differs between
+the base and the ECO revision. ``axi_clk`` has its own reference register.
 
 The driver (``sg13g2_buf_2``) and load stand in for the top while the block
 is closed. They are not part of the models.
@@ -193,17 +236,21 @@ so the top times shift mode flat, from the netlist, the parasitics and
 
 The following is not in the views:
 
-* shift-mode timing (section 9),
+* shift-mode timing in the models, which the top takes flat from the
+  netlist, the parasitics and ``warrigal_enc_shift.sdc`` (section 9),
 * timing arcs of ``test_mode`` and ``scan_en``, which functional mode holds
   constant,
 * timing arcs of the AXI bits that the register map never reads
   (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:9]``,
   ``s_axi_wdata[7:4]``, ``s_axi_wstrb[3:2]``) and of ``s_axi_bresp`` and
   ``s_axi_rresp``, which are tied to OKAY,
-* OCV derates, crosstalk and power data, which the top applies or takes
-  from the block's sign-off,
+* OCV derates in the models, crosstalk and power data, which the top
+  applies or takes from the block's sign-off,
 * the radiation monitor and any wiring to it.
 
-The constraint files are the block's own. They source the sign-off tool's
-SDC helper for the mean clock arrival and read ``::clock_tree_built``, so
-they serve flat timing of the block and are no budget file for the top.
+The hand-off constraints are those of the block's own sign-off, with the
+reference registers of the layout that they were written from. They name
+the block's inner pins, so they serve flat timing of that revision's
+netlist and parasitics only, and a top that reads the block as a model
+takes its budgets from section 6. The ports above that have no timing path
+keep their budgets in the files, but a timer reports no path for them.

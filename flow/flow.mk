@@ -126,62 +126,138 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR    := $(BUILD_DIR)/views
-VIEW_STEM    := $(VIEWS_DIR)/warrigal_enc
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# Views of each revision in $(VIEWS_DIR)/REVISION, from that revision's
+# layout and mode constraints. The ECO revision's layout comes from eco.mk.
+VIEWS_DIR      := $(BUILD_DIR)/views
+VIEW_REVISIONS := base eco
+VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES     := func shift
+STA_EXE        ?= sta
+
+view_layout_base     := $(FLOW_DIR)
+view_layout_eco      := $(BUILD_DIR)/eco
+view_sdc_base_func   := $(FUNC_SDC)
+view_sdc_base_shift  := $(SHIFT_SDC)
+view_sdc_eco_func    := constraints/func_eco.sdc
+view_sdc_eco_shift   := constraints/shift_eco.sdc
+
+# The ECO files source the base ones
+view_sdc_inputs_base := $(FUNC_SDC) $(SHIFT_SDC)
+view_sdc_inputs_eco  := $(FUNC_SDC) $(SHIFT_SDC) constraints/func_eco.sdc constraints/shift_eco.sdc
 
 # Parasitics of each corner, as the finishing stage extracts them
-parasitics_slow_1p08V_125C := $(FLOW_DIR)/final_slow.spef
-parasitics_typ_1p20V_25C   := $(FLOW_DIR)/final.spef
-parasitics_fast_1p32V_m40C := $(FLOW_DIR)/final_fast.spef
-VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(parasitics_$(corner)))
+view_spef_slow_1p08V_125C := final_slow.spef
+view_spef_typ_1p20V_25C   := final.spef
+view_spef_fast_1p32V_m40C := final_fast.spef
 
-VIEW_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).lib)
-VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).spef)
-VIEW_FILES := $(VIEW_STEM).lef $(VIEW_LIBS) $(VIEW_STEM).v $(VIEW_STEM).gds $(VIEW_SPEFS) \
-              $(VIEW_STEM)_func.sdc $(VIEW_STEM)_shift.sdc
+# Libraries that a reader of the hand-off SDC loads, slow corner
+VIEW_CHECK_LIBERTY := $(SLOW_LIBERTY)
 
-.PHONY: views
+.PHONY: views check-views check-views-bad check-handoff-sdc-bad check-model-arcs-bad
 
-views: $(VIEW_FILES)
+views: $(addprefix views-,$(VIEW_REVISIONS))
+check-views: $(addprefix check-views-,$(VIEW_REVISIONS))
 
 # Written by the finishing stage beside its database
-$(FLOW_DIR)/final.v $(VIEW_PARASITICS): $(FLOW_DIR)/final.odb ;
+$(FLOW_DIR)/final.v $(addprefix $(FLOW_DIR)/,$(view_spef_slow_1p08V_125C) $(view_spef_typ_1p20V_25C) \
+    $(view_spef_fast_1p32V_m40C)): $(FLOW_DIR)/final.odb ;
 
-$(VIEWS_DIR)/views.md5: flow/views.tcl $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/final.odb \
-                        $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(VIEW_PARASITICS) FORCE
-	$(call content_stamp,$@)
+# $(call revision_views,REVISION)
+define revision_views
+views_dir_$(1)    := $(VIEWS_DIR)/$(1)
+view_stem_$(1)    := $(VIEWS_DIR)/$(1)/warrigal_enc
+view_layout_in_$(1) := $$(addprefix $(view_layout_$(1))/,final.odb final.v final.gds \
+                       $$(foreach corner,$(VIEW_CORNERS),$$(view_spef_$$(corner))))
+view_files_$(1)   := $$(view_stem_$(1)).lef $$(view_stem_$(1)).v $$(view_stem_$(1)).gds \
+                     $$(foreach corner,$(VIEW_CORNERS),$$(view_stem_$(1))_$$(corner).lib $$(view_stem_$(1))_$$(corner).spef) \
+                     $$(foreach mode,$(VIEW_MODES),$$(view_stem_$(1))_$$(mode).sdc)
+view_env_$(1)     := FLOW_BUILD=$(view_layout_$(1)) FLOW_VIEWS=$(VIEWS_DIR)/$(1)
 
-# $(call view_session,CORNER,ABSTRACT): the timing model of one corner, and
-# the abstract where ABSTRACT names its file
-define view_session
-$(FLOW_ENV) FLOW_VIEWS=$(VIEWS_DIR) FLOW_CORNER=$(1) FLOW_SPEF=$(parasitics_$(1)) \
-    FLOW_ABSTRACT=$(2) \
-    $(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/views_$(1).log) \
-    || (rm -f $(VIEW_STEM)_$(1).lib $(2); tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1)
+.PHONY: views-$(1) check-views-$(1) check-handoff-sdc-$(1) check-model-arcs-$(1)
+
+views-$(1): $$(view_files_$(1))
+
+$(VIEWS_DIR)/$(1)/views.md5: flow/views.tcl flow/handoff_sdc.tcl $(FLOW_COMMON) \
+                             $(view_sdc_inputs_$(1)) $$(view_layout_in_$(1)) FORCE
+	$$(call content_stamp,$$@)
+
+# Timing model of each corner, one corner a session, and the abstract with
+# the slow one
+$$(view_stem_$(1)).lef $$(view_stem_$(1))_slow_1p08V_125C.lib &: $(VIEWS_DIR)/$(1)/views.md5
+	$$(call view_session,$(1),slow_1p08V_125C,$$(view_stem_$(1)).lef)
+
+$$(view_stem_$(1))_typ_1p20V_25C.lib $$(view_stem_$(1))_fast_1p32V_m40C.lib: \
+$$(view_stem_$(1))_%.lib: $(VIEWS_DIR)/$(1)/views.md5
+	$$(call view_session,$(1),$$*,)
+
+# Constraints of each mode, written from the timer after the tree
+$$(foreach mode,$(VIEW_MODES),$$(view_stem_$(1))_$$(mode).sdc): \
+$$(view_stem_$(1))_%.sdc: $(VIEWS_DIR)/$(1)/views.md5
+	$$(view_env_$(1)) FLOW_SDC=$$(view_sdc_$(1)_$$*) FLOW_MODE=$$* FLOW_HANDOFF_SDC=$$@ \
+	    $$(call layout_stage,flow/handoff_sdc.tcl,$(VIEWS_DIR)/$(1)/handoff_$$*.log) \
+	    || (rm -f $$@; tail -20 $(VIEWS_DIR)/$(1)/handoff_$$*.log; exit 1)
+
+# Copies of the netlist, layout and parasitics
+$$(view_stem_$(1)).v: $(VIEWS_DIR)/$(1)/views.md5
+	cp $(view_layout_$(1))/final.v $$@
+
+$$(view_stem_$(1)).gds: $(VIEWS_DIR)/$(1)/views.md5
+	cp $(view_layout_$(1))/final.gds $$@
+
+$$(foreach corner,$(VIEW_CORNERS),$$(view_stem_$(1))_$$(corner).spef): \
+$$(view_stem_$(1))_%.spef: $(VIEWS_DIR)/$(1)/views.md5
+	cp $(view_layout_$(1))/$$(view_spef_$$*) $$@
+
+# Checks of the written views
+check-views-$(1): check-handoff-sdc-$(1) check-model-arcs-$(1)
+
+check-handoff-sdc-$(1): $$(foreach mode,$(VIEW_MODES),$$(view_stem_$(1))_$$(mode).sdc) \
+                        $$(view_stem_$(1)).v $$(view_stem_$(1))_slow_1p08V_125C.spef
+	@status=0; \
+	$$(foreach mode,$(VIEW_MODES),$$(call handoff_sdc_check,$$(view_stem_$(1))_$$(mode).sdc,$$(mode),$(1),$(VIEWS_DIR)/$(1)/check_handoff_sdc_$$(mode).log) || status=1;) \
+	exit $$$$status
+
+check-model-arcs-$(1): $$(view_stem_$(1))_slow_1p08V_125C.lib
+	$(PYTHON_EXE) scripts/check_model_arcs.py $$< > $(VIEWS_DIR)/$(1)/check_model_arcs.log 2>&1; \
+	    status=$$$$?; grep -E '^(FAIL|CHECK MODEL ARCS)' $(VIEWS_DIR)/$(1)/check_model_arcs.log; exit $$$$status
 endef
 
-$(VIEW_STEM).lef $(VIEW_STEM)_slow_1p08V_125C.lib &: $(VIEWS_DIR)/views.md5
-	$(call view_session,slow_1p08V_125C,$(VIEW_STEM).lef)
+# $(call view_session,REVISION,CORNER,ABSTRACT): the timing model of one
+# corner, and the abstract where ABSTRACT names its file
+define view_session
+$(view_env_$(1)) FLOW_SDC=$(view_sdc_$(1)_func) FLOW_CORNER=$(2) FLOW_SPEF=$(view_layout_$(1))/$(view_spef_$(2)) \
+    FLOW_ABSTRACT=$(3) \
+    $(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/$(1)/views_$(2).log) \
+    || (rm -f $(view_stem_$(1))_$(2).lib $(3); tail -20 $(VIEWS_DIR)/$(1)/views_$(2).log; exit 1)
+endef
 
-$(VIEW_STEM)_typ_1p20V_25C.lib $(VIEW_STEM)_fast_1p32V_m40C.lib: $(VIEW_STEM)_%.lib: $(VIEWS_DIR)/views.md5
-	$(call view_session,$*,)
+# $(call handoff_sdc_check,SDC,MODE,REVISION,LOG): the SDC read into a fresh
+# timer with only the views and the kit's libraries
+define handoff_sdc_check
+CHECK_SDC=$(1) CHECK_MODE=$(2) CHECK_NETLIST=$(view_stem_$(3)).v \
+CHECK_SPEF=$(view_stem_$(3))_slow_1p08V_125C.spef CHECK_LIBERTY="$(VIEW_CHECK_LIBERTY)" \
+    $(STA_EXE) -no_init -exit scripts/check_handoff_sdc.tcl > $(4) 2>&1; \
+    result=$$?; grep -E '^(FAIL|CHECK HANDOFF SDC)' $(4) | head -20; [ $$result -eq 0 ]
+endef
 
-# Copies of the netlist, layout, parasitics and constraints
-$(VIEW_STEM).v: $(VIEWS_DIR)/views.md5
-	cp $(FLOW_DIR)/final.v $@
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_views,$(revision))))
 
-$(VIEW_STEM).gds: $(VIEWS_DIR)/views.md5
-	cp $(FLOW_DIR)/final.gds $@
+# Bad inputs: the base functional SDC with the frame_valid output budget cut
+# to 3.2 ns, and a model with a combinational arc from a valid to a ready;
+# both checks must fail
+check-handoff-sdc-bad: $(view_stem_base)_func.sdc $(view_stem_base).v $(view_stem_base)_slow_1p08V_125C.spef
+	$(PYTHON_EXE) tests/cases/make_handoff_sdc_bad.py $< $(VIEWS_DIR)/base/handoff_bad.sdc
+	@$(call handoff_sdc_check,$(VIEWS_DIR)/base/handoff_bad.sdc,func,base,$(VIEWS_DIR)/base/check_handoff_sdc_bad.log); \
+	    if [ $$? -eq 0 ]; then echo "check-handoff-sdc passed a bad input"; exit 1; fi
 
-$(VIEW_SPEFS): $(VIEW_STEM)_%.spef: $(VIEWS_DIR)/views.md5
-	cp $(parasitics_$*) $@
+check-model-arcs-bad:
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON_EXE) scripts/check_model_arcs.py tests/cases/model_combinational_ready.lib \
+	    > $(VIEWS_DIR)/check_model_arcs_bad.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|CHECK MODEL ARCS)' $(VIEWS_DIR)/check_model_arcs_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check-model-arcs passed a bad input"; exit 1; fi
 
-$(VIEW_STEM)_func.sdc: $(VIEWS_DIR)/views.md5
-	cp $(FUNC_SDC) $@
-
-$(VIEW_STEM)_shift.sdc: $(VIEWS_DIR)/views.md5
-	cp $(SHIFT_SDC) $@
+check-views-bad: check-handoff-sdc-bad check-model-arcs-bad
 
 # ----------------------------------------------------------------------------
 # Checks
