@@ -79,16 +79,91 @@ One piece per lane in each merger cycle        When only one or two lanes remain
 Event boundary in the record rate              Events of 100 one-hit records per lane reach 99% of the record
                                                rate (``test=workload``), because each event close costs the
                                                write side one cycle.
-Lane registers on both sides of a macro row    Placement puts part of a lane's read registers in the top band
-                                               and part in the bottom band, so about 900 nets cross each row
-                                               against about 220 planned. The layout closes, but the detours
-                                               raise clock skew from 0.12 to 0.30 ns (run 03).
+Lane registers on both sides of a macro row    Placement keeps lanes 0 and 2's read registers at their SRAM
+                                               pins, but puts about half of lanes 1 and 3's, and their first
+                                               encoder stage, below row B with the packers, so 880 nets cross
+                                               row A and 717 cross row B against about 660 planned. Fences at
+                                               the pins made every routed figure worse (run 05). The layout
+                                               closes with a skew of 0.33 ns.
 Mutants that change no port                    Three survivors only hold a lane's clock gate open longer
                                                (``lane_busy`` and the gate enable), and no port shows them.
-                                               One writes a lane's open-event truncation flag into its table
+                                               The sign-off bench may not look inside the design, so the own
+                                               check ``make check-gating`` counts gated clock edges while a
+                                               lane is disabled and empty and catches all three. One survivor
+                                               writes a lane's open-event truncation flag into its table
                                                place in every cycle. That place is free, released, or holds
                                                the oldest entry of a full table, which is never a truncated
                                                one because nothing closes behind a truncated entry. This was
                                                reasoned and checked over every bench run, but a proof did not
                                                finish. The mutant bars are met.
 ============================================== ===============================================================
+
+3. Layout review
+================
+
+The base revision of run 04 was read again as a chip integrator reads a
+hand-off: constraints, floorplan, flow, run records, layout picture and
+integration notes. The next table gives each finding with its failing
+case, its severity, the fix and the test or run that covers it.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix                                          covered by
+===== ======== ============================================ ============================================ ===============================
+L-1   low      The locked limits now hold the outline fixed The locked file is copied as it is, and      lock and goals checks,
+               at RTL freeze as a goal (die area at most    ``die_area_um2`` is met at 2,376,500 um2.    run 08
+               2,376,600 um2), and the lock check fails on
+               an older copy.
+L-2   high     ``awready`` and ``wready`` were              Every AXI output comes from a register. A    ``test=axi``, ``test=resets``;
+               ``awvalid & wvalid & ~bvalid``. A bridge     write is taken one ``axi_clk`` cycle after   ``make check-views`` reads the
+               that is legal on its own can close a loop    both valids are seen, and ``arready`` is     slow model for arcs from an
+               through the block, and the arc spends part   the inverse of ``rvalid`` from the first     input to an output (none)
+               of the 15 ns that the 6.0 ns budgets leave.  edge after reset.
+L-3   medium   Read registers away from their SRAMs: about  Fences at the SRAM data pins, found by       run 05
+               900 nets cross each macro row, the detours   query, were built. They held every read
+               cause the repairs after routing and raise    register at its pins but made crossings,
+               skew, and they threaten the 0.8 ns limit of  skew, repairs and nets over 0.8 ns worse,
+               the production revision.                     so the layout without them is kept.
+L-4   medium   The hand-off SDC sourced the sign-off        Each mode's SDC is written by the timer      ``make check-views``, which
+               tool's helper and read a flow variable, so   from the final database with every value     fails on a budget changed in
+               no other SDC reader could load it.           as a number, and budgets count from one      ``tests/cases/``
+                                                            register's clock pin.
+L-5   low      Three mutants that hold a lane clock gate    A probe testbench counts gated edges while   ``make check-gating``, which
+               open survive, since nothing checks when the  a lane is disabled and empty, in a step      fails on a copy of the RTL
+               gate is open.                                that disables a lane, drains it and holds    with one gate held open
+                                                            it idle. The sign-off bench may not look
+                                                            inside the design, so this is an own check.
+L-6   low      The floorplan, clock-tree, hold-cell and     These checks run in the layout tool, and     ``make own-checks``,
+               keep-out checks ran in the open tool, which  only the pictures stay with the open tool.   ``make check-clock-tree``
+               the tools rules keep for steps the layout
+               tool fails at.
+===== ======== ============================================ ============================================ ===============================
+
+4. Production ECO
+=================
+
+The next table lists the risks of the production ECO that were found by
+reasoning, with their cover.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix or reason for none                       covered by
+===== ======== ============================================ ============================================ ===============================
+E-1   high     A net across a macro row is buffered on the  From the second round, a net still over the  runs 07 and 09
+               straight line over the macros, while the     limit gets a buffer at the mouth of the
+               router takes it through a channel, so it is  nearest channel of the planned width. The
+               still over 0.8 ns after routing.             stage fails if a net is left over.
+E-2   high     Resizing a cell shifts an unlocked flop by   Flops, macros and clock cells stay locked    ``make check-eco-changes``,
+               one site, and the frozen design moves.       through every round.                         run 09
+E-3   medium   The configuration cannot state 60 ps or      Timing and the electrical check take both    ``make check-eco-limits``,
+               0.8 ns, because the locked limits set 40 ps  from the production constraints, and an own  which fails on constraints
+               and 1.2 ns, so a loosened production         check reads both back from the timer and     with the base's margins
+               constraint file would pass sign-off.         every signal net in each mode and corner.
+E-4   medium   Buffer chains on channel detours cost setup  Setup repair runs where a scene goes         runs 07 and 09, sign-off
+               (run 07 lost 0.3 ns in its first round).     negative, and the slack is read after
+                                                            every round.
+E-5   low      A channel buffer ahead of a frozen flop's    The flop's mark is lifted for the insertion  ``make check-eco-changes``,
+               pin needs the flop's do-not-touch mark       alone. The flop itself is unchanged.         frozen logic check
+               lifted.
+E-6   low      The router can move clock wires, and the     The clock-tree check runs on the ECO layout  ``make check-clock-tree-eco``
+               frozen clock-tree check compares cells,      with the production constraints.
+               places and sinks, not wires.
+===== ======== ============================================ ============================================ ===============================

@@ -130,9 +130,19 @@ grid adds to these.
 =========
 
 ``clk`` has a period of 7.5 ns. Port budgets count from the mean clock
-arrival at the block's registers, which the sign-off run reads 1.68 ns
-(slow), 1.05 ns (typical) and 0.70 ns (fast) after the ``clk`` pin. A top that balances its own registers against the
-block's must therefore reach the ``clk`` pin that much earlier.
+arrival at the block's registers. The next table gives that arrival after
+the ``clk`` pin, as the hand-off constraints of each revision were written
+(``make views``, run 10). A top that balances its own registers against the
+block's must reach the ``clk`` pin that much earlier.
+
+=========== ========== ========== ========== ==========
+clock       revision   slow       typical    fast
+=========== ========== ========== ========== ==========
+``clk``     base       1.628 ns   1.022 ns   0.678 ns
+``clk``     production 1.625 ns   1.021 ns   0.677 ns
+``axi_clk`` base       1.655 ns   1.042 ns   0.693 ns
+``axi_clk`` production 1.649 ns   1.038 ns   0.690 ns
+=========== ========== ========== ========== ==========
 
 ``axi_clk`` is made inside the block by a clock gate on ``clk`` whose
 enable is ``axi_clk_en``. The chip clock unit drives ``axi_clk_en`` high in
