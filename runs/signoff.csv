@@ -14,3 +14,18 @@ warrigal_enc,setup_slack_ns,0.49142
 warrigal_enc,synth_cells,37965
 warrigal_enc,timed_endpoints,33988
 warrigal_enc,wire_length_um,3.34864e+06
+warrigal_enc_eco,bench_link_rate_pct,100
+warrigal_enc_eco,bench_read_to_frame_cycles,7
+warrigal_enc_eco,bench_record_rate_pct,101
+warrigal_enc_eco,cell_area_um2,807452
+warrigal_enc_eco,core_area_um2,2.29855e+06
+warrigal_enc_eco,die_area_um2,2.3765e+06
+warrigal_enc_eco,excepted_endpoints,0
+warrigal_enc_eco,exceptions,4
+warrigal_enc_eco,hold_slack_ns,0.045341
+warrigal_enc_eco,period_ns,7.5
+warrigal_enc_eco,power_mw,80.7093
+warrigal_enc_eco,setup_slack_ns,0.496764
+warrigal_enc_eco,synth_cells,37965
+warrigal_enc_eco,timed_endpoints,33988
+warrigal_enc_eco,wire_length_um,3.33599e+06
