@@ -36,8 +36,8 @@ ci: test check-gating place check-floorplan equivalence early
 # ----------------------------------------------------------------------------
 
 # Every level from the RTL to GDS, the sign-off command, then the own checks
-# that it does not make, for the base revision and then its production ECO;
-# the first failure sets the exit status
+# that it does not make, for the base revision and then its production ECO,
+# and last the hand-off views of both; any failure sets the exit status
 own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 signoff: gds finish eco
@@ -45,6 +45,7 @@ signoff: gds finish eco
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) -k own-checks check-clock-tree || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k check-views || status=1; \
 	exit $$status
 
 clean:
