@@ -54,6 +54,28 @@ base       ``build/flow/final.*`` ``constraints/func.sdc``, ``constraints/shift.
 ECO        ``build/eco/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
 ========== ====================== ===================================================
 
+The two revisions have the same outline, pins, macros, flops and clock
+tree. The next table gives what differs, from the sign-off runs of each
+(runs 08 and 09).
+
+============================= ================== ==================
+item                          base revision      production revision
+============================= ================== ==================
+hold uncertainty              40 ps              60 ps
+max transition, core nets     1.2 ns             0.8 ns
+worst net transition, slow    1.063 ns           0.726 ns
+setup slack, slow             +0.491 ns          +0.497 ns
+hold slack, fast              +0.039 ns          +0.045 ns
+cells (fillers left out)      47,671             47,807
+cells added, resized, moved   n/a                136, 135, 1
+============================= ================== ==================
+
+Every figure of these notes comes from the block's extracted layout with
+the kit's Liberty views of the SRAMs at each corner, none from an abstract
+or a typical-only view. The kit's fast SRAM view is characterized at
+-55 C, while the fast cell library is at -40 C, so fast-corner figures of
+paths into and out of the SRAMs are estimates.
+
 The hand-off constraints are written by the timer from the final database
 after the clock tree, one file for each mode. They hold the clocks, the
 generated ``axi_clk``, case analysis, derates, limits, port drivers and

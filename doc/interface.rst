@@ -14,38 +14,38 @@ Every port is synchronous to ``clk`` or ``axi_clk``, as the table gives.
 specification, section 2.1), so an AXI bridge outside uses ``clk`` with the
 same ``axi_clk_en`` as its phase.
 
-=================== ===== ===== =========== =====================================
-port                dir   width clock       function
-=================== ===== ===== =========== =====================================
-``clk``             in    1                 core clock, 7.5 ns
-``axi_clk_en``      in    1     ``clk``     high in one ``clk`` cycle of two
-``rst_n``           in    1     ``clk``     core reset, active low
-``s_axi_aresetn``   in    1     ``axi_clk`` AXI reset, active low
-``col<N>_valid``    in    1     ``clk``     record valid, N = 0 to 7
-``col<N>_ready``    out   1     ``clk``     record accepted, registered
-``col<N>_data``     in    100   ``clk``     region record
-``rdo_valid``       in    1     ``clk``     readout request
-``rdo_tag``         in    6     ``clk``     trigger tag to release
-``frame_valid``     out   1     ``clk``     frame valid, registered
-``frame_ready``     in    1     ``clk``     link accepts the frame
-``frame_data``      out   64    ``clk``     frame, first stream bit in bit 0
-``frame_type``      out   2     ``clk``     0 header, 1 data, 2 last data,
-                                            3 empty header
-``s_axi_aw*``       in/out      ``axi_clk`` write address: valid, ready,
-                                            ``awaddr[7:0]``
-``s_axi_w*``        in/out      ``axi_clk`` write data: valid, ready,
-                                            ``wdata[31:0]``, ``wstrb[3:0]``
-``s_axi_b*``        in/out      ``axi_clk`` write response: valid, ready,
-                                            ``bresp[1:0]``
-``s_axi_ar*``       in/out      ``axi_clk`` read address: valid, ready,
-                                            ``araddr[7:0]``
-``s_axi_r*``        in/out      ``axi_clk`` read data: valid, ready,
-                                            ``rdata[31:0]``, ``rresp[1:0]``
-``test_mode``       in    1                 scan test mode, static
-``scan_en``         in    1     ``clk``     scan shift enable
-``scan_in``         in    6     ``clk``     scan chain inputs
-``scan_out``        out   6     ``clk``     scan chain outputs
-=================== ===== ===== =========== =====================================
+=================== ====== ===== =========== =====================================
+port                dir    width clock       function
+=================== ====== ===== =========== =====================================
+``clk``             in     1                 core clock, 7.5 ns
+``axi_clk_en``      in     1     ``clk``     high in one ``clk`` cycle of two
+``rst_n``           in     1     ``clk``     core reset, active low
+``s_axi_aresetn``   in     1     ``axi_clk`` AXI reset, active low
+``col<N>_valid``    in     1     ``clk``     record valid, N = 0 to 7
+``col<N>_ready``    out    1     ``clk``     record accepted, registered
+``col<N>_data``     in     100   ``clk``     region record
+``rdo_valid``       in     1     ``clk``     readout request
+``rdo_tag``         in     6     ``clk``     trigger tag to release
+``frame_valid``     out    1     ``clk``     frame valid, registered
+``frame_ready``     in     1     ``clk``     link accepts the frame
+``frame_data``      out    64    ``clk``     frame, first stream bit in bit 0
+``frame_type``      out    2     ``clk``     0 header, 1 data, 2 last data,
+                                             3 empty header
+``s_axi_aw*``       in/out       ``axi_clk`` write address: valid, ready,
+                                             ``awaddr[7:0]``
+``s_axi_w*``        in/out       ``axi_clk`` write data: valid, ready,
+                                             ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_b*``        in/out       ``axi_clk`` write response: valid, ready,
+                                             ``bresp[1:0]``
+``s_axi_ar*``       in/out       ``axi_clk`` read address: valid, ready,
+                                             ``araddr[7:0]``
+``s_axi_r*``        in/out       ``axi_clk`` read data: valid, ready,
+                                             ``rdata[31:0]``, ``rresp[1:0]``
+``test_mode``       in     1                 scan test mode, static
+``scan_en``         in     1     ``clk``     scan shift enable
+``scan_in``         in     6     ``clk``     scan chain inputs
+``scan_out``        out    6     ``clk``     scan chain outputs
+=================== ====== ===== =========== =====================================
 
 Column port ``N`` belongs to lane ``N / 2``. The record format is given in
 the Warrigal-ENC specification, section 3.1.
@@ -147,8 +147,8 @@ AXI write and read to one register in the same  the read returns the value befor
 ``axi_clk`` cycle
 counter increment and its clear in the same     the counter is zero afterwards
 ``clk`` cycle
-write to ``CONTROL.LANE_EN`` while a lane is in the lane keeps its old enable up to the end of the
-an event                                        event and samples the new one at the next event
+write to ``CONTROL.LANE_EN`` while a lane is    the lane keeps its old enable up to the end of the
+in an event                                     event and samples the new one at the next event
 write to ``CONTROL.FORCE_RAW`` while records    each record uses the value at its encoder stage 1;
 are in the encoder                              the order of records is kept
 readout request and a discard of the same head  the request decides: a release or discard acts once,
@@ -159,6 +159,6 @@ readout request in the same cycle as the        the request is ignored and not c
 internal core reset
 two column ports of a lane with equal region    the even port's record goes first
 addresses
-two events released back to back               the second header follows the first event's last
+two events released back to back                the second header follows the first event's last
                                                 frame with no frame between
 =============================================== =====================================================

@@ -112,12 +112,12 @@ after it releases are queued as usual (section 5.2).
 2.4 Modes
 ---------
 
-=========== ============ ========== ================================================
+=========== ============= =========== ================================================
 mode        ``test_mode`` ``scan_en`` clocks
-=========== ============ ========== ================================================
-``func``    0            0          ``clk`` 7.5 ns, ``axi_clk`` 15 ns
-``shift``   1            1          ``clk`` 50 ns (20 MHz), no ``axi_clk``
-=========== ============ ========== ================================================
+=========== ============= =========== ================================================
+``func``    0             0           ``clk`` 7.5 ns, ``axi_clk`` 15 ns
+``shift``   1             1           ``clk`` 50 ns (20 MHz), no ``axi_clk``
+=========== ============= =========== ================================================
 
 In ``shift`` every clock gate is open through its test enable and all
 flip-flops shift on ``clk``. The six scan chains run from ``scan_in[k]`` to
@@ -524,16 +524,16 @@ transition is 1.2 ns on core nets (0.8 ns in the production revision) and
 
 The port budgets count from the mean clock arrival at the registers.
 
-=============== ========== =============== ================ ==================
-interface       clock      input (min,max) output (min,max) driver, load
-=============== ========== =============== ================ ==================
-``col*``        ``clk``    0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
-``rdo_*``       ``clk``    0.0, 3.75 ns                     buf_2, 10 fF
-``frame_*``     ``clk``    0.0, 3.4 ns     0.0, 3.4 ns      buf_2, 20 fF
-``s_axi_*``     ``axi_clk`` 0.0, 6.0 ns    0.0, 6.0 ns      buf_2, 10 fF
-other           ``clk``    0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
-every (shift)   ``clk``    0.0, 10.0 ns    0.0, 10.0 ns     buf_2, 10 fF
-=============== ========== =============== ================ ==================
+=============== =========== =============== ================ ==================
+interface       clock       input (min,max) output (min,max) driver, load
+=============== =========== =============== ================ ==================
+``col*``        ``clk``     0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
+``rdo_*``       ``clk``     0.0, 3.75 ns                     buf_2, 10 fF
+``frame_*``     ``clk``     0.0, 3.4 ns     0.0, 3.4 ns      buf_2, 20 fF
+``s_axi_*``     ``axi_clk`` 0.0, 6.0 ns     0.0, 6.0 ns      buf_2, 10 fF
+other           ``clk``     0.0, 3.0 ns     0.0, 3.0 ns      buf_2, 10 fF
+every (shift)   ``clk``     0.0, 10.0 ns    0.0, 10.0 ns     buf_2, 10 fF
+=============== =========== =============== ================ ==================
 
 The SRAM read path binds the period. Clock to read data is 5.13 to 5.46 ns at
 the slow corner, so read data goes straight into the read register at the
@@ -578,6 +578,13 @@ then on an RTL change needs a reason from a report, a review or a failing
 test, and coverage runs at every landing. The testbench reached 99.7% of
 lines and 98.7% of branches before the freeze, against the bar of 90%.
 
+One change was made after the freeze. The layout review found that
+``s_axi_awready`` and ``s_axi_wready`` were combinational from the write
+valids, which the AXI handshake rules forbid (review table, section 3,
+L-2). All AXI readies are now registers, as the interface specification,
+section 2, states. Coverage after the change is 99.7% of lines and 98.3%
+of branches (run 08).
+
 13. Production revision
 =======================
 
@@ -619,21 +626,23 @@ other library cell, and every cell that the base flow bars, is barred.
 Pin swaps, cloned gates, rebuilt logic and moves of unchanged cells are
 switched off.
 
-Each round repairs slew and load against 0.8 ns with 10% of each limit in
-hand, then hold with a margin of 30 ps at the 60 ps uncertainty, and setup
-where a scene misses it. Only the cells that the round added or resized
-are legalized, with every other cell locked. The wiring of every net whose
-pins changed or moved is removed, and those nets are routed again by the
-incremental global router and the detailed router. Antenna faults on them
-get diodes, for up to three passes. The layout is then extracted at both
-corners and timed again. A net that is still over the limit after routing
-and crosses a macro row gets a buffer at the channel nearest its pins in
-the next round, because the repair places buffers on the straight line over
-the macros while the router takes the net through a channel. The channels
-hold no rows, so the buffer is legalized at the channel's mouth. The stage
-runs up to five rounds and fails if any limit, router marker or antenna
-fault is left, or if the change budget is exceeded. Fillers are placed
-last.
+Flops, macros and clock cells are locked for the whole stage, so that no
+resize of a neighbour can shift them. Each round repairs slew and load
+against 0.8 ns with 10% of each limit in hand, then hold with a margin of 30
+ps at the 60 ps uncertainty, and setup where a scene misses it. Only the
+cells that the round added or resized are legalized, with every other cell
+locked. The wiring of every net whose pins changed or moved is removed, and
+those nets are routed again by the incremental global router and the
+detailed router. Antenna faults on them get diodes, for up to three passes.
+The layout is then extracted at both corners and timed again. A net that is
+still over the limit after routing and crosses a macro row gets a buffer at
+the channel nearest its pins in the next round, because the repair places
+buffers on the straight line over the macros while the router takes the net
+through a channel. The channels hold no rows, so the buffer is legalized at
+the channel's mouth. Only gaps of the planned channel width count, and the
+narrow gap between a macro and the core's side does not. The stage runs up
+to five rounds and fails if any limit, router marker or antenna fault is
+left, or if the change budget is exceeded. Fillers are placed last.
 
 13.3 Change budget
 ------------------
@@ -643,7 +652,8 @@ down. Every instance counts except filler cells: logic, flops, tie cells,
 repair buffers, antenna diodes, the clock tree and the macros. Fillers are
 left out on both sides, because each ECO round removes and places them
 again and their number follows the free row area. The kit has no tap
-cells. The rebuilt base has 47,679 counted cells, so the budget is 1,907 (run 09).
+cells. The rebuilt base has 47,679 counted cells, so the budget is 1,907
+(run 09).
 
 A cell of the ECO layout is compared with the base's cell of the same name.
 It is added if the base has no such cell, resized if its master differs,

@@ -20,9 +20,26 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                                                                               reductions, LEF via resistance
 04  fc83a58  placement        +1.148  0     -0.648  n/a      n/a   773,582    placed slack within 5% of the period
 04  fc83a58  final, sign-off  +0.862  0     +0.052  0        0     801,979    base revision signed off
+05  cc7e10b  final            +0.441  0     +0.023  0        0     805,581    read-register fences built, left off:
+                                                                              more crossings, skew, repairs and slew
+06  bed070a  base, production +0.815  0     +0.038  n/a      n/a   801,979    hold meets 60 ps, 152 nets over 0.8 ns
+07  bed070a  ECO              +0.502  0     +0.032  0        0     n/a        channel buffers, hold repair only
+                                                                              under the margin
+08  23d9731  placement        +1.119  0     -0.623  n/a      n/a   769,623    placed slack within 5% of the period
+08  23d9731  final, sign-off  +0.491  0     +0.039  0        0     805,581    rebuilt base signed off
+09  25c1032  ECO, sign-off    +0.497  0     +0.045  0        0     807,452    frozen cells locked, no sliver
+                                                                              channels; production signed off
+10  f7333c5  base, release    +0.491  0     +0.039  0        0     805,581    base release bars met
+10  f61ad21  ECO, release     +0.497  0     +0.045  0        0     807,452    production release bars met
+10  a57de2a  make signoff     +0.491  0     +0.039  0        0     805,581    clean checkout rebuilds both
+                              +0.497        +0.045                 807,452    revisions: release 1.0
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
 of four frames. Run 03 is read from the sign-off command's timing and
-layout groups, and run 04 from its whole run. Hold at placement is taken with
-ideal clocks.
+layout groups, and runs 04, 08, 09 and 10 from its whole runs. Run 05 and the
+ECO rounds are read from the flow's own timer, run 07 from the command's
+timing groups, and hold at placement is taken with ideal clocks. Runs 06
+and 07 worked on the base of run 04, before the AXI readies became
+registers. From run 07 on, hold of the production revision is at 60 ps of
+uncertainty. The figures of runs 08 to 10 are also in ``signoff.csv``.

@@ -9,64 +9,79 @@ eight SRAM macros, as one hardened block named `warrigal_enc`.
 
 ![Final layout](doc/layout.png)
 
-The picture is the routed layout with the TopMetal1 straps left out. It is
-made by `flow/final_image.tcl` and reduced to 900 pixels wide.
+The picture is the routed layout of the production revision with the
+TopMetal1 straps left out. It is made by `flow/final_image.tcl` and reduced
+to 900 pixels wide.
 
 ## Targets and results
 
-The next table holds the targets of the specification against the measured
-results. Every figure names the run that gave it. The runs are listed in
-`runs/README.rst`.
+Two revisions are delivered. The base revision goes to the engineering run.
+The production revision is made from the routed base by an ECO, to the
+hold uncertainty of 60 ps and the transition limit of 0.8 ns that the
+radiation qualification sets, and changes no function. The next table holds
+the targets of the specification against the measured results. Base figures
+are from run 08 (layout of commit 23d9731) and production figures from run
+09 (layout of commit 25c1032). The runs are listed in `runs/README.rst`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock period | 7.5 ns | met, setup slack +0.862 ns (slow corner) | R04 |
-| placed setup slack | >= -0.375 ns | +1.148 ns, TNS 0 (slow corner) | R04, placement |
-| hold, 40 ps uncertainty | slack >= 0 | +0.052 ns (fast corner) | R04 |
-| max transition, core nets | 1.2 ns | no violation (electrical check) | R04 |
-| clock-path transition | 0.6 ns | 0.273 ns worst tree pin (slow) | R04, own check |
-| clock skew | <= 0.6 ns | 0.252 ns (slow), 0.184 ns (fast) | R04, own check |
-| static IR drop per rail | <= 3% | 0.24% VDD, 0.13% VSS | R04 |
-| hold cells | < 8% of cell area | 0.20% | R04, own check |
-| record rate | 100% | 101% | R04, bench `test=workload` |
-| link rate | 100% | 100% | R04, bench `test=workload` |
-| read-to-frame latency | <= 8 cycles | 7 cycles | R04, bench `test=workload` |
-| utilization at the floorplan | 52% | 51.95% | R04 |
-| outline | about 3:1 | die 2664.00 x 892.08 um, core 3.04:1 | R04 |
-| keep-out | no cells, no Metal1-4 | empty | R04, own check |
-| scan | 6 chains | 6 chains of 1183 to 1184 flops, flushed | R04, own check |
-| cells | 66,000 ceiling | 37,809 synthesized, 47,009 placed | R04 |
-| coverage | 90% lines and branches | passed | R04 |
-| mutants | 26 of 30, 14 of 20 control | passed | R04 |
+| target | base limit | base | production limit | production | source |
+|---|---|---|---|---|---|
+| clock period, setup at 225 ps | 7.5 ns | +0.491 ns | 7.5 ns | +0.497 ns | sign-off, slow corner |
+| hold | 40 ps uncertainty | +0.039 ns | 60 ps uncertainty | +0.045 ns | sign-off, fast corner |
+| max transition, core nets | 1.2 ns | 1.063 ns worst | 0.8 ns | 0.726 ns worst | sign-off; `make check-eco-limits` |
+| clock-path transition | 0.6 ns | 0.281 ns | 0.6 ns | 0.279 ns | `make check-clock-tree(-eco)` |
+| clock skew | 0.6 ns | 0.331 ns (slow), 0.209 ns (fast) | 0.6 ns | 0.346 ns (slow), 0.217 ns (fast) | same |
+| hold cells | < 8% of cell area | 1.12% | < 8% | 1.11% | `make check-hold-buffers` |
+| cells changed by the ECO | n/a | n/a | 1,907 (4%) | 272 | `make check-eco-changes` |
+| static IR drop per rail | 3% | 0.21% VDD, 0.11% VSS | 3% | 0.22% VDD, 0.11% VSS | sign-off |
+| power, workload run | none | 80.7 mW | none | 80.7 mW | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
+| record rate | 100% | 101% | 100% | 101% | bench `test=workload` |
+| link rate | 100% | 100% | 100% | 100% | bench `test=workload` |
+| read-to-frame latency | 8 cycles | 7 cycles | 8 cycles | 7 cycles | bench `test=workload` |
+| placed setup slack | >= -0.375 ns | +1.119 ns | n/a | n/a | `make place` |
+| outline | about 3:1 | die 2664.00 x 892.08 um | frozen | unchanged | sign-off goals |
+| utilization at the floorplan | 52% | 52.04% | n/a | n/a | `make check-floorplan` |
+| keep-out | no cells, no Metal1-4 | empty | same | empty | `make check-keepout` |
+| scan | 6 chains | 6 chains, flushed | same | 6 chains, flushed | `make check-scan-flush` |
+| cells | 66,000 ceiling | 37,965 synthesized, 47,671 final | same | 47,807 final | sign-off |
+| coverage | 90% lines, branches | 99.69%, 98.34% | same | same RTL | sign-off |
+| mutants | 85% all, 70% control | 93.3%, 90.0% | same | same RTL | sign-off |
+| equivalence with the RTL | proved | proved | proved | proved | sign-off; `make equivalence-eco` |
 
-Run R04 is the whole sign-off run recorded in `runs/signoff.csv`, on the
-layout that `make signoff` built from commit fc83a58. Power on the workload
-run is 82.0 mW. The record rate counts records accepted at the ports, which
-the two port slots of a lane let run slightly ahead of the write rate at the
-start of the window, so it can read above 100%.
+The record rate counts records accepted at the ports, which the two port
+slots of a lane let run slightly ahead of the write rate at the start of
+the window, so it can read above 100%. The static IR drop is read with
+ideal supplies on every TopMetal1 pin of the block. The chip top adds its
+own drop, and the 3% limit is shared between the levels.
 
 ## Status
 
-The base revision is closed. The whole sign-off run R04 gave SIGNOFF PASS, and
-the own checks that the command does not make (scan flush of the routed
-netlist, four-state check, hold cell area, utilization and keep-out,
-TopMetal2 spacing, clock-tree slew and skew) pass on the final layout. The
-RTL is frozen, and the outline with it (specification, section 12).
+Both revisions are signed off. The whole sign-off runs 08 (base) and 09
+(production) gave SIGNOFF PASS, and the release runs of run 10
+(`signoff run --release`) passed on both configurations. The own checks
+that the command does not make pass on both layouts: scan flush, four-state
+check, hold cell area, utilization and keep-out, TopMetal2 spacing,
+clock-tree slew and skew, the lane clock-gate rule, and for the production
+revision the change count, the production limits and the proof of its
+netlist against the unchanged RTL. The hand-off views of both revisions
+and their checks are built by `make views` and `make check-views`.
 
-Open work:
+Release 1.0 is commit a57de2a. `make signoff` from a clean checkout of that
+commit rebuilt both revisions and gave the figures above (run 10). Later
+commits change documents and run records only.
 
-- The production revision (hold uncertainty 60 ps, transition limit 0.8 ns)
-  is not built. Its ECO stage, configuration and sign-off are to come.
-- The hand-off views of the base revision come from `make views`
-  (`doc/integration.rst`). They are built from the flow's own extraction,
-  whose clock-to-output reads 6 to 19 ps later on the hold side than the
-  sign-off command's, so a top timed with them sees hold slightly better.
-- The known limits of the design are listed in the review table
-  (`doc/design_review.rst`, section 2).
+The sign-off configuration of the production revision includes the locked
+limits, which state 40 ps and 1.2 ns, and cannot restate or tighten them.
+Timing and the electrical check take 60 ps and 0.8 ns from the production
+constraints, and `make check-eco-limits` reads both margins back from the
+timer and holds every signal net to 0.8 ns in each mode and corner.
 
-The static IR drop is read with ideal supplies on every TopMetal1 pin of the
-block. The chip top adds its own drop, and the 3% limit is shared between
-the levels.
+Known limits of the design are listed in the review table
+(`doc/design_review.rst`, section 2). Among them, half the read registers
+of lanes 1 and 3 are placed below their macro row, and fences at the SRAM
+pins made the layout worse (run 05). Three mutants that only hold a lane
+clock gate open survive the sign-off bench, which may not look inside the
+design, and are caught by the own check `make check-gating`.
 
 ## Building
 
@@ -79,9 +94,11 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make test` | lock, design rules, testbench, mutants and coverage (the CI test command) |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make gds` | clock tree, routing, finishing and the GDS |
-| `make views` | hand-off views: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and SDC |
-| `make ci` | what CI runs: the test command, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off |
-| `make signoff` | every stage to GDS, the whole sign-off, then the own checks |
+| `make eco` | the production ECO on the routed base, to its GDS |
+| `make views` | hand-off views of both revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode |
+| `make check-views` | each hand-off SDC read in a fresh timer, and the timing models read for arcs from an input to an output |
+| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off |
+| `make signoff` | both revisions from the RTL to GDS, both sign-offs, then every own check |
 
 ## Contents
 
@@ -89,10 +106,11 @@ the synthesis, layout, simulation and equivalence tools named in
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, own check benches |
-| `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS stages |
+| `constraints/` | SDC of the modes `func` and `shift`, and of the production revision |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages |
+| `eco/` | RTL and test patches of the production revision (none) |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records of the deciding runs |
 | `tests/cases/` | bad inputs that show each own check failing |
