@@ -30,7 +30,7 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 09  25c1032  ECO, sign-off    +0.497  0     +0.045  0        0     807,452    frozen cells locked, no sliver
                                                                               channels; production signed off
 10  f7333c5  base, release    +0.491  0     +0.039  0        0     805,581    base release bars met
-10  f61ad21  ECO, release     +0.497  0     +0.045  0        0     807,452    production release bars met
+10  a57de2a  ECO, release     +0.497  0     +0.045  0        0     807,452    production release bars met
 10  a57de2a  make signoff     +0.491  0     +0.039  0        0     805,581    clean checkout rebuilds both
                               +0.497        +0.045                 807,452    revisions: release 1.0
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
