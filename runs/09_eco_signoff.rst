@@ -14,8 +14,11 @@ Scope
 =====
 
 With the production constraints, the base meets hold at 60 ps, but only
-just at the fast corner, and 107 signal nets in functional mode and 111 in
-shift mode break 0.8 ns at the slow corner. Almost all run through a
+just at the fast corner (+0.003 ns). It meets it at all because the base
+flow repairs hold with 50 ps of margin over its 40 ps uncertainty, of which
+routing leaves about 23 ps. Hold is still repaired and signed off on the ECO
+layout, whose first round restores +0.045 ns. 107 signal nets in functional
+mode and 111 in shift mode break 0.8 ns at the slow corner. Almost all run through a
 channel of a macro row. The next table gives the scope report.
 
 =========== ========= ========= ================== ==================== =========== =====
