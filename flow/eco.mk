@@ -130,22 +130,8 @@ own-checks-eco: $(ECO_DIR)/final.gds check-scan-flush check-xcheck-netlist \
 # Equivalence of the ECO netlist and the unchanged RTL
 # ----------------------------------------------------------------------------
 
-ECO_EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
-
 equivalence-eco: $(ECO_DIR)/final.odb $(SYNTH_DIR)/warrigal_enc.v
-	$(file >$(ECO_DIR)/equivalence_job.yaml,$(equivalence_job))
-	rm -rf $(ECO_EQUIVALENCE_DIR)
-	mkdir -p $(ECO_EQUIVALENCE_DIR)/in
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR)/in/stages
-	$(call equivalence_reference,$(ECO_EQUIVALENCE_DIR)/in/reference.v,$(RTL_FILES),$(ECO_EQUIVALENCE_DIR)/reference.log) \
-	    || (tail -20 $(ECO_EQUIVALENCE_DIR)/reference.log; exit 1)
-	$(ECO_ENV) FLOW_EQ_NETLIST=$(ECO_EQUIVALENCE_DIR)/in/netlist.v \
-	    $(call layout_stage,flow/eco_equivalence.tcl,$(ECO_EQUIVALENCE_DIR)/netlist.log) \
-	    || (tail -20 $(ECO_EQUIVALENCE_DIR)/netlist.log; exit 1)
-	cp $(ECO_DIR)/equivalence_job.yaml $(ECO_EQUIVALENCE_DIR)/job.yaml
-	$(call equivalence_check,$(ECO_EQUIVALENCE_DIR),$(abspath $(ECO_EQUIVALENCE_DIR))/equivalence.log) \
-	    || (tail -30 $(abspath $(ECO_EQUIVALENCE_DIR))/equivalence.log; exit 1)
-	tail -5 $(ECO_EQUIVALENCE_DIR)/equivalence.log
+	$(call prove_against_rtl,$(ECO_DIR)/equivalence,$(ECO_DIR)/final.odb)
 
 # ----------------------------------------------------------------------------
 # Sign-off

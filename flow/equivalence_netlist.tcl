@@ -1,5 +1,5 @@
 # ============================================================================
-# equivalence_netlist.tcl  Placed netlist without the scan outputs
+# equivalence_netlist.tcl  Netlist of a layout for the equivalence proof
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -7,10 +7,10 @@ source [file join [file dirname [info script]] settings.tcl]
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $::env(FLOW_BUILD)/place.odb
+read_db $::env(FLOW_EQ_DATABASE)
 
-# The scan outputs exist only once the chains are stitched, so they are
-# taken off this copy as they are off the RTL reference.
+# The scan outputs are taken off this copy as they are off the RTL
+# reference, because only the stitched netlist drives them.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match "$scan_output_ports\\\[*" [$bterm getName]]} {
@@ -18,4 +18,4 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-write_verilog $::env(FLOW_EQ_NETLIST)
+write_verilog -remove_cells $filler_cells $::env(FLOW_EQ_NETLIST)

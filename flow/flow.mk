@@ -17,10 +17,15 @@ RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC        := constraints/func.sdc
 SIGNOFF_CONFIG  ?= signoff/warrigal_enc.toml
 
-FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
-FLOW_ENV        := FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC)
+# Revision whose settings the layout stages take: base, which the production
+# ECO starts from, or fast, the 150 MHz grade, whose own settings come on top
+FLOW_REVISION   ?= base
+FLOW_SETTINGS   := flow/settings.tcl $(if $(filter-out base,$(FLOW_REVISION)),flow/settings_$(FLOW_REVISION).tcl)
 
-.PHONY: synth floorplan place check-floorplan equivalence early FORCE
+FLOW_COMMON     := $(FLOW_SETTINGS) flow/common.tcl $(FUNC_SDC)
+FLOW_ENV        := FLOW_REVISION=$(FLOW_REVISION) FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC)
+
+.PHONY: synth floorplan place check-floorplan equivalence equivalence-final early FORCE
 
 # $(call content_stamp,STAMP): keeps STAMP's date unless its inputs changed
 define content_stamp
@@ -150,8 +155,20 @@ view_spef_slow_1p08V_125C := final_slow.spef
 view_spef_typ_1p20V_25C   := final.spef
 view_spef_fast_1p32V_m40C := final_fast.spef
 
-# Libraries that a reader of the hand-off SDC loads, slow corner
-VIEW_CHECK_LIBERTY := $(SLOW_LIBERTY)
+# Libraries and parasitics with which a reader loads the hand-off SDC, at
+# the slow corner for setup and hold and at the fast corner for hold
+VIEW_CHECK_CORNERS             := slow fast
+view_check_liberty_slow        := $(SLOW_LIBERTY)
+view_check_liberty_fast        := $(PLATFORM_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                  $(KIT_VIEWS)/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                                  $(KIT_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+view_check_spef_slow           := slow_1p08V_125C
+view_check_spef_fast           := fast_1p32V_m40C
+
+# Clock uncertainty of each revision in ns, hold and setup
+view_hold_uncertainty_base     := 0.040
+view_hold_uncertainty_eco      := 0.060
+VIEW_SETUP_UNCERTAINTY         := 0.225
 
 .PHONY: views check-views check-views-bad check-handoff-sdc-bad check-model-arcs-bad
 
@@ -211,10 +228,10 @@ $$(view_stem_$(1))_%.spef: $(VIEWS_DIR)/$(1)/views.md5
 # Checks of the written views
 check-views-$(1): check-handoff-sdc-$(1) check-model-arcs-$(1)
 
-check-handoff-sdc-$(1): $$(foreach mode,$(VIEW_MODES),$$(view_stem_$(1))_$$(mode).sdc) \
-                        $$(view_stem_$(1)).v $$(view_stem_$(1))_slow_1p08V_125C.spef
+check-handoff-sdc-$(1): $$(foreach mode,$(VIEW_MODES),$$(view_stem_$(1))_$$(mode).sdc) $$(view_stem_$(1)).v \
+                        $$(foreach corner,$(VIEW_CHECK_CORNERS),$$(view_stem_$(1))_$$(view_check_spef_$$(corner)).spef)
 	@status=0; \
-	$$(foreach mode,$(VIEW_MODES),$$(call handoff_sdc_check,$$(view_stem_$(1))_$$(mode).sdc,$$(mode),$(1),$(VIEWS_DIR)/$(1)/check_handoff_sdc_$$(mode).log) || status=1;) \
+	$$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CHECK_CORNERS),$$(call handoff_sdc_check,$$(view_stem_$(1))_$$(mode).sdc,$$(mode),$(1),$$(corner),$(VIEWS_DIR)/$(1)/check_handoff_sdc_$$(mode)_$$(corner).log) || status=1;)) \
 	exit $$$$status
 
 check-model-arcs-$(1): $$(view_stem_$(1))_slow_1p08V_125C.lib
@@ -231,24 +248,30 @@ $(view_env_$(1)) FLOW_SDC=$(view_sdc_$(1)_func) FLOW_CORNER=$(2) FLOW_SPEF=$(vie
     || (rm -f $(view_stem_$(1))_$(2).lib $(3); tail -20 $(VIEWS_DIR)/$(1)/views_$(2).log; exit 1)
 endef
 
-# $(call handoff_sdc_check,SDC,MODE,REVISION,LOG): the SDC read into a fresh
-# timer with only the views and the kit's libraries
+# $(call handoff_sdc_check,SDC,MODE,REVISION,CORNER,LOG): the SDC read into
+# a fresh timer with only the views and the kit's libraries of one corner
 define handoff_sdc_check
-CHECK_SDC=$(1) CHECK_MODE=$(2) CHECK_NETLIST=$(view_stem_$(3)).v \
-CHECK_SPEF=$(view_stem_$(3))_slow_1p08V_125C.spef CHECK_LIBERTY="$(VIEW_CHECK_LIBERTY)" \
-    $(STA_EXE) -no_init -exit scripts/check_handoff_sdc.tcl > $(4) 2>&1; \
-    result=$$?; grep -E '^(FAIL|CHECK HANDOFF SDC)' $(4) | head -20; [ $$result -eq 0 ]
+CHECK_SDC=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(4) CHECK_NETLIST=$(view_stem_$(3)).v \
+CHECK_SPEF=$(view_stem_$(3))_$(view_check_spef_$(4)).spef CHECK_LIBERTY="$(view_check_liberty_$(4))" \
+CHECK_HOLD_UNCERTAINTY=$(view_hold_uncertainty_$(3)) CHECK_SETUP_UNCERTAINTY=$(VIEW_SETUP_UNCERTAINTY) \
+    $(STA_EXE) -no_init -exit scripts/check_handoff_sdc.tcl > $(5) 2>&1; \
+    result=$$?; echo "$(notdir $(1)) $(4):"; grep -E '^(FAIL|CHECK HANDOFF SDC)' $(5) | head -20; [ $$result -eq 0 ]
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_views,$(revision))))
 
 # Bad inputs: the base functional SDC with the frame_valid output budget cut
-# to 3.2 ns, and a model with a combinational arc from a valid to a ready;
-# both checks must fail
-check-handoff-sdc-bad: $(view_stem_base)_func.sdc $(view_stem_base).v $(view_stem_base)_slow_1p08V_125C.spef
-	$(PYTHON_EXE) tests/cases/make_handoff_sdc_bad.py $< $(VIEWS_DIR)/base/handoff_bad.sdc
-	@$(call handoff_sdc_check,$(VIEWS_DIR)/base/handoff_bad.sdc,func,base,$(VIEWS_DIR)/base/check_handoff_sdc_bad.log); \
-	    if [ $$? -eq 0 ]; then echo "check-handoff-sdc passed a bad input"; exit 1; fi
+# to 3.2 ns, read at the slow corner, and with a hold budget of 0.1 ns on
+# rdo_valid, read at the fast corner, and a model with a combinational arc
+# from a valid to a ready; every check must fail
+check-handoff-sdc-bad: $(view_stem_base)_func.sdc $(view_stem_base).v \
+                       $(foreach corner,$(VIEW_CHECK_CORNERS),$(view_stem_base)_$(view_check_spef_$(corner)).spef)
+	$(PYTHON_EXE) tests/cases/make_handoff_sdc_bad.py max $< $(VIEWS_DIR)/base/handoff_bad_max.sdc
+	$(PYTHON_EXE) tests/cases/make_handoff_sdc_bad.py min $< $(VIEWS_DIR)/base/handoff_bad_min.sdc
+	@$(call handoff_sdc_check,$(VIEWS_DIR)/base/handoff_bad_max.sdc,func,base,slow,$(VIEWS_DIR)/base/check_handoff_sdc_bad_max.log); \
+	    if [ $$? -eq 0 ]; then echo "check-handoff-sdc passed a bad setup budget"; exit 1; fi
+	@$(call handoff_sdc_check,$(VIEWS_DIR)/base/handoff_bad_min.sdc,func,base,fast,$(VIEWS_DIR)/base/check_handoff_sdc_bad_min.log); \
+	    if [ $$? -eq 0 ]; then echo "check-handoff-sdc passed a bad hold budget"; exit 1; fi
 
 check-model-arcs-bad:
 	@mkdir -p $(VIEWS_DIR)
@@ -289,20 +312,30 @@ check-clock-tree: $(FLOW_DIR)/final.odb
 	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(FLOW_DIR)/check_clock_tree.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|CHECK CLOCK TREE)' $(FLOW_DIR)/check_clock_tree.log; exit $$status
 
+# $(call prove_against_rtl,FOLDER,DATABASE): the netlist of DATABASE proved
+# equal to the RTL, with the synthesis stages as hints
+define prove_against_rtl
+$(file >$(1).yaml,$(equivalence_job))
+rm -rf $(1)
+mkdir -p $(1)/in
+cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+$(call equivalence_reference,$(1)/in/reference.v,$(RTL_FILES),$(1)/reference.log) \
+    || (tail -20 $(1)/reference.log; exit 1)
+FLOW_EQ_DATABASE=$(2) FLOW_EQ_NETLIST=$(1)/in/netlist.v \
+    $(call layout_stage,flow/equivalence_netlist.tcl,$(1)/netlist.log) \
+    || (tail -20 $(1)/netlist.log; exit 1)
+cp $(1).yaml $(1)/job.yaml
+$(call equivalence_check,$(1),$(abspath $(1))/equivalence.log) \
+    || (tail -30 $(abspath $(1))/equivalence.log; exit 1)
+tail -5 $(1)/equivalence.log
+endef
+
+# The placed netlist in CI, and the final one in the sign-off run
 equivalence: $(FLOW_DIR)/place.odb $(SYNTH_DIR)/warrigal_enc.v
-	$(file >$(FLOW_DIR)/equivalence_job.yaml,$(equivalence_job))
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/in
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
-	$(call equivalence_reference,$(EQUIVALENCE_DIR)/in/reference.v,$(RTL_FILES),$(EQUIVALENCE_DIR)/reference.log) \
-	    || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
-	$(FLOW_ENV) FLOW_EQ_NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v \
-	    $(call layout_stage,flow/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log) \
-	    || (tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1)
-	cp $(FLOW_DIR)/equivalence_job.yaml $(EQUIVALENCE_DIR)/job.yaml
-	$(call equivalence_check,$(EQUIVALENCE_DIR),$(abspath $(EQUIVALENCE_DIR))/equivalence.log) \
-	    || (tail -30 $(abspath $(EQUIVALENCE_DIR))/equivalence.log; exit 1)
-	tail -5 $(EQUIVALENCE_DIR)/equivalence.log
+	$(call prove_against_rtl,$(EQUIVALENCE_DIR),$(FLOW_DIR)/place.odb)
+
+equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/warrigal_enc.v
+	$(call prove_against_rtl,$(FLOW_DIR)/equivalence_final,$(FLOW_DIR)/final.odb)
 
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def

@@ -64,11 +64,18 @@ puts $file "# $build_dir/final.odb."
 puts $file "# Do not edit. Port budgets count from the clock pin of one register, the one"
 puts $file "# nearest the mean register clock arrival at the slow, typical and fast corners."
 puts $file ""
+# The port drivers name no library, so that a reader at any corner finds
+# the cell in the library it has loaded
+set unnamed_drivers 0
 foreach line $lines {
     if {[string match "#*" $line]} {
         continue
     }
+    if {[string match "set_driving_cell *" $line]} {
+        incr unnamed_drivers [regsub { -library \S+} $line "" line]
+    }
     puts $file $line
 }
 close $file
-puts "handoff: wrote $handoff_sdc, [llength $lines] lines from the writer"
+puts "handoff: wrote $handoff_sdc, [llength $lines] lines from the writer,\
+      $unnamed_drivers drivers without their library"

@@ -4,6 +4,7 @@
 
 set sdc_file  $::env(CHECK_SDC)
 set mode      $::env(CHECK_MODE)
+set corner    $::env(CHECK_CORNER)
 set faults    0
 
 proc fail {message} {
@@ -27,10 +28,22 @@ set delay_tolerance 0.0005
 # at this one it may lie a few ps off
 set reference_tolerance 0.010
 
+# Clock uncertainty of the revision, hold and setup, in ns
+set uncertainty [dict create min $::env(CHECK_HOLD_UNCERTAINTY) max $::env(CHECK_SETUP_UNCERTAINTY)]
+
+# Sides read at each corner: setup budgets are judged at the slow corner,
+# hold budgets and the hold uncertainty at both
+set corner_sides [dict create slow {min max} fast {min}]
+
 if {![dict exists $budgets $mode]} {
     puts "CHECK HANDOFF SDC FAIL: no budgets for mode $mode"
     exit 1
 }
+if {![dict exists $corner_sides $corner]} {
+    puts "CHECK HANDOFF SDC FAIL: no sides for corner $corner"
+    exit 1
+}
+set sides [dict get $corner_sides $corner]
 
 # ----------------------------------------------------------------------------
 # Loading
@@ -42,6 +55,7 @@ foreach lib $::env(CHECK_LIBERTY) {
 read_verilog $::env(CHECK_NETLIST)
 link_design warrigal_enc
 read_spef $::env(CHECK_SPEF)
+puts "corner $corner, sides $sides"
 
 # Every command alone, so that an error or a warning points at its line.
 # Anything the reader prints counts as a fault.
@@ -91,6 +105,30 @@ if {$report ne ""} {
         puts "  $line"
     }
     fail "check_setup reports [llength [split $report \n]] lines"
+}
+
+# ----------------------------------------------------------------------------
+# Clock uncertainty
+# ----------------------------------------------------------------------------
+
+# As the timer applies it at the capture register of a path of each clock
+foreach clock [get_clocks *] {
+    set name [get_property $clock name]
+    foreach side $sides {
+        sta::redirect_string_begin
+        report_checks -path_delay $side -to [all_registers -clock $clock -data_pins] \
+            -format full -digits 4
+        set report [sta::redirect_string_end]
+        if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty$} $report -> step]} {
+            fail "$name $side: no clock uncertainty in the path report"
+            continue
+        }
+        set wanted [dict get $uncertainty $side]
+        puts [format "clock uncertainty %-8s %s %.4f ns" $name $side [expr {abs($step)}]]
+        if {abs(abs($step) - $wanted) > $delay_tolerance} {
+            fail "$name $side: clock uncertainty [expr {abs($step)}] ns, wanted $wanted ns"
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -181,7 +219,7 @@ proc read_budget {port direction side} {
 set means {}
 foreach clock [get_clocks *] {
     set name [get_property $clock name]
-    foreach side {min max} {
+    foreach side $sides {
         set mean [mean_arrival $clock $side]
         dict set means $name $side $mean
         puts [format "mean register clock arrival %-8s %s %s ns" $name $side $mean]
@@ -206,7 +244,7 @@ foreach direction {input output} {
         if {$budget eq ""} {
             continue
         }
-        foreach side {min max} {
+        foreach side $sides {
             set reading [read_budget $name $direction $side]
             if {![llength $reading]} {
                 lappend pathless "$name $side"
