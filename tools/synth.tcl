@@ -63,8 +63,15 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The 150 MHz grade is built at high effort, which took its worst path
+# before layout from -0.99 to -0.70 ns at 6.666 ns
+set effort {}
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "fast"} {
+    set effort {-effort high}
+}
+
 file mkdir $output_dir
-synthesize -stages $output_dir/stages
+synthesize {*}$effort -stages $output_dir/stages
 
 report_results                    > $output_dir/results.txt
 report_cell_usage                 > $output_dir/cell_usage.txt
