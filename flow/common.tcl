@@ -34,6 +34,15 @@ proc read_constraints {} {
         error "constraints: $found"
     }
     source $::wire_rc_file
+    set_clock_wire_rc
+}
+
+# Clock wire values of the settings, where given
+proc set_clock_wire_rc {} {
+    if {[llength $::clock_wire_rc]} {
+        lassign $::clock_wire_rc resistance capacitance
+        set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+    }
 }
 
 proc open_stage {previous} {

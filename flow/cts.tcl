@@ -135,13 +135,70 @@ set ::clock_tree_built 1
 read_mode_constraints
 
 # ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# Each SRAM is clocked ahead of its read registers, which the read path
+# needs and the input hold gains from, within a window whose upper end the
+# input setup sets. The lead is the read registers' mean clock latency less
+# the SRAM's, midway between early and late, at the slow corner.
+proc midway_latency {pin} {
+    sta::redirect_string_begin
+    report_arrival -scene func_slow -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(\S+ [v^]\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "SRAM clock lead: no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+if {[llength $sram_clock_lead]} {
+    source [file join [file dirname [info script]] read_registers.tcl]
+    lassign $sram_clock_lead lead_min lead_max
+    estimate_parasitics -placement
+    set lead_faults 0
+    dict for {lane groups} [lane_registers] {
+        foreach macro [dict get $groups macros] {
+            set sum 0.0
+            set count 0
+            foreach inst [dict get $groups read] {
+                set pin [driving_macro_pin $inst]
+                if {$pin eq "" || [$pin getInst] ne $macro} {
+                    continue
+                }
+                set sum [expr {$sum + [midway_latency [sta::db_to_sta_pin [$inst findITerm CLK]]]}]
+                incr count
+            }
+            set clock_pin ""
+            foreach pin [get_pins -of_objects [sta::db_to_sta_inst $macro]] {
+                if {[get_property $pin is_register_clock]} {
+                    set clock_pin $pin
+                }
+            }
+            if {$clock_pin eq "" || !$count} {
+                error "SRAM clock lead: no clock pin or no read register for [$macro getName]"
+            }
+            set lead [expr {$sum / $count - [midway_latency $clock_pin]}]
+            puts [format "SRAM clock lead: %-50s %d read registers, lead %.3f ns" [$macro getName] $count $lead]
+            if {$lead < $lead_min || $lead > $lead_max} {
+                incr lead_faults
+            }
+        }
+    }
+    if {$lead_faults} {
+        error "SRAM clock lead: $lead_faults SRAMs outside $lead_min to $lead_max ns"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 # The tree builder moves the clock gates to the middle of their registers, so
 # their enable nets are buffered again before timing is repaired.
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length \
+    -slew_margin $design_slew_margin -cap_margin $design_slew_margin
 
 # Logic keeps its form from here on, which keeps the equivalence proof short
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

@@ -16,6 +16,33 @@ proc route_in_detail {} {
         -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
 }
 
+# Nets of the pins over their transition limit in the slow scenes
+proc slew_nets {} {
+    set nets {}
+    foreach scene [scene_names] {
+        if {![string match *_slow $scene]} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -scenes $scene -digits 3
+        set text [sta::redirect_string_end]
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+                set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+                if {$net ne ""} {
+                    dict set nets [get_full_name $net] 1
+                }
+            }
+        }
+    }
+    dict keys $nets
+}
+
+if {$channel_buffers} {
+    source [file join [file dirname [info script]] channels.tcl]
+    set row_channels [macro_channels]
+}
+
 # Counts of broken slew, capacitance and fanout limits, and of scenes that
 # fail setup or hold
 proc open_faults {} {
@@ -49,6 +76,16 @@ set faults [open_faults]
 set repair_round 0
 while {[tcl::mathop::+ {*}[dict values $faults]] > 0 && $repair_round < $repair_rounds} {
     global_route -start_incremental
+
+    # From the second round, a net across a macro row that is still over its
+    # limit gets a buffer in the channel that the router takes it through
+    if {$channel_buffers && $repair_round > 0} {
+        foreach name [slew_nets] {
+            if {[llength [buffer_in_channel $name $channel_buffer channel]]} {
+                puts "detailed route: channel buffer on $name"
+            }
+        }
+    }
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
     if {[dict get $faults setup]} {
         repair_timing -setup -skip_pin_swap

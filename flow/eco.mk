@@ -9,7 +9,7 @@ ECO_DIR          := $(BUILD_DIR)/eco
 ECO_SDC          := constraints/func_eco.sdc
 ECO_SHIFT_SDC    := constraints/shift_eco.sdc
 ECO_CONFIG       := signoff/warrigal_enc_eco.toml
-ECO_COMMON       := $(LATE_COMMON) flow/eco_common.tcl $(ECO_SDC) $(ECO_SHIFT_SDC)
+ECO_COMMON       := $(LATE_COMMON) flow/eco_common.tcl flow/channels.tcl $(ECO_SDC) $(ECO_SHIFT_SDC)
 ECO_ENV          := FLOW_BUILD=$(FLOW_DIR) FLOW_ECO=$(ECO_DIR) FLOW_SDC=$(ECO_SDC) \
                     FLOW_SHIFT_SDC=$(ECO_SHIFT_SDC)
 ECO_BUDGET_PCT   ?= 4

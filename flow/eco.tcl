@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 open_scenes final
 read_scene_parasitics $build_dir/final
 set eco_macro_rows [macro_rows]
-set eco_macro_channels [macro_channels]
+set row_channels [macro_channels]
 
 # Reports and figures of this stage go beside its own database
 set build_dir $eco_dir

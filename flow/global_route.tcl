@@ -42,9 +42,14 @@ set first_overflow [route_globally -allow_congestion]
 # is then routed again as a whole: routing only the changed nets into the
 # full channels between the macros sent them round the rows.
 estimate_parasitics -global_routing
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length \
+    -slew_margin $design_slew_margin -cap_margin $design_slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+if {$repair_after_timing} {
+    repair_design -max_wire_length $max_wire_length \
+        -slew_margin $design_slew_margin -cap_margin $design_slew_margin
+}
 detailed_placement
 check_placement -verbose
 

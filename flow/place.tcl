@@ -16,6 +16,11 @@ if {$read_regions} {
     source [file join [file dirname [info script]] read_regions.tcl]
 }
 
+# Read registers held at their SRAM data pins while the placer runs
+if {$read_register_pins} {
+    source [file join [file dirname [info script]] read_register_pins.tcl]
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -30,6 +35,14 @@ global_placement -timing_driven -routability_driven \
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+if {$reset_tree} {
+    source [file join [file dirname [info script]] reset_tree.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 
@@ -37,15 +50,20 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # constraints, and repair leaves such nets unbuffered, so the case analysis
 # is lifted while the nets are repaired.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set repair_limits {}
+if {$place_wire_limits} {
+    set repair_limits [list -max_wire_length $max_wire_length \
+        -slew_margin $design_slew_margin -cap_margin $design_slew_margin]
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_limits
 detailed_placement
 
 # Legalizing moves some cells out of the SRAM rows by up to 200 um, and a
 # wire that must then go round a row to a channel breaks its slew limit, so
 # the nets are repaired once more on legal places.
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_limits
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -56,6 +74,14 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# The read registers are free again once placement is legal, so that later
+# legalizing can make room for the tree and repair buffers.
+if {$read_register_pins} {
+    foreach inst $read_register_insts {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # The fences go once the registers are legal. Clock and repair buffers join
 # no group, so later stages would push every buffer for these registers out

@@ -80,3 +80,28 @@ proc forward_registers {sources registers} {
     }
     dict keys $found
 }
+
+# The macro pin whose net reaches the D pin of a register, through buffers
+proc driving_macro_pin {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock]} {
+            return $driver
+        }
+        if {![string match $::buffer_pattern [$master getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}

@@ -25,6 +25,7 @@ proc open_scenes {previous} {
     }
     read_mode_constraints
     source $::wire_rc_file
+    set_clock_wire_rc
     restore_cut_resistance
     set_mode func
 }

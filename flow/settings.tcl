@@ -31,6 +31,10 @@ foreach master $sram_masters {
 # time wires as routing will
 set wire_rc_file  $platform_dir/setRC.tcl
 
+# Clock wire values in kohm and pF per um over those of the kit's file, for
+# a tree routed on known layers; empty keeps the file's
+set clock_wire_rc {}
+
 set supply_net    VDD
 set ground_net    VSS
 
@@ -131,6 +135,21 @@ if {[info exists ::env(FLOW_READ_REGIONS)]} {
 set read_region_type      INCLUSIVE
 set read_region_density   0.80
 
+# Read registers put on sites beside their SRAM data pins and held there
+# through global placement, in a band of so many rows on the pin edge
+set read_register_pins    0
+set read_register_rows    4
+
+# Reset nets with at least so many pins rebuilt as trees of the given
+# fanout, with a buffer cell for each level from the pins up, and the nets of
+# the lowest levels kept from repair
+set reset_tree            0
+set reset_pin             RESET_B
+set reset_tree_min_sinks  256
+set reset_tree_fanout     8
+set reset_tree_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+set reset_tree_fixed_levels 2
+
 # ----------------------------------------------------------------------------
 # Timing scenes
 # ----------------------------------------------------------------------------
@@ -171,6 +190,10 @@ set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate_master     sg13g2_slgcp_1
 set clock_fanout          8
 
+# Window of the SRAM clocks' lead over their read registers in ns, checked
+# once the tree is built; empty checks nothing
+set sram_clock_lead       {}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -182,6 +205,17 @@ set hold_margin           0.050
 # row through a channel come out far longer than they were placed, so they
 # are cut up before routing rather than repaired after it.
 set max_wire_length       1000
+
+# Share of each slew and capacitance limit, in percent, that electrical
+# repair before routing keeps in hand
+set design_slew_margin    0
+
+# Placement repairs with the tool's own wire limit unless this is set
+set place_wire_limits     0
+
+# Electrical repair once more after timing repair on the global routes, for
+# the long wires that setup repair's buffers leave
+set repair_after_timing   0
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -205,6 +239,11 @@ set antenna_rounds        3
 # capacitance limit kept in hand, in percent
 set repair_rounds         3
 set routed_slew_margin    10
+
+# Buffers in the channel of a macro row for nets that cross it and are still
+# over their limit after a round of repair
+set channel_buffers       0
+set channel_buffer        sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Finishing
@@ -231,3 +270,16 @@ set layout_tech_file      $platform_dir/sg13g2.lyt
 
 # Cells of the SRAM views that hold no shapes of their own
 set empty_cell_pattern    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+
+# The 150 MHz grade takes its own settings on top of these
+set flow_revision base
+if {[info exists ::env(FLOW_REVISION)]} {
+    set flow_revision $::env(FLOW_REVISION)
+}
+if {$flow_revision ne "base"} {
+    source [file join [file dirname [info script]] settings_$flow_revision.tcl]
+}

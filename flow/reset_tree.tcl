@@ -1,0 +1,216 @@
+# ============================================================================
+# reset_tree.tcl  Reset distribution trees from the synchronizers
+# ============================================================================
+
+# Each reset net that reaches more than reset_tree_min_sinks pins is taken
+# down to its root, the output of the synchronizer's test bypass, and
+# driven again through a tree of buffers. Every level splits its loads by
+# region into groups of at most reset_tree_fanout, each driven by one buffer
+# at the group's centre, so that every pin is the same number of levels from
+# the root. The tree's buffers and the nets of its lower levels are marked
+# do-not-touch, because electrical and timing repair otherwise resize and
+# rebuffer them into chains again. The nets of the upper levels, whose
+# wires span up to half the core, are left to repair to buffer.
+
+set block      [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core       [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Roots and sinks
+# ----------------------------------------------------------------------------
+
+proc is_repeater {inst} {
+    string match $::buffer_pattern [[$inst getMaster] getName]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The net above the buffers that drive a pin
+proc reset_root {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [driver_iterm $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Pins below a root through buffers, and the buffers passed
+proc reset_loads {root} {
+    set sinks {}
+    set repeaters {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend repeaters $inst
+                lappend queue [[output_iterm $inst] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    list $sinks $repeaters
+}
+
+# Roots of the asynchronous reset pins of every register
+set roots {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm $reset_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set root [reset_root $iterm]
+    dict incr roots $root
+}
+
+# ----------------------------------------------------------------------------
+# Tree building
+# ----------------------------------------------------------------------------
+
+# Splits items {x y payload} into groups of at most fanout, cutting the
+# longer side of their box at the share that leaves whole groups on each side
+proc split_groups {items fanout} {
+    set count [llength $items]
+    set groups [expr {($count + $fanout - 1) / $fanout}]
+    if {$groups <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set left_groups [expr {$groups / 2}]
+    set left_count [expr {round(double($count) * $left_groups / $groups)}]
+    concat [split_groups [lrange $sorted 0 [expr {$left_count - 1}]] $fanout] \
+           [split_groups [lrange $sorted $left_count end] $fanout]
+}
+
+proc centre {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+    }
+    set count [llength $items]
+    list [expr {round($x / $count)}] [expr {round($y / $count)}]
+}
+
+# A buffer at a point inside the core, on the site grid, driving a new net
+proc new_buffer {master name x y} {
+    set x [expr {max([$::core xMin], min($x, [$::core xMax] - [$master getWidth]))}]
+    set y [expr {max([$::core yMin], min($y, [$::core yMax] - $::row_height))}]
+    set x [expr {[$::core xMin] + (($x - [$::core xMin]) / $::site_width) * $::site_width}]
+    set y [expr {[$::core yMin] + (($y - [$::core yMin]) / $::row_height) * $::row_height}]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${name}_net]
+    [output_iterm $inst] connect $net
+    list $inst $net
+}
+
+set built 0
+dict for {root pins} $roots {
+    if {$pins < $reset_tree_min_sinks} {
+        continue
+    }
+    lassign [reset_loads $root] sinks repeaters
+    set root_name [$root getName]
+
+    # Old buffers out, every pin on the root
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach inst $repeaters {
+        set net [[output_iterm $inst] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # Levels from the pins up until one group is left
+    set items {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend items [list $x $y $iterm]
+    }
+    set tree_insts {}
+    set tree_nets {}
+    set level 0
+    while {1} {
+        set groups [split_groups $items $reset_tree_fanout]
+        set master [[ord::get_db] findMaster [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]]
+        set next {}
+        set index 0
+        foreach group $groups {
+            lassign [centre $group] x y
+            lassign [new_buffer $master "reset_tree_${built}_${level}_$index" $x $y] inst net
+            foreach item $group {
+                [lindex $item 2] connect $net
+            }
+            lappend tree_insts $inst
+            if {$level < $reset_tree_fixed_levels} {
+                lappend tree_nets $net
+            }
+            lappend next [list $x $y [$inst findITerm A]]
+            incr index
+        }
+        puts "reset tree of $root_name: level $level, [llength $groups] buffers"
+        set items $next
+        incr level
+        if {[llength $items] == 1} {
+            break
+        }
+    }
+    [lindex $items 0 2] connect $root
+
+    # Marked once every pin is connected, since a marked cell takes no new
+    # connection
+    foreach inst $tree_insts {
+        $inst setDoNotTouch 1
+    }
+    foreach net $tree_nets {
+        $net setDoNotTouch 1
+    }
+    puts "reset tree of $root_name: [llength $sinks] pins, $level levels,\
+          [llength $repeaters] buffers removed"
+    incr built
+}
+if {!$built} {
+    error "reset tree: no reset net with $reset_tree_min_sinks pins or more"
+}
