@@ -8,8 +8,10 @@ CONFIG    := signoff/warrigal_enc.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/abstract.mk
 include scripts/checks.mk
 include flow/eco.mk
+include flow/fast.mk
 
 .PHONY: all test ci signoff clean
 
@@ -37,15 +39,16 @@ ci: test check-gating place check-floorplan equivalence early
 
 # Every level from the RTL to GDS, the sign-off command, then the own checks
 # that it does not make, for the base revision and then its production ECO,
-# and last the hand-off views of both; any failure sets the exit status
+# and last the hand-off views of both and the chip top trial; any failure
+# sets the exit status
 own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 signoff: gds finish eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
-	$(MAKE) -k own-checks check-clock-tree || status=1; \
+	$(MAKE) -k own-checks check-clock-tree equivalence-final || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) -k check-views || status=1; \
+	$(MAKE) -k check-views top-trial || status=1; \
 	exit $$status
 
 clean:

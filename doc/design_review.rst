@@ -167,3 +167,41 @@ E-6   low      The router can move clock wires, and the     The clock-tree check
                frozen clock-tree check compares cells,      with the production constraints.
                places and sinks, not wires.
 ===== ======== ============================================ ============================================ ===============================
+
+5. Hand-off review of release 1.0
+=================================
+
+Release 1.0 was read as a chip team reads a hand-off: README, integration
+notes, view scripts and run records, with one ``make signoff`` from a clean
+checkout to compare with the README. The layouts of both revisions stay as
+released. The next table gives each finding with its failing case,
+severity, fix and cover.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix                                          covered by
+===== ======== ============================================ ============================================ ===============================
+H-1   high     The abstract closed every layer from Metal1  The abstract gives the footprint, the        ``make check-abstract-base``,
+               to TopMetal1 over the whole outline, so the  outline less the keep-out, as one polygon    ``-eco`` and ``-bad``;
+               chip top's placer saw the radiation monitor  on the OVERLAP layer, closes the layers      ``make top-trial``, run 11
+               overlap the block and its router found       that the block uses over the footprint, and
+               Metal1 to Metal4 blocked in the keep-out.    gives over the keep-out only the block's
+                                                            own Metal5 and TopMetal1 shapes.
+H-2   medium   No run proved the base's final netlist       ``make equivalence-final`` proves it with    ``make signoff``, run 12
+               against the RTL. The sign-off RTL check      the same job as the production netlist.
+               leaves 9 of 22,308 compare points (the hit
+               encoders' ``stage_hits``) to random
+               simulation.
+H-3   low      The hand-off SDC was read at the slow corner Each SDC is read at the fast corner too,     ``make check-views``,
+               only, so the hold budgets and the hold       with the fast libraries and parasitics, and  ``make check-handoff-sdc-bad``
+               uncertainty were never read back where hold  the hold budgets and the hold uncertainty
+               is decided.                                  are compared with the specification.
+H-4   low      The hand-off SDC named the slow library in   The port drivers name no library, so a       ``make check-views`` at the
+               each ``set_driving_cell``, so a reader that  reader at any corner finds the cell in the   fast corner
+               loads only the fast libraries stops on it.   library that it has loaded.
+H-5   low      The layout tool's legalizer takes a block's  Not a fault of the views. Integration        run 11
+               whole outline as occupied, and its grid      notes, section 7, say so, and the top trial
+               generator puts no via on a rail inside the   places the monitor by script and runs its
+               outline, so a top built with it moves the    rows past the block's right edge.
+               monitor out of the keep-out.
+===== ======== ============================================ ============================================ ===============================
+

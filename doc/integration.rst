@@ -36,7 +36,7 @@ file                                 content
 ``warrigal_enc.v``                   routed netlist without filler cells
 ``warrigal_enc_func.sdc``            hand-off constraints, functional mode
 ``warrigal_enc_shift.sdc``           hand-off constraints, scan shift mode
-``warrigal_enc.lef``                 abstract: outline, pins with antenna data, obstructions
+``warrigal_enc.lef``                 abstract: footprint, pins with antenna data, obstructions
 ``warrigal_enc_slow_1p08V_125C.lib`` timing model, slow corner (1.08 V, 125 C)
 ``warrigal_enc_typ_1p20V_25C.lib``   timing model, typical corner (1.20 V, 25 C)
 ``warrigal_enc_fast_1p32V_m40C.lib`` timing model, fast corner (1.32 V, -40 C)
@@ -99,17 +99,30 @@ The typical parasitics are the nominal extraction. The slow and fast files
 carry the same values with the capacitance unit scaled to 1.12 PF and
 0.88 PF in their ``*C_UNIT`` line, so a reader must honour that line.
 
-The abstract closes every layer from Metal1 to TopMetal1 over the whole
-outline, so the top routes over the block in TopMetal2 only.
+The abstract closes every layer that the block uses, from Metal1 to
+TopMetal1, over the block's footprint, which is the outline less the
+keep-out (section 7). Outside the keep-out the top therefore routes over the
+block in TopMetal2 only.
 
-Two checks run on the views of each revision (``make check-views-base``,
+Three checks run on the views of each revision (``make check-views-base``,
 ``make check-views-eco``). The first reads each hand-off SDC, one command at
-a time, into a fresh timer with the netlist, the slow parasitics and the
-kit's slow libraries. It fails on any command that errors or prints a
-warning, on any finding of ``check_setup``, and on any port budget, read
-back from the timer's paths, that differs from section 6. The second reads
+a time, into a fresh timer with the netlist and the parasitics and the
+kit's libraries of one corner, once at the slow corner and once at the fast
+corner. It fails on any command that errors or prints a warning, on any
+finding of ``check_setup``, on any port budget, read back from the timer's
+paths, that differs from section 6, and on a clock uncertainty that differs
+from the revision's (hold 40 ps in the base, 60 ps in the production
+revision, setup 225 ps). Setup budgets are read at the slow corner, and
+hold budgets and the hold uncertainty at both. The second reads
 the slow timing model and fails on any arc from an input to an output that
-is not clocked (section 4).
+is not clocked (section 4). The third reads the abstract against the final
+layout (``make check-abstract-base``, ``make check-abstract-eco``). It fails
+on any line that it cannot parse, on a footprint that covers any of the
+keep-out or leaves any of the rest of the outline, on any obstruction or pin
+on Metal1 to Metal4 in the keep-out, on any part of the outline outside the
+keep-out that is left open on a routing layer that the block uses there, and
+on any shape of the block over the keep-out that the abstract does not
+give.
 
 3. Pins
 =======
@@ -234,18 +247,80 @@ that register's propagated clock arrival at every corner. The register is
 chosen afresh whenever the views are written, so its name differs between
 the base and the ECO revision. ``axi_clk`` has its own reference register.
 
-The driver (``sg13g2_buf_2``) and load stand in for the top while the block
-is closed. They are not part of the models.
+The driver (``sg13g2_buf_2``) names no library, so that a reader finds it
+in the libraries of whatever corner it has loaded. The driver and load
+stand in for the top while the block is closed. They are not part of the
+models.
 
 7. Keep-out
 ===========
 
 The lower right corner of the block, x 2256.96 to 2664.00 um and y 0 to
-317.52 um, is kept for the radiation monitor. The block has no rows, cells
-or shapes on Metal1 to Metal4 there, and the top must route nothing on
-these layers above it. Only the block's TopMetal1 straps and a few Metal5
-wires along its upper edge cross it. The abstract closes the keep-out
-together with the rest of the outline.
+317.52 um, is kept for the chip's radiation monitor (ring oscillators and a
+temperature diode). The block has no rows, cells or shapes on Metal1 to
+Metal4 there. The top places the monitor in rows of its own inside the
+corner and wires it there on Metal1 to Metal4. TopMetal2 is the top's over
+the corner as over the rest of the block (section 8).
+
+The abstract gives the block's footprint on the technology's OVERLAP layer,
+as one polygon that is the outline less the keep-out::
+
+    OBS
+      LAYER OVERLAP ;
+        POLYGON 0 0 2256.96 0 2256.96 317.52 2664 317.52 2664 892.08 0 892.08 ;
+
+``SIZE`` stays 2664 by 892.08, the bounding box, so a placer or router that
+reads only the size sees the corner as occupied. The next table gives what
+the abstract obstructs on each layer.
+
+========== ============================ ==============================================
+layer      outside the keep-out         over the keep-out
+========== ============================ ==============================================
+Metal1     closed                       open
+Metal2     closed                       open
+Metal3     closed                       open
+Metal4     closed                       open
+Metal5     closed                       open but for one signal wire of the block
+                                        along its upper edge (y 317.00 um and above,
+                                        x up to 2654.92 um)
+TopMetal1  closed                       open between the block's supply straps
+TopMetal2  open                         open
+========== ============================ ==============================================
+
+The keep-out meets the block's lower and right edges, so the top reaches it
+on Metal1 to Metal4 from below and from the right. From any other side a wire
+must come over the block in TopMetal2 and drop into the corner between the
+supply straps. The right edge holds no pin, and the frame port on the lower
+edge ends about 990 um short of the corner (section 3.1).
+
+Ten ``VDD`` straps (x centres 2280.08 to 2640.08 um) and ten ``VSS`` straps
+(2260.08 to 2620.08 um) of TopMetal1 cross the keep-out, each 6 um wide and
+running from y 11.12 um to the top of the core. They are the block's supply
+pins, and the monitor can take its supply from them. The rails of the
+monitor's rows are joined to them by via stacks from Metal1 to TopMetal1,
+as the block's own rails are, and the top's TopMetal2 grid feeds the straps
+from above through TopVia2 (section 3.2). The lowest rail must lie above the
+ends of the straps with room for a via. The monitor's current adds to the
+drop on these straps, and the block's sign-off figure does not include it.
+
+A top trial (``make top-trial``) reads the abstract as the chip top does.
+In a fresh session of the layout tool it places the block 48 um and
+52.92 um from the die edges and makes 78 rows from the keep-out into the die
+margin on its right. Two rings of a NAND gate and four inverters, each with
+an output buffer, stand in for the monitor. The rings and one pin of each
+pin edge of the block (``clk``, ``frame_valid``, ``rdo_valid``) are routed to
+ports on Metal2 to Metal4, and a TopMetal2 grid of 6 um straps at a 40 um
+pitch feeds the block's straps and through them the monitor's rails. With the abstracts of both revisions the
+placement check is clean with all 12 cells in the keep-out, global routing
+ends without overflow, and detailed routing ends with no violation.
+
+The trial met two properties of the layout tool that matter to the chip
+top. Its legalizer takes the block's whole outline as occupied and moves
+cells out of the corner, so the trial places the monitor on sites by script
+and checks it with the placement check, which reads the footprint. Its grid
+generator puts no via on a rail that lies wholly inside a block with Metal1
+obstructions, footprint or not, so the trial runs its rows on past the
+block's right edge into the die margin.
 
 8. TopMetal2
 ============

@@ -226,7 +226,7 @@ $$(view_stem_$(1))_%.spef: $(VIEWS_DIR)/$(1)/views.md5
 	cp $(view_layout_$(1))/$$(view_spef_$$*) $$@
 
 # Checks of the written views
-check-views-$(1): check-handoff-sdc-$(1) check-model-arcs-$(1)
+check-views-$(1): check-handoff-sdc-$(1) check-model-arcs-$(1) check-abstract-$(1)
 
 check-handoff-sdc-$(1): $$(foreach mode,$(VIEW_MODES),$$(view_stem_$(1))_$$(mode).sdc) $$(view_stem_$(1)).v \
                         $$(foreach corner,$(VIEW_CHECK_CORNERS),$$(view_stem_$(1))_$$(view_check_spef_$$(corner)).spef)
@@ -280,7 +280,7 @@ check-model-arcs-bad:
 	    status=$$?; grep -E '^(FAIL|CHECK MODEL ARCS)' $(VIEWS_DIR)/check_model_arcs_bad.log; \
 	    if [ $$status -eq 0 ]; then echo "check-model-arcs passed a bad input"; exit 1; fi
 
-check-views-bad: check-handoff-sdc-bad check-model-arcs-bad
+check-views-bad: check-handoff-sdc-bad check-model-arcs-bad check-abstract-bad
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -54,8 +54,7 @@ puts "views: $dropped_drivers set_driving_cell lines left out of $sdc_file"
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $views_dir/${design_name}_$corner.lib
 
-# Every layer from Metal1 to TopMetal1 is closed over the whole outline, the
-# keep-out included, and TopMetal2 stays free for the chip top
+# Abstract with the keep-out left open
 if {$::env(FLOW_ABSTRACT) ne ""} {
-    write_abstract_lef -bloat_occupied_layers $::env(FLOW_ABSTRACT)
+    source [file join [file dirname [info script]] abstract.tcl]
 }
