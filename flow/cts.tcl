@@ -152,6 +152,16 @@ proc midway_latency {pin} {
     expr {($early + $late) / 2.0}
 }
 
+# Clock pin of a macro in the timer
+proc macro_clock_pin {macro} {
+    foreach pin [get_pins -of_objects [sta::db_to_sta_inst $macro]] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    error "SRAM clock: no clock pin on [$macro getName]"
+}
+
 if {[llength $sram_clock_lead]} {
     source [file join [file dirname [info script]] read_registers.tcl]
     lassign $sram_clock_lead lead_min lead_max
@@ -169,14 +179,9 @@ if {[llength $sram_clock_lead]} {
                 set sum [expr {$sum + [midway_latency [sta::db_to_sta_pin [$inst findITerm CLK]]]}]
                 incr count
             }
-            set clock_pin ""
-            foreach pin [get_pins -of_objects [sta::db_to_sta_inst $macro]] {
-                if {[get_property $pin is_register_clock]} {
-                    set clock_pin $pin
-                }
-            }
-            if {$clock_pin eq "" || !$count} {
-                error "SRAM clock lead: no clock pin or no read register for [$macro getName]"
+            set clock_pin [macro_clock_pin $macro]
+            if {!$count} {
+                error "SRAM clock lead: no read register for [$macro getName]"
             }
             set lead [expr {$sum / $count - [midway_latency $clock_pin]}]
             puts [format "SRAM clock lead: %-50s %d read registers, lead %.3f ns" [$macro getName] $count $lead]

@@ -43,18 +43,21 @@ if {$channel_buffers} {
     set row_channels [macro_channels]
 }
 
-# Counts of broken slew, capacitance and fanout limits, and of scenes that
-# fail setup or hold
+# Counts of broken slew, capacitance and fanout limits, of scenes that fail
+# setup or hold, and of scenes whose setup slack is under the routed margin
 proc open_faults {} {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
     set setup 0
     set hold 0
+    set thin 0
     foreach scene [scene_names] {
-        incr setup [expr {[worst_slack -max -scene $scene] < 0.0}]
+        set slack [worst_slack -max -scene $scene]
+        incr setup [expr {$slack < 0.0}]
+        incr thin  [expr {$slack < $::routed_setup_margin}]
         incr hold  [expr {[worst_slack -min -scene $scene] < 0.0}]
     }
-    dict create electrical $electrical setup $setup hold $hold
+    dict create electrical $electrical setup $setup hold $hold thin $thin
 }
 
 # ----------------------------------------------------------------------------
@@ -81,6 +84,9 @@ while {[tcl::mathop::+ {*}[dict values $faults]] > 0 && $repair_round < $repair_
     # limit gets a buffer in the channel that the router takes it through
     if {$channel_buffers && $repair_round > 0} {
         foreach name [slew_nets] {
+            if {[[sta::sta_to_db_net [get_nets $name]] isDoNotTouch]} {
+                continue
+            }
             if {[llength [buffer_in_channel $name $channel_buffer channel]]} {
                 puts "detailed route: channel buffer on $name"
             }
@@ -89,6 +95,8 @@ while {[tcl::mathop::+ {*}[dict values $faults]] > 0 && $repair_round < $repair_
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
     if {[dict get $faults setup]} {
         repair_timing -setup -skip_pin_swap
+    } elseif {[dict get $faults thin]} {
+        repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
     }
     if {[dict get $faults hold]} {
         repair_timing -hold -hold_margin $hold_margin

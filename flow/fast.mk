@@ -24,6 +24,16 @@ fast: fast-gds fast-finish
 fast-%:
 	$(FAST_MAKE) $*
 
+# The layout files that the hand-off views read, made by the fast revision's
+# own make, which must not take this rule again
+ifeq ($(FLOW_REVISION),base)
+$(addprefix $(FAST_DIR)/flow/,final.odb final.v final.gds final_slow.spef final.spef final_fast.spef): fast-layout ;
+
+.PHONY: fast-layout
+fast-layout:
+	$(FAST_MAKE) finish gds
+endif
+
 # ----------------------------------------------------------------------------
 # Scope and layout report
 # ----------------------------------------------------------------------------

@@ -132,23 +132,28 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # ----------------------------------------------------------------------------
 
 # Views of each revision in $(VIEWS_DIR)/REVISION, from that revision's
-# layout and mode constraints. The ECO revision's layout comes from eco.mk.
+# layout and mode constraints. The ECO revision's layout comes from eco.mk
+# and the 150 MHz grade's from fast.mk.
 VIEWS_DIR      := $(BUILD_DIR)/views
-VIEW_REVISIONS := base eco
+VIEW_REVISIONS := base eco fast
 VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES     := func shift
 STA_EXE        ?= sta
 
 view_layout_base     := $(FLOW_DIR)
 view_layout_eco      := $(BUILD_DIR)/eco
+view_layout_fast     := $(BUILD_DIR)/fast/flow
 view_sdc_base_func   := $(FUNC_SDC)
 view_sdc_base_shift  := $(SHIFT_SDC)
 view_sdc_eco_func    := constraints/func_eco.sdc
 view_sdc_eco_shift   := constraints/shift_eco.sdc
+view_sdc_fast_func   := constraints/func_fast.sdc
+view_sdc_fast_shift  := constraints/shift_fast.sdc
 
 # The ECO files source the base ones
 view_sdc_inputs_base := $(FUNC_SDC) $(SHIFT_SDC)
 view_sdc_inputs_eco  := $(FUNC_SDC) $(SHIFT_SDC) constraints/func_eco.sdc constraints/shift_eco.sdc
+view_sdc_inputs_fast := constraints/func_fast.sdc constraints/shift_fast.sdc
 
 # Parasitics of each corner, as the finishing stage extracts them
 view_spef_slow_1p08V_125C := final_slow.spef
@@ -168,6 +173,7 @@ view_check_spef_fast           := fast_1p32V_m40C
 # Clock uncertainty of each revision in ns, hold and setup
 view_hold_uncertainty_base     := 0.040
 view_hold_uncertainty_eco      := 0.060
+view_hold_uncertainty_fast     := 0.060
 VIEW_SETUP_UNCERTAINTY         := 0.225
 
 .PHONY: views check-views check-views-bad check-handoff-sdc-bad check-model-arcs-bad

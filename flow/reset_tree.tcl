@@ -9,10 +9,16 @@
 # at the group's centre, so that every pin is the same number of levels from
 # the root. The tree's buffers and the nets of its lower levels are marked
 # do-not-touch, because electrical and timing repair otherwise resize and
-# rebuffer them into chains again. The nets of the upper levels, whose
-# wires span up to half the core, are left to repair to buffer.
+# rebuffer them into chains of weak buffers again. The groups of these
+# levels each lie in one band between the macro rows, so that their wires
+# never go round a row. The nets of the upper levels span up to half the
+# core. Where reset_tree_branch is set, each of their loads farther than that
+# gets its own repeaters, and repair may add to them.
+
+source [file join [file dirname [info script]] channels.tcl]
 
 set block      [ord::get_db_block]
+set reset_macro_rows [macro_rows]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core       [$block getCoreArea]
@@ -113,6 +119,32 @@ proc split_groups {items fanout} {
            [split_groups [lrange $sorted $left_count end] $fanout]
 }
 
+# Bands of the core between the macro rows, counted from the bottom: the
+# number of rows whose top lies below a point
+proc band_of {y} {
+    set band 0
+    foreach row $::reset_macro_rows {
+        if {$y > [lindex $row 1]} {
+            incr band
+        }
+    }
+    return $band
+}
+
+# Groups of items that each lie in one band, so that no net of the lower
+# levels has to go round a macro row
+proc split_by_band {items fanout} {
+    set bands {}
+    foreach item $items {
+        dict lappend bands [band_of [lindex $item 1]] $item
+    }
+    set groups {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        set groups [concat $groups [split_groups [dict get $bands $band] $fanout]]
+    }
+    return $groups
+}
+
 proc centre {items} {
     set x 0.0
     set y 0.0
@@ -138,6 +170,55 @@ proc new_buffer {master name x y} {
     list $inst $net
 }
 
+# Pin location, or the instance's centre where the pin has no shape
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+# Every load of a net farther from its driver than the branch length gets
+# its own chain of repeaters on the straight line between them, evenly
+# spaced
+proc branch_repeaters {net master prefix} {
+    set limit [expr {round($::reset_tree_branch * [$::block getDbUnitsPerMicron])}]
+    set driver [driver_iterm $net]
+    lassign [pin_point $driver] driver_x driver_y
+    set insts {}
+    set nets {}
+    set index 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [pin_point $iterm] x y
+        set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set count [expr {($length + $limit - 1) / $limit - 1}]
+        if {$count < 1} {
+            continue
+        }
+        $iterm disconnect
+        set from $net
+        for {set step 1} {$step <= $count} {incr step} {
+            set share [expr {double($step) / ($count + 1)}]
+            lassign [new_buffer $master ${prefix}_$index \
+                [expr {round($driver_x + $share * ($x - $driver_x))}] \
+                [expr {round($driver_y + $share * ($y - $driver_y))}]] inst to
+            [$inst findITerm A] connect $from
+            lappend insts $inst
+            lappend nets $to
+            set from $to
+            incr index
+        }
+        $iterm connect $from
+    }
+    list $insts $nets
+}
+
 set built 0
 dict for {root pins} $roots {
     if {$pins < $reset_tree_min_sinks} {
@@ -161,19 +242,18 @@ dict for {root pins} $roots {
     # Levels from the pins up until one group is left
     set items {}
     foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        lappend items [list $x $y $iterm]
+        lappend items [concat [pin_point $iterm] [list $iterm]]
     }
     set tree_insts {}
     set tree_nets {}
+    set upper_nets {}
     set level 0
     while {1} {
-        set groups [split_groups $items $reset_tree_fanout]
+        if {$level < $reset_tree_band_levels} {
+            set groups [split_by_band $items $reset_tree_fanout]
+        } else {
+            set groups [split_groups $items $reset_tree_fanout]
+        }
         set master [[ord::get_db] findMaster [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]]
         set next {}
         set index 0
@@ -187,6 +267,9 @@ dict for {root pins} $roots {
             if {$level < $reset_tree_fixed_levels} {
                 lappend tree_nets $net
             }
+            if {$level >= $reset_tree_band_levels} {
+                lappend upper_nets $net
+            }
             lappend next [list $x $y [$inst findITerm A]]
             incr index
         }
@@ -198,6 +281,24 @@ dict for {root pins} $roots {
         }
     }
     [lindex $items 0 2] connect $root
+
+    # Long branches of the upper levels and of the root net get repeaters.
+    # Where every level is kept from repair, so are they.
+    if {$reset_tree_branch > 0} {
+        set repeater_master [[ord::get_db] findMaster $reset_tree_repeater]
+        set count 0
+        foreach net [concat [list $root] $upper_nets] {
+            lassign [branch_repeaters $net $repeater_master "reset_tree_${built}_branch_$count"] insts nets
+            if {$reset_tree_fixed_levels >= $level} {
+                set tree_insts [concat $tree_insts $insts]
+                set tree_nets [concat $tree_nets $nets]
+            }
+            incr count
+        }
+        if {$reset_tree_fixed_levels >= $level} {
+            lappend tree_nets $root
+        }
+    }
 
     # Marked once every pin is connected, since a marked cell takes no new
     # connection

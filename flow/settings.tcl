@@ -141,14 +141,20 @@ set read_register_pins    0
 set read_register_rows    4
 
 # Reset nets with at least so many pins rebuilt as trees of the given
-# fanout, with a buffer cell for each level from the pins up, and the nets of
-# the lowest levels kept from repair
+# fanout, with a buffer cell for each level from the pins up. The groups of
+# the lowest levels lie within one band between the macro rows, and the nets
+# of the fixed levels are kept from repair. A branch length in um gives each
+# longer branch above the band levels its own repeaters, which are kept from
+# repair too where every level is fixed.
 set reset_tree            0
 set reset_pin             RESET_B
 set reset_tree_min_sinks  256
 set reset_tree_fanout     8
 set reset_tree_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+set reset_tree_band_levels 2
 set reset_tree_fixed_levels 2
+set reset_tree_branch     0
+set reset_tree_repeater   sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Timing scenes
@@ -239,6 +245,10 @@ set antenna_rounds        3
 # capacitance limit kept in hand, in percent
 set repair_rounds         3
 set routed_slew_margin    10
+
+# Setup slack in ns under which a routed scene gets another round of setup
+# repair, though it meets
+set routed_setup_margin   0.0
 
 # Buffers in the channel of a macro row for nets that cross it and are still
 # over their limit after a round of repair

@@ -18,6 +18,16 @@ set read_register_pins    1
 # 5.6 ns after the clock on the 1.0 layout
 set reset_tree            1
 
+# Repair buffered the upper levels of that tree with 1x and 2x cells every
+# 130 to 250 um, 10 in a row from the synchronizer (4.5 ns to the latest
+# pin), so the tree puts an 8x repeater every 400 um itself, where such a
+# cell drives the wire with under 0.2 ns of slew
+set reset_tree_branch     400
+
+# With its long branches so cut, the whole tree is kept from repair, which
+# otherwise strings weak buffers into it again
+set reset_tree_fixed_levels 4
+
 # A 1x buffer reaches the 0.8 ns limit at the slow corner with about 125 fF,
 # which is 600 um of the flow's signal wire (0.173 fF/um) with a few loads.
 # Repair from the first placement on cuts wires at that length and keeps a
@@ -35,6 +45,7 @@ set place_wire_limits     1
 # kit's file gives clock wires four times the resistance, so a tree balanced
 # on it spread from 0.11 to 0.23 ns of skew at the fast corner once routed.
 set clock_wire_rc         {6.58e-4 1.26e-4}
+
 
 # The tree clocks each SRAM ahead of its registers. At 6.666 ns the read
 # path needs about 0.2 ns of that lead with the read registers at the pins,
@@ -61,3 +72,8 @@ set repair_rounds         5
 # to its pins and stayed at 0.81 and 0.84 ns: repair buffers them on the
 # straight line over the macro, where no cell can stand
 set channel_buffers       1
+
+# The routed layout kept only 0.04 ns of setup slack on paths between lanes
+# whose long nets repair had buffered with 1x and 2x cells, so routed repair
+# also takes setup up to 0.1 ns
+set routed_setup_margin   0.1
