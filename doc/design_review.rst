@@ -205,3 +205,49 @@ H-5   low      The layout tool's legalizer takes a block's  Not a fault of the v
                monitor out of the keep-out.
 ===== ======== ============================================ ============================================ ===============================
 
+6. 150 MHz grade
+================
+
+The budgets of the 150 MHz grade (specification, section 14) were reviewed
+by one reader who had no part in them. The next table gives the findings of
+that review (SG-1 to SG-5) and the risks that were found by reasoning while
+the grade was laid out (F-1 to F-5), each with its cover.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix or reason for none                       covered by
+===== ======== ============================================ ============================================ ===============================
+SG-1  high     Port budgets scaled by the share of the      The grade keeps the outside delays of the    sign-off ``sdc`` check of the
+               period cut the neighbours' delays, so the    released revisions in ns (3.0, 3.75, 3.4     fast configuration; hand-off
+               frame port would need 7.04 ns of 6.666 ns    and 6.0 ns), which leaves the block 3.44,    SDC check of the fast views
+               at the chip while the block signs off.       2.69, 3.04 and 7.11 ns inside.
+SG-2  medium   An early SRAM clock was taken to worsen the  The specification states that the lead       run 13 (hold cells and SRAM
+               SRAM input hold, and two delay cells on      helps the read path and the input hold and   inputs), the SRAM clock lead
+               each SRAM input were taken as the cause of   costs input setup. The hold report of the    check of the flow, sign-off
+               the 960 hold cells of 1.0.                   released layout shows 797 of them on the     hold
+                                                            column buses and only 54 at SRAM inputs.
+SG-3  medium   Misses were to stand in the bench's list     Misses stand in ``signoff/pending``. The     lock check
+               instead of ``signoff/pending``.              locked list of the bench holds one row
+                                                            ``*``.
+SG-4  medium   The merger loop needs about 0.35 ns more,    Synthesis at high effort and sizing. The     run 13, run 14, sign-off
+               and placing the merger at its frame port     loop's worst path went from -0.306 ns on
+               gains nothing, since it is there already.    the released layout to +0.23 ns.
+SG-5  medium   The cell ceiling of 66,000 with the          Not taken. The ceiling is twice the          sign-off ``size`` check
+               command's ratio lets a netlist of 99,000     estimate in every limits file of the
+               cells pass.                                  project, and the grade synthesizes the same
+                                                            RTL (37,569 cells).
+F-1   high     A tree built to a skew bound clocks the      No bound on the tree. The flow checks after  run 14 (trials G and H), the
+               SRAMs with their registers, and the read     the tree that every SRAM leads its read      flow's lead check, sign-off
+               path loses the lead that it needs.           registers by 0.2 to 1.5 ns.                  setup
+F-2   high     Repair strings 1x and 2x buffers into the    The tree is built after placement, its lower run 14 (trials B, F, J),
+               reset tree, and the release reaches the      levels by band, its long branches with 8x    sign-off recovery and removal
+               last pins after 4.4 to 5.2 ns.               repeaters, and it is kept from repair.
+F-3   high     A change to a shared script moves the        Every new step is switched by a setting      ``make signoff``: the base and
+               released layouts.                            that is off for the released revisions.      production DEF checksums
+F-4   medium   Nets from the top band round a macro that    Routed repair puts a buffer in the channel   run 14 (trials D and E), the
+               stands flush with the core's side cannot be  of the row, as the production ECO does.      routing stage, which fails on
+               buffered where repair puts them.                                                          any limit left
+F-5   low      The gate rule is checked on the RTL only,    The fast netlist is proved equal to the RTL  ``make fast-signoff``
+               not on the fast revision's netlist.          by the equivalence checker, so its gates     (equivalence-final)
+                                                            open and close as the RTL's do.
+===== ======== ============================================ ============================================ ===============================
+

@@ -680,3 +680,104 @@ project's own checks of the base revision run on the ECO's netlist, layout
 and GDS, together with the change check, the clock-tree check with the
 production constraints and a proof of the ECO netlist against the
 unchanged RTL.
+
+14. 150 MHz grade
+=================
+
+14.1 Targets
+------------
+
+The ``fast`` revision is laid out afresh from the frozen RTL for a chip
+variant whose clock unit runs at 150 MHz. It is signed off at the production
+margins from the start, on the outline, pins, keep-out, layers and grid
+limits of the released revisions. The neighbours of the block are unchanged,
+so every port keeps its outside delay in ns. The next table gives its
+targets against the released revisions'.
+
+=============================== ===================== =====================
+figure                          base and production   ``fast``
+=============================== ===================== =====================
+``clk`` in ``func``             7.5 ns                6.666 ns
+``axi_clk`` in ``func``         15.0 ns               13.332 ns
+``clk`` in ``shift``            50 ns                 50 ns
+setup uncertainty               225 ps                225 ps
+hold uncertainty                40 ps, 60 ps          60 ps
+max transition, core nets       1.2 ns, 0.8 ns        0.8 ns
+max transition, clock paths     0.6 ns                0.6 ns
+clock skew                      0.6 ns                0.6 ns, planned lower
+port budgets                    section 10            section 10, in ns
+hold cells                      under 8% of area      under 8% of area
+read-to-frame latency           at most 8 cycles      at most 8 cycles
+=============================== ===================== =====================
+
+The mode constraints are ``func_fast.sdc`` and ``shift_fast.sdc``. They are
+arranged as the base files, with the period, the hold uncertainty and the
+transition limit of the table. ``axi_clk`` comes from the same divider and
+``axi_clk_en`` as in the released revisions, so paths between ``clk`` and
+``axi_clk`` keep one ``clk`` period.
+
+14.2 Margins
+------------
+
+All figures are at the slow corner with 5% OCV, as section 10 takes them.
+
+The SRAM read binds the period. Clock to read data is 5.13 to 5.46 ns, or
+5.39 to 5.73 ns with the late derate. With about 0.3 ns of scan-flop setup
+and 225 ps of uncertainty, 6.0 to 6.3 ns of 6.666 ns are spent, and 0.4 to
+0.7 ns are left for the clock's variation and the wire to the read register.
+Every read register is therefore placed on a site beside its SRAM's data
+pins before global placement and held there until placement is legal. The
+clock tree clocks each SRAM ahead of its read registers, and the layout flow
+checks that this lead lies between 0.2 and 1.5 ns. The lower bound keeps the
+read paths out of the OCV margin, and the upper bound is well inside the
+input setup slack of the SRAMs, whose setup time on data and address is
+negative (about -0.76 ns on ``A_DIN``), so that the inputs keep more than
+2 ns at a lead of 1.5 ns (run 13). The lead adds to the input hold slack.
+
+The port budgets leave the block 6.666 - 3.0 - 0.225 = 3.44 ns for the
+column buses, 3.04 ns for the frame outputs, 2.69 ns for the readout request
+and 13.332 - 6.0 - 0.225 = 7.11 ns for AXI, less the register setup. Every
+port is registered next to its pin, so these are enough.
+
+The synchronized core reset reaches 2,157 reset pins. Its release must pass
+the tree within 6.666 - 0.225 ns less the recovery time (about 0.3 ns) and
+the synchronizer's clock to output (about 0.4 ns), so in about 5.7 ns. The
+repair buffers of 1.0 took 5.65 ns (run 13), so the net is built as a tree
+of four levels of at most eight loads each, split by region, whose buffers
+and lowest two levels of nets are kept from repair.
+
+A 1x buffer reaches the 0.8 ns limit with about 125 fF at the slow corner,
+which is 600 um of the flow's signal wire (0.173 fF per um) with a few
+loads. Electrical repair from the first placement on cuts wires at 600 um
+and keeps 20% of each slew and load limit in hand, because a wire that
+crosses a macro row through a channel comes out longer than placed.
+
+Hold at 60 ps is repaired in the flow at both corners with a margin of
+50 ps, as in the base.
+
+14.3 Method
+-----------
+
+The fast revision runs the stages of the base flow in its own build folder
+with ``FLOW_REVISION=fast``, which adds ``flow/settings_fast.tcl`` to the
+settings. Each step that differs is switched by a setting that is off for
+the released revisions, so that their layouts do not change. Synthesis runs
+at high effort against ``func_fast.sdc``. Placement holds the read
+registers at their pins and builds the reset tree after scan stitching. The
+tree builder takes clock wires at the values of Metal4 and Metal5, on which
+the tree is routed. Global routing repairs slew once more after its timing
+repair, and routed repair runs up to five rounds and puts a buffer in the
+channel of a macro row for a net across it that is still over its limit.
+
+14.4 Verification
+-----------------
+
+The fast revision has its own sign-off configuration,
+``signoff/warrigal_enc_fast.toml``, which includes the locked limits of the
+grade. These state 6.666 ns, 60 ps and 0.8 ns, so the command judges the
+production margins itself. The own checks of the base run on the fast
+netlist, layout and GDS: scan flush, four-state check, hold cells,
+clock-tree slew and skew at both corners in both modes, keep-out, TopMetal2
+spacing, utilization and floorplan, and the proof of the final netlist
+against the RTL. The gate rule is an RTL check, and the RTL is that of the
+released revisions.

@@ -1,0 +1,126 @@
+.. ============================================================================
+.. 14_fast_layout.rst  Layout of the 150 MHz grade
+.. ============================================================================
+
+=======================================
+Run 14: layout of the 150 MHz grade
+=======================================
+
+The ``fast`` revision was laid out from the frozen RTL with the constraints
+of the grade (``make fast``), first with the released scripts alone and then
+with one change after another, each taken from the scope of run 13 or from
+the failing paths of the trial before it. Every trial ran the whole flow
+from synthesis to the finished layout in a scratch build folder at 8
+threads, in about five minutes. The figures are from the flow's own stage
+summaries: setup at the slow corner and hold at the fast corner, both in the
+functional mode with 60 ps of hold uncertainty, and skew as the spread of
+the late register clock arrivals at the slow corner. Reset figures are from
+``flow/fast_scope.tcl`` on the finished layout.
+
+1. Trials
+=========
+
+The next table gives each trial with its change and its figures in ns.
+
+===== ================================================ ======= ======== ======= ====== ====== ======= ==================
+trial change                                           placed  global   final   hold   skew   limits  reset tree
+                                                                route                          left
+===== ================================================ ======= ======== ======= ====== ====== ======= ==================
+A     released scripts, synthesis at high effort       +0.349  -1.417   +0.069  +0.028 0.318  12      repair buffers
+B     read registers at their pins, reset tree of four +0.683  +0.005   +0.336  +0.035 0.243  0       4 to 34 cells,
+      levels, clock wires of Metal4 and Metal5, repair                                                5.18 ns
+      wire limit 600 um and 20% margin
+C     lower two tree levels kept from repair, repair   +0.683  -0.249   +0.562  +0.041 0.237  2       n/a
+      after timing repair on global routes
+D     five routed repair rounds                        +0.683  -0.249   +0.559  +0.041 0.248  2       n/a
+E     buffers in the channels of macro rows            +0.683  -0.249   +0.559  +0.041 0.248  0       12 to 26 cells,
+                                                                                                      4.50 ns
+F     lower levels by band, 8x repeaters every 400 um  n/a     +0.329   +0.586  +0.043 0.378  0       15 to 26 cells,
+      on the upper levels                                                                             4.37 ns
+G     whole tree kept from repair, tree skew bounded   n/a     n/a      n/a     n/a    n/a    n/a     n/a
+      to 0.15 ns; stopped after the tree
+H     G with each SRAM clock taken 2 or 3 nets up the  n/a     +0.555   +0.181  +0.025 0.498  0       n/a
+      tree through a buffer
+I     whole tree kept from repair, no skew bound       n/a     +0.275   +0.039  +0.062 0.239  0       8 to 11 cells,
+                                                                                                      2.25 ns
+J     I with routed setup repair up to 0.1 ns          n/a     +0.275   +0.100  +0.062 0.240  0       8 to 11 cells,
+                                                                                                      2.25 ns
+===== ================================================ ======= ======== ======= ====== ====== ======= ==================
+
+Trial A failed at global routing on a read path of lane 0, whose register
+lay far from its SRAM: a 1x buffer drove 0.436 pF with a slew of 2.74 ns.
+Its routed repair left 12 nets over 0.8 ns. With the read registers on sites
+at their pins (trial B) the read registers lie 13 to 22 um from the pins
+that drive them, against up to 525 um on the released layout, and the worst
+read path has +1.04 ns. The reset tree of trial B was taken apart by
+electrical and timing repair into chains of 1x and 2x buffers, 4 to 34
+cells deep.
+
+In trial C the global routes left one encoder path of lane 0 at -0.249 ns,
+behind an ``sg13g2_a21oi_2`` driving 258 fF at 1.68 ns of slew, which routed
+repair mended. Two write-data nets of lane 0 stayed at 0.841 and 0.812 ns
+through five rounds (trial D). They run from the column-port registers in
+the top band round the 256x64 macro, which stands flush with the core's
+side, to its pins, and repair buffers them on the straight line over the
+macro, where no cell can stand. The channel buffers of the production ECO
+(trial E) mended both.
+
+Trials F to I rebuilt the reset tree. The groups of its two lower levels lie
+in one band between the macro rows, so that their wires never go round a
+row, and each branch of the upper levels longer than 400 um gets its own 8x
+repeaters. With the upper levels left to repair (trial F), repair strung
+1x and 2x buffers into them again. Kept from repair as a whole (trial I),
+the tree is 8 to 11 cells deep with at most four single loads in a row, and
+the release reaches every reset pin 2.25 ns after the synchronizer's output
+at the slow corner, against 5.65 ns on the released layout (run 13).
+
+Trials G and H tried a tree built to a skew bound of 0.15 ns, an option of
+the layout tool's tree builder. The bounded tree clocks the SRAMs with their
+registers (leads of 0.08 to 0.11 ns), and the flow's check of the SRAM
+clock lead stopped trial G.
+Taking each SRAM's clock from higher up the tree restored the lead, but the
+routed register skew came out at 0.475 ns (midway values), worse than
+without a bound, because the tree is balanced on placed wires and the
+routed clock nets go round the macro rows. The bound was dropped.
+
+Trial I kept 0.039 ns of setup on paths between lanes, whose long nets
+repair had buffered with 1x and 2x cells after global routing (lane 2's
+``head_valid`` to lane 3's ``oldest_discarded``). Routed repair now also
+takes setup to 0.1 ns where it lies under that, which took one more round
+(trial J).
+
+2. Chosen layout
+================
+
+Trial J is the fast revision. The next table compares it with the released
+base layout at the same constraints (run 13), from ``make fast-report`` and
+``make fast-scope``.
+
+======================================= ============== ==============
+figure (ns, slow corner unless noted)   released base  fast revision
+======================================= ============== ==============
+setup WNS                               -0.393         +0.100
+hold WNS, fast corner                   +0.003         +0.062
+read registers from their pins (um)     up to 525      13 to 22
+worst read path                         +0.223         +1.060
+reset release to the latest pin         5.651          2.254
+reset recovery                          +0.002         +3.509
+register clock skew (midway)            0.331          0.228
+register clock skew, fast (midway)      0.209          0.170
+SRAM lead over their read registers     0.35 to 0.92   0.47 to 0.87
+nets over 0.8 ns                        107            0
+======================================= ============== ==============
+
+The figures of the chosen layout in this table are from trial J's scratch
+build, and the sign-off run of the fast revision (run 15) gives the figures
+of record.
+
+3. Not checked
+==============
+
+The trials were judged by the flow's timer with its own extraction, not by
+the sign-off command. The skew of the trials in the first table is the late
+spread that the stage summaries give, and only trials F, H and J were also
+read with midway values. Each trial was run once at 8 threads, so a figure
+that moved by a few tens of ps between trials may owe as much to placement
+as to the change.
