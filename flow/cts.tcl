@@ -108,6 +108,16 @@ global_connect
 # One tree from clk, with the four lane gates and the AXI divider gate inside
 # it. The leaf clusters keep to the fanout limit, and the slew aim comes from
 # the constraints' clock-path limit.
+# The tree aims at the constraints' clock-path limit unless the settings
+# give a tighter slew at the clock pins, for sign-off's limit at the typical
+# corner; the constraints read after the tree restore the limit
+if {$clock_sink_slew ne ""} {
+    foreach mode [dict keys $mode_sdcs] {
+        set_mode $mode
+        set_max_transition $clock_sink_slew -clock_path [all_clocks]
+    }
+    set_mode func
+}
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout
 
 # Each clock gate drives exactly one buffer: the gate cell has one weak

@@ -196,6 +196,10 @@ set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate_master     sg13g2_slgcp_1
 set clock_fanout          8
 
+# Slew aim in ns at the slow corner for the tree's clock pins, tighter than
+# the constraints' clock-path limit; empty takes the limit
+set clock_sink_slew       {}
+
 # Window of the SRAM clocks' lead over their read registers in ns, checked
 # once the tree is built; empty checks nothing
 set sram_clock_lead       {}

@@ -46,6 +46,11 @@ set place_wire_limits     1
 # on it spread from 0.11 to 0.23 ns of skew at the fast corner once routed.
 set clock_wire_rc         {6.58e-4 1.26e-4}
 
+# Sign-off holds clock pins to 150 ps at the typical corner, which is about
+# 0.19 ns at the slow one. Aimed at the 0.6 ns limit, the tree left two
+# pins at 165 ps (0.209 ns slow), so it aims at 0.17 ns.
+set clock_sink_slew       0.17
+
 
 # The tree clocks each SRAM ahead of its registers. At 6.666 ns the read
 # path needs about 0.2 ns of that lead with the read registers at the pins,
