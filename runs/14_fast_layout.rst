@@ -45,6 +45,8 @@ I     whole tree kept from repair, no skew bound       n/a     +0.275   +0.039  
                                                                                                       2.25 ns
 J     I with routed setup repair up to 0.1 ns          n/a     +0.275   +0.100  +0.062 0.240  0       8 to 11 cells,
                                                                                                       2.25 ns
+K     J with the tree aimed at 0.17 ns of clock-pin    n/a     +0.535   +0.457  +0.020 0.242  0       8 to 11 cells,
+      slew                                                                                            2.26 ns
 ===== ================================================ ======= ======== ======= ====== ====== ======= ==================
 
 Trial A failed at global routing on a read path of lane 0, whose register
@@ -89,38 +91,54 @@ repair had buffered with 1x and 2x cells after global routing (lane 2's
 takes setup to 0.1 ns where it lies under that, which took one more round
 (trial J).
 
+The sign-off run of trial J's layout failed its clock check on two pins of
+the readout queue, at 165.5 ps of clock slew at the typical corner against
+the command's 150 ps (0.209 ns at the slow corner)::
+
+    FAIL  clocks       11 of 13 items passed, 263 s
+            fail slew/func/typ_1p20V_25C: 165.54 ps (at most 150), u_readout_ctrl.queue[13]$_DFFE_PP_/CLK; 2 of 7104 pins over
+
+The tree builder aims at the constraints' clock-path limit of 0.6 ns, and
+the ratio of typical to slow slew on those pins is 0.79, so the tree stage
+now aims at 0.17 ns at the slow corner (trial K). The worst clock pin then
+has 0.139 ns at the slow corner, and the rebuilt tree also gave setup back
+(+0.457 ns). Hold at the fast corner came out at +0.020 ns, above 0 but
+under the repair margin, at three endpoints.
+
 2. Chosen layout
 ================
 
-Trial J is the fast revision. The next table compares it with the released
-base layout at the same constraints (run 13), from ``make fast-report`` and
-``make fast-scope``.
+Trial K is the fast revision (``make fast`` at commit 54e8bc9). The next
+table compares it with the released base layout at the same constraints
+(run 13), from ``make fast-report`` and ``make fast-scope``.
 
 ======================================= ============== ==============
 figure (ns, slow corner unless noted)   released base  fast revision
 ======================================= ============== ==============
-setup WNS                               -0.393         +0.100
-hold WNS, fast corner                   +0.003         +0.062
-read registers from their pins (um)     up to 525      13 to 22
-worst read path                         +0.223         +1.060
-reset release to the latest pin         5.651          2.254
-reset recovery                          +0.002         +3.509
-register clock skew (midway)            0.331          0.228
-register clock skew, fast (midway)      0.209          0.170
-SRAM lead over their read registers     0.35 to 0.92   0.47 to 0.87
+setup WNS                               -0.393         +0.457
+hold WNS, fast corner                   +0.003         +0.020
+read registers from their pins (um)     up to 525      13 to 23
+worst read path                         +0.223         +0.895
+merger fill-offset loop                 -0.306         +0.562
+reset release to the latest pin         5.651          2.257
+reset recovery                          +0.002         +3.531
+reset removal, fast corner              +0.129         +0.107
+register clock skew (midway)            0.331          0.230
+register clock skew, fast (midway)      0.209          0.146
+SRAM lead over their read registers     0.35 to 0.92   0.35 to 0.79
+hold cells, share of cell area          1.12%          0.31%
 nets over 0.8 ns                        107            0
 ======================================= ============== ==============
 
-The figures of the chosen layout in this table are from trial J's scratch
-build, and the sign-off run of the fast revision (run 15) gives the figures
-of record.
+The sign-off run of the fast revision (run 15) gives the figures of
+record.
 
 3. Not checked
 ==============
 
 The trials were judged by the flow's timer with its own extraction, not by
 the sign-off command. The skew of the trials in the first table is the late
-spread that the stage summaries give, and only trials F, H and J were also
+spread that the stage summaries give, and only trials F, H, I and K were also
 read with midway values. Each trial was run once at 8 threads, so a figure
 that moved by a few tens of ps between trials may owe as much to placement
 as to the change.
