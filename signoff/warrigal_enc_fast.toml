@@ -87,5 +87,6 @@ reason = "registers are word aligned, so address bits 1 and 0 are ignored, and C
 # Power
 # ----------------------------------------------------------------------------
 
+# The workload runs the clock at the grade's period
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=6.666"
