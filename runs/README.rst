@@ -33,6 +33,12 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 10  a57de2a  ECO, release     +0.497  0     +0.045  0        0     807,452    production release bars met
 10  a57de2a  make signoff     +0.491  0     +0.039  0        0     805,581    clean checkout rebuilds both
                               +0.497        +0.045                 807,452    revisions: release 1.0
+11  3b999e3  chip top trial   n/a     n/a   n/a     0        0     n/a        abstract with the keep-out open
+12  3b999e3  make signoff     +0.491  0     +0.039  0        0     805,581    same layouts, views corrected:
+                              +0.497        +0.045                 807,452    release 1.0.1
+13  0ffe8a5  fast scope       -0.393  -2.52 +0.003  n/a      n/a   805,581    150 MHz limits on the base layout
+14  54e8bc9  fast, final      +0.457  0     +0.020  0        0     816,065    read registers at pins, reset tree,
+                                                                              clock-pin slew aim (trial K)
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -43,3 +49,5 @@ timing groups, and hold at placement is taken with ideal clocks. Runs 06
 and 07 worked on the base of run 04, before the AXI readies became
 registers. From run 07 on, hold of the production revision is at 60 ps of
 uncertainty. The figures of runs 08 to 10 are also in ``signoff.csv``.
+Runs 13 and 14 time the 150 MHz grade at 6.666 ns with 60 ps of hold
+uncertainty in the flow's own timer.
