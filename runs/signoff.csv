@@ -29,3 +29,18 @@ warrigal_enc_eco,setup_slack_ns,0.496764
 warrigal_enc_eco,synth_cells,37965
 warrigal_enc_eco,timed_endpoints,33988
 warrigal_enc_eco,wire_length_um,3.33599e+06
+warrigal_enc_fast,bench_link_rate_pct,100
+warrigal_enc_fast,bench_read_to_frame_cycles,7
+warrigal_enc_fast,bench_record_rate_pct,101
+warrigal_enc_fast,cell_area_um2,816065
+warrigal_enc_fast,core_area_um2,2.29855e+06
+warrigal_enc_fast,die_area_um2,2.3765e+06
+warrigal_enc_fast,excepted_endpoints,0
+warrigal_enc_fast,exceptions,4
+warrigal_enc_fast,hold_slack_ns,0.03738
+warrigal_enc_fast,period_ns,6.666
+warrigal_enc_fast,power_mw,92.3496
+warrigal_enc_fast,setup_slack_ns,0.500775
+warrigal_enc_fast,synth_cells,37561
+warrigal_enc_fast,timed_endpoints,33988
+warrigal_enc_fast,wire_length_um,3.43109e+06
