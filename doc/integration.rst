@@ -21,13 +21,14 @@ Warrigal-ENC specification, sections 2 and 10.
 2. Views
 ========
 
-Both revisions of the block are delivered: the base revision for the
-engineering run and the production ECO revision, which differs from it in
-hold margin and transition limit only (Warrigal-ENC specification, ECO
-section). ``make views`` writes the views of each revision into its own
-folder, ``build/views/base`` and ``build/views/eco`` (``make views-base``
-and ``make views-eco`` write one). The next table lists the views, which
-have the same names in both folders.
+Three revisions of the block are delivered: the base revision for the
+engineering run, the production ECO revision, which differs from it in
+hold margin and transition limit only (Warrigal-ENC specification,
+section 13), and the 150 MHz grade ``fast``, laid out afresh from the same
+RTL (section 14). ``make views`` writes the views of each revision into its
+own folder, ``build/views/base``, ``build/views/eco`` and
+``build/views/fast`` (``make views-base`` and so on write one). The next
+table lists the views, which have the same names in every folder.
 
 ==================================== =======================================================
 file                                 content
@@ -45,30 +46,44 @@ file                                 content
 
 The next table gives the sources of each revision. The ECO constraint files
 read the base ones and then raise the hold uncertainty to 60 ps and lower
-the transition limit on core nets to 0.8 ns.
+the transition limit on core nets to 0.8 ns. The fast files are arranged as
+the base ones, with a 6.666 ns clock and the production margins.
 
-========== ====================== ===================================================
-revision   layout                 mode constraints
-========== ====================== ===================================================
-base       ``build/flow/final.*`` ``constraints/func.sdc``, ``constraints/shift.sdc``
-ECO        ``build/eco/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
-========== ====================== ===================================================
+========== =========================== ===================================================
+revision   layout                      mode constraints
+========== =========================== ===================================================
+base       ``build/flow/final.*``      ``constraints/func.sdc``, ``constraints/shift.sdc``
+ECO        ``build/eco/final.*``       ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+fast       ``build/fast/flow/final.*`` ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
+========== =========================== ===================================================
 
-The two revisions have the same outline, pins, macros, flops and clock
-tree. The next table gives what differs, from the sign-off runs of each
-(runs 08 and 09).
+The base and production revisions have the same outline, pins, macros,
+flops and clock tree. The fast revision has the same outline, pins, pin
+order, macros and their places, and the same RTL, but its own placement,
+clock tree, reset tree and routing, and its read registers stand at their
+SRAM pins. Its ``clk`` period is 6.666 ns and ``axi_clk``'s 13.332 ns, and
+every port keeps its outside delay in ns, so a port budget leaves the block
+0.834 ns less than in the other revisions. The next table gives what
+differs, from the sign-off runs of each (runs 08, 09 and 15).
 
-============================= ================== ==================
-item                          base revision      production revision
-============================= ================== ==================
-hold uncertainty              40 ps              60 ps
-max transition, core nets     1.2 ns             0.8 ns
-worst net transition, slow    1.063 ns           0.726 ns
-setup slack, slow             +0.491 ns          +0.497 ns
-hold slack, fast              +0.039 ns          +0.045 ns
-cells (fillers left out)      47,671             47,807
-cells added, resized, moved   n/a                136, 135, 1
-============================= ================== ==================
+============================= ================== ================== ==================
+item                          base revision      production         fast
+============================= ================== ================== ==================
+``clk`` period                7.5 ns             7.5 ns             6.666 ns
+hold uncertainty              40 ps              60 ps              60 ps
+max transition, core nets     1.2 ns             0.8 ns             0.8 ns
+worst net transition, slow    1.063 ns           0.726 ns           0.781 ns
+setup slack, slow             +0.491 ns          +0.497 ns          +0.501 ns
+hold slack, fast              +0.039 ns          +0.045 ns          +0.037 ns
+mean clock arrival, slow      1.61 ns            1.61 ns            1.60 ns
+power, workload run           80.7 mW            80.7 mW            92.3 mW
+cells (fillers left out)      47,671             47,807             47,801
+cells added, resized, moved   n/a                136, 135, 1        n/a
+============================= ================== ================== ==================
+
+The timing models of each revision carry its own clock insertion delay, and
+the top must take the fast revision's hand-off SDC and models with the fast
+clock unit only.
 
 Every figure of these notes comes from the block's extracted layout with
 the kit's Liberty views of the SRAMs at each corner, none from an abstract
@@ -310,9 +325,10 @@ margin on its right. Two rings of a NAND gate and four inverters, each with
 an output buffer, stand in for the monitor. The rings and one pin of each
 pin edge of the block (``clk``, ``frame_valid``, ``rdo_valid``) are routed to
 ports on Metal2 to Metal4, and a TopMetal2 grid of 6 um straps at a 40 um
-pitch feeds the block's straps and through them the monitor's rails. With the abstracts of both revisions the
-placement check is clean with all 12 cells in the keep-out, global routing
-ends without overflow, and detailed routing ends with no violation.
+pitch feeds the block's straps and through them the monitor's rails. With
+the abstract of each of the three revisions the placement check is clean
+with all 12 cells in the keep-out, global routing ends without overflow,
+and detailed routing ends with no violation (runs 11 and 15).
 
 The trial met two properties of the layout tool that matter to the chip
 top. Its legalizer takes the block's whole outline as occupied and moves

@@ -5,7 +5,8 @@ IHP SG13G2. It takes region records from eight column-bus ports, buffers them
 per lane in SRAM by trigger, encodes each hit map in the shorter of a raw and
 a binary-tree code, and stitches the four lanes into 64-bit frames for the
 link serializers. It runs at 133 MHz with about 38,000 standard cells and
-eight SRAM macros, as one hardened block named `warrigal_enc`.
+eight SRAM macros, as one hardened block named `warrigal_enc`, and a speed
+grade of the same block runs at 150 MHz.
 
 ![Final layout](doc/layout.png)
 
@@ -15,73 +16,88 @@ to 900 pixels wide.
 
 ## Targets and results
 
-Two revisions are delivered. The base revision goes to the engineering run.
-The production revision is made from the routed base by an ECO, to the
+Three revisions are delivered. The base revision goes to the engineering
+run. The production revision is made from the routed base by an ECO, to the
 hold uncertainty of 60 ps and the transition limit of 0.8 ns that the
-radiation qualification sets, and changes no function. The next table holds
-the targets of the specification against the measured results. Base figures
-are from run 08 (layout of commit 23d9731) and production figures from run
-09 (layout of commit 25c1032). The runs are listed in `runs/README.rst`.
+radiation qualification sets, and changes no function. The `fast` revision
+is the 150 MHz grade for a chip variant, laid out afresh from the same RTL
+at the production margins on the same outline. The next table holds the
+targets of the specification against the measured results. Base figures are
+from run 08 (layout of commit 23d9731), production figures from run 09
+(layout of commit 25c1032) and fast figures from run 15 (layout of commit
+54e8bc9). The runs are listed in `runs/README.rst`.
 
-| target | base limit | base | production limit | production | source |
-|---|---|---|---|---|---|
-| clock period, setup at 225 ps | 7.5 ns | +0.491 ns | 7.5 ns | +0.497 ns | sign-off, slow corner |
-| hold | 40 ps uncertainty | +0.039 ns | 60 ps uncertainty | +0.045 ns | sign-off, fast corner |
-| max transition, core nets | 1.2 ns | 1.063 ns worst | 0.8 ns | 0.726 ns worst | sign-off; `make check-eco-limits` |
-| clock-path transition | 0.6 ns | 0.281 ns | 0.6 ns | 0.279 ns | `make check-clock-tree(-eco)` |
-| clock skew | 0.6 ns | 0.331 ns (slow), 0.209 ns (fast) | 0.6 ns | 0.346 ns (slow), 0.217 ns (fast) | same |
-| hold cells | < 8% of cell area | 1.12% | < 8% | 1.11% | `make check-hold-buffers` |
-| cells changed by the ECO | n/a | n/a | 1,907 (4%) | 272 | `make check-eco-changes` |
-| static IR drop per rail | 3% | 0.21% VDD, 0.11% VSS | 3% | 0.22% VDD, 0.11% VSS | sign-off |
-| power, workload run | none | 80.7 mW | none | 80.7 mW | sign-off |
-| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
-| record rate | 100% | 101% | 100% | 101% | bench `test=workload` |
-| link rate | 100% | 100% | 100% | 100% | bench `test=workload` |
-| read-to-frame latency | 8 cycles | 7 cycles | 8 cycles | 7 cycles | bench `test=workload` |
-| placed setup slack | >= -0.375 ns | +1.119 ns | n/a | n/a | `make place` |
-| outline | about 3:1 | die 2664.00 x 892.08 um | frozen | unchanged | sign-off goals |
-| utilization at the floorplan | 52% | 52.04% | n/a | n/a | `make check-floorplan` |
-| keep-out | no cells, no Metal1-4 | empty | same | empty | `make check-keepout` |
-| scan | 6 chains | 6 chains, flushed | same | 6 chains, flushed | `make check-scan-flush` |
-| cells | 66,000 ceiling | 37,965 synthesized, 47,671 final | same | 47,807 final | sign-off |
-| coverage | 90% lines, branches | 99.69%, 98.34% | same | same RTL | sign-off |
-| mutants | 85% all, 70% control | 93.3%, 90.0% | same | same RTL | sign-off |
-| equivalence with the RTL | proved | proved | proved | proved | sign-off; `make equivalence-eco` |
+| target | base limit | base | production limit | production | fast limit | fast | source |
+|---|---|---|---|---|---|---|---|
+| clock period, setup at 225 ps | 7.5 ns | +0.491 ns | 7.5 ns | +0.497 ns | 6.666 ns | +0.501 ns | sign-off, slow corner |
+| hold | 40 ps uncertainty | +0.039 ns | 60 ps uncertainty | +0.045 ns | 60 ps | +0.037 ns | sign-off, fast corner |
+| max transition, core nets | 1.2 ns | 1.063 ns worst | 0.8 ns | 0.726 ns worst | 0.8 ns | 0.781 ns worst | sign-off; `make check-eco-limits` |
+| clock-path transition | 0.6 ns | 0.281 ns | 0.6 ns | 0.279 ns | 0.6 ns | 0.236 ns | `make check-clock-tree(-eco)`, `make fast-check-clock-tree` |
+| clock skew | 0.6 ns | 0.331 ns (slow), 0.209 ns (fast) | 0.6 ns | 0.346 ns (slow), 0.217 ns (fast) | 0.6 ns | 0.230 ns (slow), 0.146 ns (fast) | same |
+| hold cells | < 8% of cell area | 1.12% | < 8% | 1.11% | < 8% | 0.31% | `make check-hold-buffers` |
+| cells changed by the ECO | n/a | n/a | 1,907 (4%) | 272 | n/a | n/a | `make check-eco-changes` |
+| static IR drop per rail | 3% | 0.21% VDD, 0.11% VSS | 3% | 0.22% VDD, 0.11% VSS | 3% | 0.21% VDD, 0.18% VSS | sign-off |
+| power, workload run | none | 80.7 mW | none | 80.7 mW | none | 92.3 mW | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | sign-off |
+| record rate | 100% | 101% | 100% | 101% | 100% | 101% | bench `test=workload` |
+| link rate | 100% | 100% | 100% | 100% | 100% | 100% | bench `test=workload` |
+| read-to-frame latency | 8 cycles | 7 cycles | 8 cycles | 7 cycles | 8 cycles | 7 cycles | bench `test=workload` |
+| placed setup slack | >= -0.375 ns | +1.119 ns | n/a | n/a | n/a | n/a | `make place` |
+| outline | about 3:1 | die 2664.00 x 892.08 um | frozen | unchanged | as released | unchanged | sign-off goals |
+| utilization at the floorplan | 52% | 52.04% | n/a | n/a | n/a | n/a | `make check-floorplan` |
+| keep-out | no cells, no Metal1-4 | empty | same | empty | same | empty | `make check-keepout` |
+| scan | 6 chains | 6 chains, flushed | same | 6 chains, flushed | same | 6 chains, flushed | `make check-scan-flush` |
+| cells | 66,000 ceiling | 37,965 synthesized, 47,671 final | same | 47,807 final | same | 37,561 synthesized, 47,801 final | sign-off |
+| coverage | 90% lines, branches | 99.69%, 98.34% | same | same RTL | same | same RTL | sign-off |
+| mutants | 85% all, 70% control | 93.3%, 90.0% | same | same RTL | same | same RTL | sign-off |
+| equivalence with the RTL | proved | proved, `make equivalence-final` (run 12) | proved | proved, `make equivalence-eco` (run 12) | proved | proved, `make fast-equivalence-final` (run 15) | equivalence checker |
 
 The record rate counts records accepted at the ports, which the two port
 slots of a lane let run slightly ahead of the write rate at the start of
 the window, so it can read above 100%. The static IR drop is read with
 ideal supplies on every TopMetal1 pin of the block. The chip top adds its
-own drop, and the 3% limit is shared between the levels.
+own drop, and the 3% limit is shared between the levels. The sign-off RTL
+check of each final netlist notes `not a full proof: 9 of 22308 compare
+points rest on 20000 random cycles` (the hit encoders' `stage_hits`
+registers), and the equivalence checker's proof of the same netlist covers
+them.
 
 ## Status
 
-Both revisions are signed off. The whole sign-off runs 08 (base) and 09
-(production) gave SIGNOFF PASS, and the release runs of run 10
-(`signoff run --release`) passed on both configurations. The own checks
-that the command does not make pass on both layouts: scan flush, four-state
-check, hold cell area, utilization and keep-out, TopMetal2 spacing,
-clock-tree slew and skew, the lane clock-gate rule, and for the production
-revision the change count, the production limits and the proof of its
-netlist against the unchanged RTL. The hand-off views of both revisions
-and their checks are built by `make views` and `make check-views`.
+All three revisions are signed off. The whole sign-off runs 08 (base), 09
+(production) and 15 (fast) gave SIGNOFF PASS, and the release runs of runs
+10 and 16 (`signoff run --release`) passed on each configuration. The own
+checks that the command does not make pass on every layout: scan flush,
+four-state check, hold cell area, utilization and keep-out, TopMetal2
+spacing, clock-tree slew and skew at both corners in both modes, the lane
+clock-gate rule, the floorplan check, and the proof of each final netlist
+against the RTL, with the change count and the production limits for the
+production revision. The hand-off views of all three revisions and their
+checks are built by `make views` and `make check-views`.
 
-Release 1.0 is commit a57de2a. `make signoff` from a clean checkout of that
-commit rebuilt both revisions and gave the figures above (run 10). Later
-commits change documents and run records only.
+Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
+the views of both revisions and changes neither layout: the abstract gives
+the block's footprint with the keep-out open to the chip top (run 11), each
+hand-off SDC is read back at the fast corner too, its port drivers name no
+library, and `make signoff` proves the base's final netlist against the RTL.
+`make signoff` from a clean checkout of 3b999e3 gave the figures above with
+the same DEF checksums (run 12). Release 1.1 is commit 2a29aa0 and adds the
+150 MHz grade (runs 13 to 16).
 
 The sign-off configuration of the production revision includes the locked
 limits, which state 40 ps and 1.2 ns, and cannot restate or tighten them.
 Timing and the electrical check take 60 ps and 0.8 ns from the production
 constraints, and `make check-eco-limits` reads both margins back from the
-timer and holds every signal net to 0.8 ns in each mode and corner.
+timer and holds every signal net to 0.8 ns in each mode and corner. The
+fast revision's locked limits state its margins themselves.
 
 Known limits of the design are listed in the review table
 (`doc/design_review.rst`, section 2). Among them, half the read registers
-of lanes 1 and 3 are placed below their macro row, and fences at the SRAM
-pins made the layout worse (run 05). Three mutants that only hold a lane
-clock gate open survive the sign-off bench, which may not look inside the
-design, and are caught by the own check `make check-gating`.
+of lanes 1 and 3 of the released revisions are placed below their macro
+row, and fences at the SRAM pins made the layout worse (run 05). The fast
+revision holds every read register at its pins. Three mutants that only
+hold a lane clock gate open survive the sign-off bench, which may not look
+inside the design, and are caught by the own check `make check-gating`.
 
 ## Building
 
@@ -95,10 +111,12 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make gds` | clock tree, routing, finishing and the GDS |
 | `make eco` | the production ECO on the routed base, to its GDS |
-| `make views` | hand-off views of both revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode |
-| `make check-views` | each hand-off SDC read in a fresh timer, and the timing models read for arcs from an input to an output |
-| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off |
-| `make signoff` | both revisions from the RTL to GDS, both sign-offs, then every own check |
+| `make fast` | the 150 MHz grade from the RTL to GDS in `build/fast`; `make fast-TARGET` runs any other target for it |
+| `make views` | hand-off views of the three revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode |
+| `make check-views` | each hand-off SDC read in a fresh timer at the slow and fast corners, the timing models read for arcs from an input to an output, and each abstract read against its layout |
+| `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed |
+| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision |
+| `make signoff` | the three revisions from the RTL to GDS, their sign-offs, every own check, the view checks and the top trial |
 
 ## Contents
 
@@ -106,11 +124,11 @@ the synthesis, layout, simulation and equivalence tools named in
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, own check benches |
-| `constraints/` | SDC of the modes `func` and `shift`, and of the production revision |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages |
+| `constraints/` | SDC of the modes `func` and `shift`, and of the production and fast revisions |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast revision's settings |
 | `eco/` | RTL and test patches of the production revision (none) |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `signoff/` | sign-off configurations of the three revisions and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records of the deciding runs |
 | `tests/cases/` | bad inputs that show each own check failing |
