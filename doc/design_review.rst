@@ -85,7 +85,9 @@ Lane registers on both sides of a macro row    Placement keeps lanes 0 and 2's r
                                                row A and 717 cross row B against about 660 planned. Fences at
                                                the pins made every routed figure worse (run 05). The layout
                                                closes with a skew of 0.33 ns. The fast revision holds every
-                                               read register on a site at its pins instead (run 14).
+                                               read register on a site at its pins, but lanes 1 and 3 keep
+                                               their first encoder stage below row B, and 913 and 753 nets
+                                               cross rows A and B (run 14).
 Mutants that change no port                    Three survivors only hold a lane's clock gate open longer
                                                (``lane_busy`` and the gate enable), and no port shows them.
                                                The sign-off bench may not look inside the design, so the own

@@ -133,6 +133,33 @@ nets over 0.8 ns                        107            0
 The sign-off run of the fast revision (run 15) gives the figures of
 record.
 
+The read registers of every lane now stand in the middle channel, but the
+first encoder stage of lanes 1 and 3 is still placed below row B with the
+packers, so the read data's encoded form crosses row B as in the released
+layout. The next table gives the signal nets that cross each macro row
+(``scripts/row_crossings.tcl`` on the final layouts) against the plan's
+figure of about 660 a row. Neither layout comes near it, and the fast
+revision's crossings are a few percent higher.
+
+================================ ============ ============ ==========
+figure                           plan         released     fast
+================================ ============ ============ ==========
+nets across row A                about 660    880          913
+nets across row B                about 660    717          753
+read registers in the middle     372          273          372
+encoder registers below row B    0            230          209
+================================ ============ ============ ==========
+
+The reset release and its slack at both corners, from the same report, are
+given in the next table in ns.
+
+====== =========================== ========= =========================
+corner release to the latest pin    recovery  removal, func and shift
+====== =========================== ========= =========================
+slow   2.257                       +3.531    +0.821, +0.457
+fast   0.947                       +5.187    +0.280, +0.107
+====== =========================== ========= =========================
+
 3. Not checked
 ==============
 
