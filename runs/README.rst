@@ -39,6 +39,8 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 13  0ffe8a5  fast scope       -0.393  -2.52 +0.003  n/a      n/a   805,581    150 MHz limits on the base layout
 14  54e8bc9  fast, final      +0.457  0     +0.020  0        0     816,065    read registers at pins, reset tree,
                                                                               clock-pin slew aim (trial K)
+15  54e8bc9  fast, sign-off   +0.501  0     +0.037  0        0     816,065    fast revision signed off
+16  2a29aa0  fast, release    +0.501  0     +0.037  0        0     816,065    fast release bars met
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -50,4 +52,5 @@ and 07 worked on the base of run 04, before the AXI readies became
 registers. From run 07 on, hold of the production revision is at 60 ps of
 uncertainty. The figures of runs 08 to 10 are also in ``signoff.csv``.
 Runs 13 and 14 time the 150 MHz grade at 6.666 ns with 60 ps of hold
-uncertainty in the flow's own timer.
+uncertainty in the flow's own timer, and runs 15 and 16 are whole runs of
+the sign-off command on it.
