@@ -82,7 +82,11 @@ hand-off SDC is read back at the fast corner too, its port drivers name no
 library, and `make signoff` proves the base's final netlist against the RTL.
 `make signoff` from a clean checkout of 3b999e3 gave the figures above with
 the same DEF checksums (run 12). Release 1.1 is commit 2a29aa0 and adds the
-150 MHz grade (runs 13 to 16).
+150 MHz grade (runs 13 to 16). `make signoff` from a clean checkout of
+2a29aa0 rebuilt the three revisions and ended with exit 0 in 146 minutes,
+with every sign-off, own check and view check passing, the recorded
+figures and unchanged DEF checksums (run 16). Later commits change
+documents and run records only.
 
 The sign-off configuration of the production revision includes the locked
 limits, which state 40 ps and 1.2 ns, and cannot restate or tighten them.
