@@ -12,6 +12,7 @@ include flow/abstract.mk
 include scripts/checks.mk
 include flow/eco.mk
 include flow/fast.mk
+include flow/lanes_off.mk
 
 .PHONY: all test ci signoff clean
 
