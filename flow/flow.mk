@@ -28,10 +28,12 @@ FLOW_ENV        := FLOW_REVISION=$(FLOW_REVISION) FLOW_BUILD=$(FLOW_DIR) FLOW_SD
 .PHONY: synth floorplan place check-floorplan equivalence equivalence-final early FORCE
 
 # $(call content_stamp,STAMP): keeps STAMP's date unless its inputs changed
+# Sign-off runs side by side with makes of their own, which may stamp the
+# same stage at once, so each writes a file of its own first.
 define content_stamp
 @mkdir -p $(dir $(1))
-@md5sum $(filter-out FORCE,$^) > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@md5sum $(filter-out FORCE,$^) > $(1).new.$$$$; \
+    if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 # ----------------------------------------------------------------------------
@@ -132,10 +134,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # ----------------------------------------------------------------------------
 
 # Views of each revision in $(VIEWS_DIR)/REVISION, from that revision's
-# layout and mode constraints. The ECO revision's layout comes from eco.mk
-# and the 150 MHz grade's from fast.mk.
+# layout and mode constraints. The ECO revision's layout comes from eco.mk,
+# the 150 MHz grade's from fast.mk and the lanes-off revisions' from
+# lanes_off.mk.
 VIEWS_DIR      := $(BUILD_DIR)/views
-VIEW_REVISIONS := base eco fast
+VIEW_REVISIONS := base eco fast production_b fast_b
 VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES     := func shift
 STA_EXE        ?= sta
@@ -143,17 +146,25 @@ STA_EXE        ?= sta
 view_layout_base     := $(FLOW_DIR)
 view_layout_eco      := $(BUILD_DIR)/eco
 view_layout_fast     := $(BUILD_DIR)/fast/flow
+view_layout_production_b := $(BUILD_DIR)/production_b
+view_layout_fast_b   := $(BUILD_DIR)/fast_b
 view_sdc_base_func   := $(FUNC_SDC)
 view_sdc_base_shift  := $(SHIFT_SDC)
 view_sdc_eco_func    := constraints/func_eco.sdc
 view_sdc_eco_shift   := constraints/shift_eco.sdc
 view_sdc_fast_func   := constraints/func_fast.sdc
 view_sdc_fast_shift  := constraints/shift_fast.sdc
+view_sdc_production_b_func  := constraints/func_eco.sdc
+view_sdc_production_b_shift := constraints/shift_eco.sdc
+view_sdc_fast_b_func        := constraints/func_fast.sdc
+view_sdc_fast_b_shift       := constraints/shift_fast.sdc
 
 # The ECO files source the base ones
 view_sdc_inputs_base := $(FUNC_SDC) $(SHIFT_SDC)
 view_sdc_inputs_eco  := $(FUNC_SDC) $(SHIFT_SDC) constraints/func_eco.sdc constraints/shift_eco.sdc
 view_sdc_inputs_fast := constraints/func_fast.sdc constraints/shift_fast.sdc
+view_sdc_inputs_production_b := $(view_sdc_inputs_eco)
+view_sdc_inputs_fast_b       := $(view_sdc_inputs_fast)
 
 # Parasitics of each corner, as the finishing stage extracts them
 view_spef_slow_1p08V_125C := final_slow.spef
@@ -174,6 +185,8 @@ view_check_spef_fast           := fast_1p32V_m40C
 view_hold_uncertainty_base     := 0.040
 view_hold_uncertainty_eco      := 0.060
 view_hold_uncertainty_fast     := 0.060
+view_hold_uncertainty_production_b := 0.060
+view_hold_uncertainty_fast_b   := 0.060
 VIEW_SETUP_UNCERTAINTY         := 0.225
 
 .PHONY: views check-views check-views-bad check-handoff-sdc-bad check-model-arcs-bad

@@ -27,6 +27,8 @@ source $wire_rc_file
 set_clock_wire_rc
 restore_cut_resistance
 set_mode func
+set eco_macro_rows [macro_rows]
+set row_channels [macro_channels]
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -21,6 +21,20 @@ set touched [split [string trim [read $file]] \n]
 close $file
 
 # ----------------------------------------------------------------------------
+# Guides
+# ----------------------------------------------------------------------------
+
+# The global router counts the held wires as demand and finds the channels
+# beside the SRAM rows full, though the touched nets' own tracks were freed
+# with their wiring. Its rip-up then sent a 0.5 mm net round a 2.0 mm
+# detour over the SRAMs (fast_b, net3897, 0.87 ns at a buffer's input).
+# Without rip-up the guides stay direct, and the detailed router, which
+# sees the real shapes, finds room in them.
+lassign [split $signal_layers -] route_bottom route_top
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -verbose -allow_congestion -congestion_iterations 0
+
+# ----------------------------------------------------------------------------
 # Held nets as special wiring
 # ----------------------------------------------------------------------------
 
@@ -70,10 +84,6 @@ puts "lanes_off: $held nets held with $shapes shapes, [llength $touched] nets to
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
-set route_bottom Metal2
-set route_top    Metal4
-set_routing_layers -signal $route_bottom-$route_top
-global_route -verbose
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $route_bottom \
     -top_routing_layer $route_top -verbose 1
 

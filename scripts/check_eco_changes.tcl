@@ -5,7 +5,8 @@
 # Run as a script of the layout tool, with ECO_BASE_DEF naming the base
 # revision's final layout, ECO_DEF the ECO's, ECO_BUDGET_PCT the share of
 # the base's counted cells that may change and ECO_CHANGES_OUT a file for
-# the list of changed cells.
+# the list of changed cells. ECO_NAMED_ADDED may name, by pattern, cells
+# that a change of function adds, which may be of any combinational kind.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -148,9 +149,17 @@ if {[catch {
     foreach name [dict get $changes removed] {
         fail "$name ([lindex [dict get $base $name] 0]) was removed"
     }
+    # Cells named in ECO_NAMED_ADDED come from a change of function and may
+    # be of another kind; each is printed
+    set named {}
+    if {[info exists ::env(ECO_NAMED_ADDED)]} {
+        set named $::env(ECO_NAMED_ADDED)
+    }
     foreach name [dict get $changes added] {
         set master [lindex [dict get $eco $name] 0]
-        if {![matches $master $new_patterns]} {
+        if {[matches $name $named]} {
+            puts "named    $name $master"
+        } elseif {![matches $master $new_patterns]} {
             fail "$name was added as $master, which is no buffer or delay cell"
         }
     }

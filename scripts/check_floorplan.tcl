@@ -57,7 +57,7 @@ proc ports_matching {pattern} {
 # Buffers and inverters that repair puts on a net; 1 for an inverter
 proc repeater_kind {inst} {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         return 0
     }
     if {[string match sg13g2_inv_* $master]} {

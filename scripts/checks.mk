@@ -221,8 +221,8 @@ own-checks: check-gating
 
 GATING_DIR    ?= $(CHECKS_DIR)/rtl/gating
 GATING_RTL    ?= $(RTL_FILES)
-GATING_RUNS   := gating enables
-GATING_BENCH  := model/warrigal_model.sv tb/tb_drivers.sv tb/tb_checks.sv tb/tb_env.sv \
+GATING_RUNS   ?= gating enables
+GATING_BENCH  ?= model/warrigal_model.sv tb/tb_drivers.sv tb/tb_checks.sv tb/tb_env.sv \
                  tb/tb_tests.sv tb/tb_control.sv tb/tb_workload.sv tb/warrigal_enc_tb.sv \
                  tb/warrigal_enc_gating_tb.sv
 GATING_BAD    := tests/cases/lane_gate_held_open.patch

@@ -22,8 +22,8 @@ gds   = "$build/fast_b/final.gds"
 [frozen]
 start  = "$build/fast/flow/final.def"
 keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
-reason = "the lane-enable change reconnects reader pins and adds one inverter for each bit's write data in place of fill, so no start cell moves and the clock tree, ports, pins, outline and the layers above Metal4 stay as the start layout has them"
+layers = ["TopVia1", "TopMetal1"]
+reason = "the lane-enable change reconnects reader pins and adds one inverter for each bit's write data in place of fill, so no start cell moves, and the clock tree, ports, pins, outline and the supply grid on TopMetal1 stay as the start layout has them"
 
 # ----------------------------------------------------------------------------
 # Macros
