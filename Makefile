@@ -31,25 +31,40 @@ TEST_CHECKS ?= lock,design,bench,mutants,coverage
 test:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD_DIR)/signoff_test
 
-# Everything that CI runs, the 150 MHz grade placed and checked early too
-ci: test check-gating place check-floorplan equivalence early fast-place fast-check-floorplan fast-early
+# Everything that CI runs, the 150 MHz grade placed and checked early too,
+# and the lanes-off bench on its patched copies
+ci: test check-gating place check-floorplan equivalence early fast-place fast-check-floorplan fast-early \
+    lanes-off-test
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from the RTL to GDS, the sign-off command, then the own checks
-# that it does not make, for the base revision, its production ECO and the
-# 150 MHz grade, and last the hand-off views of all three and the chip top
-# trial; any failure sets the exit status
+# Every level from the RTL to GDS, ECOs included, then the sign-off command
+# and the own checks that it does not make for all five revisions side by
+# side, each on SIGNOFF_CORES cores, and last the hand-off views of all five
+# and the chip top trial; any failure sets the exit status. The layouts are
+# built first at the flow's own thread count, so the side-by-side runs find
+# them made.
+SIGNOFF_CORES ?= 3
+SIGNOFF_ARGS  ?=
+SIGNOFF_RUNS  := base-signoff eco-signoff fast-signoff production_b-signoff fast_b-signoff \
+                 lanes-off-function
+
 own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
-signoff: gds finish eco fast
+.PHONY: base-signoff
+base-signoff: gds finish
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks check-clock-tree equivalence-final || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) fast-signoff || status=1; \
+	exit $$status
+
+signoff: gds finish eco fast production_b fast_b lanes-off-synth
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(words $(SIGNOFF_RUNS)) $(SIGNOFF_RUNS) \
+	    SIGNOFF_ARGS="-j $(SIGNOFF_CORES)" TOOL_THREADS=$(SIGNOFF_CORES) CHECK_THREADS=$(SIGNOFF_CORES) \
+	    || status=1; \
 	$(MAKE) -k check-views top-trial || status=1; \
 	exit $$status
 

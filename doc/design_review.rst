@@ -254,3 +254,70 @@ F-5   low      The gate rule is checked on the RTL only,    The fast netlist is 
                                                             open and close as the RTL's do.
 ===== ======== ============================================ ============================================ ===============================
 
+
+7. Lanes disabled at reset
+==========================
+
+The plan of the B revisions (specification, section 15) was reviewed by two
+readers who had no part in it. The next table gives the findings of that
+review (LR-1 to LR-8) and the weaknesses that the work itself found (B-1 to
+B-6), each with its cover.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix or reason for none                       covered by
+===== ======== ============================================ ============================================ ===============================
+LR-1  high     The only flop with a set pin is a scan cell, A script reads the bits, their write side    run 17; ``[frozen]`` placement,
+               so each bit stores its complement. The       and their readers from the final netlist     clock tree, ports, pins, pin
+               production ECO's flow (cone copy, sweep,     and reconnects pins, with no repair, no      order, outline and TopMetal1 in
+               fill removal, repair) fails frozen layers,   sweep and no cell moved. The write side      each B sign-off; layer
+               and a copy of the D side alone leaves every  folds the inversion into an AOI22 and no     comparison; proof against the
+               reader inverted.                             inverted write data exists, so the fallback  patched RTL
+                                                            adds one inverter a bit in place of fill and
+                                                            moves the readers.
+LR-2  high     Making ``production_b`` the production       ``production`` stays as defined, and         production sign-off and DEF
+               revision breaks the production ECO's proof   ``production_b`` is a variant. Its change    checksum in ``make signoff``;
+               and cell kinds, and nothing checks the       count is read against the base: 276 of 1,907 ``make production_b-changes``
+               cumulative budget.                           cells, the 4 inverters named.
+LR-3  medium   The locked bench expects ``CONTROL`` = 0xF,  The bench patch writes ``LANE_EN`` = 0xF in  run 19 (diffstat), B sign-off
+               and a loosened check in the unlocked         the common reset sequence, changes the       bench
+               patched bench would pass.                    model's reset value and adds six tests. No
+                                                            check is removed. B-1 and B-2 list what
+                                                            changed in released tests.
+LR-4  medium   The edits land on the D side, the fan-out    The fan-out, the D side, the gate enables    runs 17 and 18 (before and
+               and the gate enables, and the router moves   and the reset pins are timed in both modes   after), B sign-off timing;
+               neighbours and clock trunks, which the       at both corners before and after. Every      ``make production_b-compare``,
+               frozen tree check does not see.              other net is held, and clock nets are        ``make fast_b-compare``
+                                                            compared wire by wire (1,203 nets).
+LR-5  low      A test that expects ``CONTROL`` = 0 after    0 after the AXI reset alone or with the core ``reset_values``
+               each reset fails on a correct design after   reset, the written value after the core
+               the core reset alone.                        reset alone.
+LR-6  medium   A write in a quiet gap leaves the next       The specification states it and gives the    ``enable_write``
+               event empty, and every start-up loses an     start-up sequence, with ``LANE_EN`` written
+               event unless software knows.                 while the core reset is held.
+LR-7  medium   Events after the AXI reset do not all carry  Section 15.4 of the specification gives the  ``reset_traffic``
+               an empty mask: the flag is fixed per entry   outcome lane by lane.
+               and each lane switches at its own close.
+LR-8  medium   With the write registers behind the lane     The netlist shows the gate driving only      run 17, ``reset_gating``,
+               gate and the enable from the bit, the AXI    read-side registers, with the write side on  ``make lanes-off-gating``
+               reset could stop the gate in an enabled      the ungated clock, so no correction is
+               event.                                       needed.
+B-1   low      The released ``resets`` test pauses the      Kept, because the model cannot judge events  ``reset_traffic``
+               column ports for 20 cycles around its        that close near a change of ``LANE_EN``. The
+               mid-traffic AXI reset in the patched bench,  AXI reset in traffic is judged exactly in
+               which weakens that step's stimulus.          the full-table form.
+B-2   low      Three reads of ``CONTROL`` in the released   They follow the common reset sequence. The   ``reset_values``,
+               ``axi`` test expect 0xF in the patched       reset value 0 is checked after every reset.  ``first_access``
+               bench, not the reset value.
+B-3   medium   A reader moved onto a bit's one-times output The plan gives such a reader an inverter of  run 17, B electrical and
+               across 450 to 580 um would drive a long      its own beside it, fed from the net that     ``make production_b-limits``
+               wire weakly.                                 reaches it (2 in ``fast_b``).
+B-4   medium   The global router counted held wires as      Global routing of the touched nets without   run 18 (tries d to f)
+               demand and sent a 0.5 mm net round a 2 mm    rip-up; the detailed router sees the real
+               detour that broke 0.8 ns.                    shapes.
+B-5   low      The scratch session reports 1,673 to 1,675   Only markers on touched nets or new cells    sign-off DRC and LVS of each
+               markers between held shapes that its own     count there (0). The layout's rules are      B GDS
+               copy of them creates.                        judged by the sign-off decks.
+B-6   low      Four mutants survive the B bench, as in the  Three only hold a gate open and fail the     ``make lanes-off-gating``; B
+               released revisions.                          gate rule in ``reset_gating``; one is        sign-off mutants
+                                                            thought equivalent and was not decided.
+===== ======== ============================================ ============================================ ===============================

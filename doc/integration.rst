@@ -21,14 +21,17 @@ Warrigal-ENC specification, sections 2 and 10.
 2. Views
 ========
 
-Three revisions of the block are delivered: the base revision for the
+Five revisions of the block are delivered: the base revision for the
 engineering run, the production ECO revision, which differs from it in
 hold margin and transition limit only (Warrigal-ENC specification,
-section 13), and the 150 MHz grade ``fast``, laid out afresh from the same
-RTL (section 14). ``make views`` writes the views of each revision into its
-own folder, ``build/views/base``, ``build/views/eco`` and
-``build/views/fast`` (``make views-base`` and so on write one). The next
-table lists the views, which have the same names in every folder.
+section 13), the 150 MHz grade ``fast``, laid out afresh from the same
+RTL (section 14), and ``production_b`` and ``fast_b``, which are the
+production revision and the 150 MHz grade with ``CONTROL.LANE_EN`` reset to
+0 (section 15). ``make views`` writes the views of each revision into its
+own folder, ``build/views/base``, ``build/views/eco``, ``build/views/fast``,
+``build/views/production_b`` and ``build/views/fast_b`` (``make views-base``
+and so on write one). The next table lists the views, which have the same
+names in every folder.
 
 ==================================== =======================================================
 file                                 content
@@ -47,15 +50,18 @@ file                                 content
 The next table gives the sources of each revision. The ECO constraint files
 read the base ones and then raise the hold uncertainty to 60 ps and lower
 the transition limit on core nets to 0.8 ns. The fast files are arranged as
-the base ones, with a 6.666 ns clock and the production margins.
+the base ones, with a 6.666 ns clock and the production margins. Each B
+revision takes the constraints of its start revision.
 
-========== =========================== ===================================================
-revision   layout                      mode constraints
-========== =========================== ===================================================
-base       ``build/flow/final.*``      ``constraints/func.sdc``, ``constraints/shift.sdc``
-ECO        ``build/eco/final.*``       ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
-fast       ``build/fast/flow/final.*`` ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
-========== =========================== ===================================================
+============ =============================== ==============================================================
+revision     layout                          mode constraints
+============ =============================== ==============================================================
+base         ``build/flow/final.*``          ``constraints/func.sdc``, ``constraints/shift.sdc``
+ECO          ``build/eco/final.*``           ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+fast         ``build/fast/flow/final.*``     ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
+production_b ``build/production_b/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+fast_b       ``build/fast_b/final.*``        ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
+============ =============================== ==============================================================
 
 The base and production revisions have the same outline, pins, macros,
 flops and clock tree. The fast revision has the same outline, pins, pin
@@ -80,6 +86,46 @@ power, workload run           80.7 mW            80.7 mW            92.3 mW
 cells (fillers left out)      47,671             47,807             47,801
 cells added, resized, moved   n/a                136, 135, 1        n/a
 ============================= ================== ================== ==================
+
+The B revisions keep their start revision's outline, pins, pin order,
+macros, flops, clock tree and every other cell in its place. Each adds one
+inverter for each bit's write data and, in ``fast_b``, two inverters beside
+far readers of the bits, all in place of fill, and routes again the nets
+whose pins changed, with every other net as it was. The next table gives
+what differs from the start revisions, from the sign-off runs (runs 09, 15
+and 19).
+
+============================= ================== ================== ================== ==================
+item                          production         production_b       fast               fast_b
+============================= ================== ================== ================== ==================
+``CONTROL`` after AXI reset   0x0000000F         0x00000000         0x0000000F         0x00000000
+setup slack, slow             +0.49676 ns        +0.49673 ns        +0.50077 ns        +0.50078 ns
+hold slack, fast              +0.045341 ns       +0.045347 ns       +0.03738 ns        +0.03740 ns
+power, workload run           80.7 mW            80.5 mW            92.3 mW            92.2 mW
+cells added                   136 to the base    4 to production    n/a                6 to fast
+nets routed again             n/a                22                 n/a                20
+============================= ================== ================== ================== ==================
+
+The masks that each B revision changes against its start are read from a
+comparison of the two GDS files, layer by layer (run 18). The next table
+gives them.
+
+============== ================================================ ==========================================
+revision       masks that change                                masks that stay
+============== ================================================ ==========================================
+production_b   Activ, GatPoly, Cont, pSD and NWell at the 4     TopVia1, TopMetal1, TopVia2, TopMetal2
+               inverters only, Metal1 to Metal5, Via1 to Via4
+fast_b         Activ, GatPoly, Cont, pSD and NWell at the 6     TopVia1, TopMetal1, TopVia2, TopMetal2
+               inverters only, Metal1 to Metal5, Via1 to Via4
+============== ================================================ ==========================================
+
+Software that runs on a B revision must enable the lanes after every AXI
+reset. To keep the first event after start-up, it writes ``LANE_EN`` while
+the core reset is held and releases ``rst_n`` after the write response, in
+the steps of the interface specification, section 4. A write between events
+applies from the second event after it. The AXI reset alone disables each
+lane at its own next event close, so the lane masks of the events around it
+are mixed (specification, section 15.4).
 
 The timing models of each revision carry its own clock insertion delay, and
 the top must take the fast revision's hand-off SDC and models with the fast
@@ -120,7 +166,7 @@ keep-out (section 7). Outside the keep-out the top therefore routes over the
 block in TopMetal2 only.
 
 Three checks run on the views of each revision (``make check-views-base``,
-``make check-views-eco``). The first reads each hand-off SDC, one command at
+``make check-views-eco`` and so on for each of the five). The first reads each hand-off SDC, one command at
 a time, into a fresh timer with the netlist and the parasitics and the
 kit's libraries of one corner, once at the slow corner and once at the fast
 corner. It fails on any command that errors or prints a warning, on any

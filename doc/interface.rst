@@ -106,21 +106,25 @@ Address bits [1:0] are ignored. Reads of addresses not listed return zero,
 and writes to them are ignored. A write to a read-only register is ignored.
 Every access gets the response ``OKAY``.
 
-============ ================= ====== ============ =================================
-address      name              access reset        content
-============ ================= ====== ============ =================================
-0x00         ``CHIP_ID``       RO     0x57454E43   block identifier ("WENC")
-0x04         ``CONTROL``       RW     0x0000000F   [3:0] ``LANE_EN``, [8] ``FORCE_RAW``
-0x08         ``STATUS``        RO     0x00000000   [0] ``ALIGNED``
-0x10         ``EVT_SENT``      RC     0            [15:0] events released
-0x14         ``FRAMES_SENT``   RC     0            [15:0] frames transferred
-0x18         ``REQ_DROPPED``   RC     0            [15:0] requests dropped
-0x1C         ``EVT_DISCARDED`` RC     0            [15:0] events discarded
-0x20         ``TRUNC_L0``      RC     0            [15:0] records truncated, lane 0
-0x24         ``TRUNC_L1``      RC     0            [15:0] records truncated, lane 1
-0x28         ``TRUNC_L2``      RC     0            [15:0] records truncated, lane 2
-0x2C         ``TRUNC_L3``      RC     0            [15:0] records truncated, lane 3
-============ ================= ====== ============ =================================
+============ ================= ====== ====================== =================================
+address      name              access reset                  content
+============ ================= ====== ====================== =================================
+0x00         ``CHIP_ID``       RO     0x57454E43             block identifier ("WENC")
+0x04         ``CONTROL``       RW     0x0000000F in base,    [3:0] ``LANE_EN``, [8] ``FORCE_RAW``
+                                      production and
+                                      ``fast``, 0x00000000
+                                      in ``production_b``
+                                      and ``fast_b``
+0x08         ``STATUS``        RO     0x00000000             [0] ``ALIGNED``
+0x10         ``EVT_SENT``      RC     0                      [15:0] events released
+0x14         ``FRAMES_SENT``   RC     0                      [15:0] frames transferred
+0x18         ``REQ_DROPPED``   RC     0                      [15:0] requests dropped
+0x1C         ``EVT_DISCARDED`` RC     0                      [15:0] events discarded
+0x20         ``TRUNC_L0``      RC     0                      [15:0] records truncated, lane 0
+0x24         ``TRUNC_L1``      RC     0                      [15:0] records truncated, lane 1
+0x28         ``TRUNC_L2``      RC     0                      [15:0] records truncated, lane 2
+0x2C         ``TRUNC_L3``      RC     0                      [15:0] records truncated, lane 3
+============ ================= ====== ====================== =================================
 
 RO is read-only. RW is read and write, written byte by byte under
 ``wstrb`` (``LANE_EN`` with ``wstrb[0]``, ``FORCE_RAW`` with ``wstrb[1]``).
@@ -134,7 +138,29 @@ specification, section 2.3). A counter whose clear has been accepted on the
 AXI port but has not yet acted in the core reads as zero, which is its value
 once the clear acts.
 
-4. Requests that meet
+4. Start-up
+===========
+
+In the ``production_b`` and ``fast_b`` revisions every lane is disabled after
+the AXI reset. A disabled lane accepts and discards its records, so each
+released event gives one empty header until software enables the lanes.
+Software enables them with the following steps, so that the first event
+after the restart carries data.
+
+1. Assert ``rst_n`` and ``s_axi_aresetn`` for at least their minimum lengths
+   (Warrigal-ENC specification, section 2.2).
+2. Release ``s_axi_aresetn`` and keep ``rst_n`` asserted.
+3. Configure the matrix front ends.
+4. Write ``CONTROL`` with the wanted ``LANE_EN`` and ``FORCE_RAW``, and wait
+   for the write response.
+5. Release ``rst_n``.
+
+The lanes sample ``LANE_EN`` in every cycle until merging starts after a core
+reset, so the first merged event takes the written value. The same steps
+serve the base, production and ``fast`` revisions, in which step 4 can be
+left out when every lane is to be enabled.
+
+5. Requests that meet
 =====================
 
 The next table gives the outcome wherever two requests can meet on one
@@ -147,8 +173,15 @@ AXI write and read to one register in the same  the read returns the value befor
 ``axi_clk`` cycle
 counter increment and its clear in the same     the counter is zero afterwards
 ``clk`` cycle
-write to ``CONTROL.LANE_EN`` while a lane is    the lane keeps its old enable up to the end of the
-in an event                                     event and samples the new one at the next event
+change of ``CONTROL.LANE_EN[k]`` by a write or  the change takes effect in lane k at the close of the
+by the AXI reset                                lane's current event, which is the event that
+                                                started at the lane's last close, even if none of
+                                                its records has arrived. The enable is sampled at
+                                                each close for the next event, and in every cycle
+                                                until merging starts after a core reset.
+change of ``CONTROL.LANE_EN[k]`` less than 8    the event that starts at that close takes either
+``clk`` cycles after, or less than 2 ``clk``    value (the order is free)
+cycles before, the close of an event of lane k
 write to ``CONTROL.FORCE_RAW`` while records    each record uses the value at its encoder stage 1;
 are in the encoder                              the order of records is kept
 readout request and a discard of the same head  the request decides: a release or discard acts once,
@@ -162,3 +195,20 @@ addresses
 two events released back to back                the second header follows the first event's last
                                                 frame with no frame between
 =============================================== =====================================================
+
+In the lane enable rows a write changes ``LANE_EN`` at the ``axi_clk`` edge of
+its transfer, and the AXI reset changes it at the edge at which the internal
+AXI reset asserts (Warrigal-ENC specification, section 2.2). The close of an
+event is taken as the ports see it, at the ``clk`` edge that accepts the
+record with the end-of-event bit on the later of the lane's two ports. The
+start of merging after a core reset counts as a close.
+
+In the ``production_b`` and ``fast_b`` revisions the AXI reset alone clears
+``LANE_EN``, and the column ports keep working through it. Each lane keeps
+the enable of every event that it started before the reset, which can be up
+to 16 closed events and its open event, and the event that it starts at its
+next close is disabled. The lanes reach that close at different events, so
+the events around the reset can carry mixed lane masks. An event whose
+records all arrive after the reset in a quiet gap still carries data in
+every lane that was enabled, because each lane started that event at its
+last close before the reset.

@@ -75,9 +75,10 @@ reset                   clears                                            ports 
 
 During a core reset the AXI port keeps working. Counters read as zero and
 ``STATUS.ALIGNED`` reads as zero. During an AXI reset the core keeps working
-with the reset values of ``CONTROL`` (all lanes enabled, force-raw off). A
-changed lane enable takes effect at the lane's next event boundary
-(section 4.3).
+with the reset values of ``CONTROL``. Force-raw is off. All lanes are enabled
+in the base, production and ``fast`` revisions, and all lanes are disabled in
+the ``production_b`` and ``fast_b`` revisions (section 15). A changed lane
+enable takes effect at the lane's next event boundary (section 4.3).
 
 A transfer accepted before the internal reset asserts completes normally up
 to that edge. Any later result it would have given is lost.
@@ -256,7 +257,9 @@ without hits, passes the lane's write side as one item, so a lane that stalls
 takes no record at all, and a full table also stops truncation. A disabled lane still tracks the end-of-event bits of
 both ports, accepts and discards their records and closes an entry with the
 lane-enabled flag clear and a count of zero. The header's lane mask comes
-from these entries.
+from these entries. The reset value of ``LANE_EN`` depends on the revision
+(section 2.2), and section 15 covers the revisions whose lanes are disabled
+at reset.
 
 4.4 Encoder and packer
 ----------------------
@@ -781,3 +784,133 @@ clock-tree slew and skew at both corners in both modes, keep-out, TopMetal2
 spacing, utilization and floorplan, and the proof of the final netlist
 against the RTL. The gate rule is an RTL check, and the RTL is that of the
 released revisions.
+
+15. Lanes disabled at reset
+===========================
+
+15.1 Reset value
+----------------
+
+The ``production_b`` revision is made from the production revision, and the
+``fast_b`` revision from the ``fast`` revision. Each of these B revisions
+differs from its start revision in one point only. ``CONTROL.LANE_EN``
+resets to 0 on the AXI reset, so ``CONTROL`` reads 0x00000000 after it,
+where the released revisions read 0x0000000F. The base, production and
+``fast`` revisions are unchanged. The change was made by an ECO on the
+signed-off layouts of the two start revisions.
+
+After power-up and after an AXI reset the matrix front ends are not yet
+configured. With the lanes enabled, their noise records would be buffered,
+encoded and sent in frames before software could mask the lanes. With the
+lanes disabled, the link carries only empty headers (section 6.1) until
+software has configured the matrix and enabled the lanes. A disabled lane
+accepts and discards its records and closes each entry with the
+lane-enabled flag clear (section 4.3), so the rest of the function is
+unchanged.
+
+15.2 Start-up
+-------------
+
+Software writes ``LANE_EN`` while the core reset is held, in the steps that
+the interface specification, section 4, lists. The lanes sample the enable
+in every cycle until merging starts (section 4.3), so the first event after
+the restart of section 2.3 carries data.
+
+15.3 Writes between events
+--------------------------
+
+A lane samples its enable at the close of the previous event, so an event
+already has its enable before its first record arrives. A write of
+``LANE_EN`` between events therefore applies from the second event after
+it. When a write in a quiet gap before event N+1 enables a lane, event N+1
+is still empty in that lane and its data starts with event N+2. For a change
+near an event close, the event that starts at that close may take either
+value, in the window that the interface specification, section 5, gives.
+
+15.4 Resets alone
+-----------------
+
+In the B revisions the AXI reset alone disables every lane, where in the
+released revisions it enables every lane. Traffic on the column ports
+continues through it (section 2.2). The lane-enabled flag is fixed per table
+entry, so each lane keeps the enable of every event that it started before
+the reset, up to 16 closed events and the open one, and switches at its own
+next event close. The lanes reach that close at different events, so the
+lane masks of the events around the reset are mixed. An event whose records
+all arrive after a reset in a quiet gap still carries data in the lanes that
+were enabled, because each lane started that event, with its enable, at its
+last close before the reset.
+
+The core reset alone leaves ``LANE_EN`` as written, and the restart of
+section 2.3 is unchanged. After both resets the lanes stay disabled through
+the restart until ``LANE_EN`` is written.
+
+15.5 Lane clock gate
+--------------------
+
+Every revision has the lane clock gate of section 4.4. Its enable is
+``LANE_EN[k]`` or ``lane_busy``. The event buffer sets ``lane_busy`` while
+reads are outstanding whose fields the frame merger has not yet taken, or
+while its write and read pointers differ, so the gate stays open while the
+lane holds records or fields. The gate drives only the read-side registers,
+which are 94 read registers of the event buffer, 219 encoder registers and
+414 packer registers in each lane, as read from the final netlists
+(run 17).
+
+The column merge, the write side of the buffer and the end-pointer table run
+on the ungated clock. A record of an enabled event is therefore written
+whatever ``LANE_EN`` holds, and the write sets ``lane_busy``, which opens the
+gate for its read. In the released revisions only a software write can
+clear an enable in mid-event, and in the B revisions the AXI reset also does
+it in traffic. Neither can stop a record of an enabled event.
+
+15.6 Verification
+-----------------
+
+The B revisions are verified on the patched RTL with a patched model and a
+patched testbench. The patches are applied to copies, so the released
+revisions keep their own model and testbench. The model resets ``CONTROL``
+to 0. It flags a change of ``LANE_EN`` inside the window of the interface
+specification, section 5, as a fault of the stimulus, because either outcome
+is correct there. The common reset sequence of the testbench writes
+``LANE_EN`` = 0xF after each AXI reset, as software does, so the released
+tests keep their checks.
+
+Six tests are added. They run after two of the twelve bench runs in the
+same simulation, as the plusarg ``+then=`` names them, so the bench keeps
+its twelve runs. The next table gives them.
+
+=================== ================ ================================================
+test                follows          checks
+=================== ================ ================================================
+``reset_values``    ``test=resets``  ``CONTROL`` reads 0 after the AXI reset alone and
+                                     after both resets, together and staggered, and
+                                     keeps the written value during and after the
+                                     core reset alone, and the lanes stay disabled
+                                     through the restart after both resets
+``reset_traffic``   ``test=resets``  the AXI reset alone with the table of lane 0 full
+                                     and lanes 1 to 3 holding 15, 14 and 13 closed
+                                     events and an open one, and in a quiet gap with
+                                     closed events held, against the lane masks of
+                                     section 15.4
+``first_access``    ``test=resets``  an AXI access in the first cycle after each
+                                     reset alone and after both, in both ``axi_clk``
+                                     phases
+``lanes_off``       ``test=enables`` with every lane disabled, records are accepted
+                                     and discarded, none is truncated, every event
+                                     gives one empty header, and a full table still
+                                     stalls the ports
+``enable_write``    ``test=enables`` a write in a quiet gap before event N+1 (N+1
+                                     empty, data from N+2), and the start-up sequence
+                                     and a write before merging starts (data from
+                                     the first event)
+``reset_gating``    ``test=enables`` the AXI reset in a quiet gap followed within two
+                                     cycles by records with hits, and the AXI reset
+                                     during readout with ``frame_ready`` low while
+                                     fields wait in the packers and the buffers are
+                                     empty
+=================== ================ ================================================
+
+The lane gate check runs on the patched RTL with ``reset_gating`` among its
+runs. The final netlist of each B revision is proved equal to the patched
+RTL, and the same proof against the released RTL must fail.

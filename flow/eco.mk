@@ -141,7 +141,7 @@ equivalence-eco: $(ECO_DIR)/final.odb $(SYNTH_DIR)/warrigal_enc.v
 # first failure sets the exit status
 eco-signoff: eco
 	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD_DIR) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks-eco check-eco-changes check-clock-tree-eco check-eco-limits \
 	    equivalence-eco || status=1; \
 	exit $$status

@@ -66,7 +66,7 @@ fast-report: fast-finish flow/fast_scope.tcl
 # sets the exit status
 fast-signoff: fast
 	status=0; \
-	$(SIGNOFF) run $(FAST_CONFIG) || status=1; \
+	$(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(FAST_MAKE) -k own-checks check-clock-tree check-floorplan equivalence-final || status=1; \
 	exit $$status
 

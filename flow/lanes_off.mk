@@ -148,7 +148,7 @@ $(addsuffix /final.png,$(LANES_OFF_LAYOUTS)): $(BUILD_DIR)/%/final.png: $(BUILD_
 # ----------------------------------------------------------------------------
 
 LANES_OFF_CHECKS := own-checks compare compare-bad equivalence equivalence-released signoff
-.PHONY: lanes-off-gating lanes-off-xcheck-rtl production_b-changes production_b-changes-bad \
+.PHONY: lanes-off-gating lanes-off-xcheck-rtl production_b-changes production_b-changes-bad production_b-limits \
         $(foreach check,$(LANES_OFF_CHECKS),$(addsuffix -$(check),$(LANES_OFF_REVISIONS)))
 
 # The function of both B revisions: lane gates and four-state outputs on
@@ -161,6 +161,13 @@ lanes-off-gating: lanes-off-src
 	$(MAKE) --no-print-directory check-gating GATING_DIR=$(LANES_OFF_DIR)/gating \
 	    GATING_RTL="$(LANES_OFF_RTL)" GATING_BENCH="$(LANES_OFF_GATING_BENCH)" \
 	    GATING_RUNS="gating enables reset_gating"
+
+.PHONY: lanes-off-function lanes-off-test
+lanes-off-function: lanes-off-gating lanes-off-xcheck-rtl
+
+# CI: lock, design rules and the patched bench on the patched RTL
+lanes-off-test: lanes-off-src
+	$(SIGNOFF) run $(production_b_config) --only lock,design,bench --out $(BUILD_DIR)/signoff_test_b
 
 lanes-off-xcheck-rtl: lanes-off-src
 	@mkdir -p $(LANES_OFF_DIR)/xcheck
@@ -229,6 +236,14 @@ production_b-changes: $(BUILD_DIR)/production_b/final.odb
 	    $(call eco_changes,$(BUILD_DIR)/production_b/final.def,$(BUILD_DIR)/production_b/changes.log); \
 	grep -E '^named' $(BUILD_DIR)/production_b/changes.log; exit $$status
 
+# The production margins, 60 ps of hold and 0.8 ns on signal nets, in each
+# mode and corner, which the configuration cannot state
+production_b-limits: $(BUILD_DIR)/production_b/final.odb
+	@failed=0; \
+	$(foreach scene,$(ECO_LIMIT_SCENES),$(call eco_limits,$(BUILD_DIR)/production_b,$(word 1,$(subst :, ,$(scene))),$(word 2,$(subst :, ,$(scene))),$(word 3,$(subst :, ,$(scene))),$(BUILD_DIR)/production_b/limits_$(word 1,$(subst :, ,$(scene)))_$(word 3,$(subst :, ,$(scene))).log);) \
+	if [ $$failed -ne 0 ]; then echo "CHECK ECO LIMITS: FAIL"; exit 1; fi; \
+	echo "CHECK ECO LIMITS: PASS"
+
 production_b-changes-bad: $(BUILD_DIR)/production_b/final.odb
 	$(PYTHON_EXE) tests/cases/make_eco_changes_bad.py $(BUILD_DIR)/production_b/final.def \
 	    $(BUILD_DIR)/production_b/changes_bad.def
@@ -280,9 +295,9 @@ LANES_OFF_SIGNOFF_THREADS ?= 8
 $(addsuffix -signoff,$(LANES_OFF_REVISIONS)): %-signoff: $(BUILD_DIR)/%/final.gds lanes-off-src \
         $(LANES_OFF_SYNTH)/warrigal_enc.v
 	status=0; \
-	$(SIGNOFF) run $($*_config) -D build=$(BUILD_DIR) || status=1; \
+	$(SIGNOFF) run $($*_config) -D build=$(BUILD_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $*-own-checks $*-compare $*-equivalence \
-	    $(if $(filter production_b,$*),production_b-changes) || status=1; \
+	    $(if $(filter production_b,$*),production_b-changes production_b-limits) || status=1; \
 	exit $$status
 
 .DEFAULT_GOAL := $(lanes_off_default_goal)

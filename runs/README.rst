@@ -41,6 +41,12 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                                                                               clock-pin slew aim (trial K)
 15  54e8bc9  fast, sign-off   +0.501  0     +0.037  0        0     816,065    fast revision signed off
 16  2a29aa0  fast, release    +0.501  0     +0.037  0        0     816,065    fast release bars met
+17  70b6e43  lanes-off scope  +0.497  0     +0.045  n/a      n/a   807,452    fallback: readers moved, an inverter
+                              +0.501        +0.037                 816,065    for each bit's write data
+18  5521d91  lanes-off ECO    +0.412  0     +0.047  n/a      0     807,473    touched nets routed with the others
+                              +0.457        +0.020                 816,097    held, guides without rip-up
+19  5521d91  B sign-off       +0.497  0     +0.045  n/a      0     807,473    production_b and fast_b signed off
+                              +0.501        +0.037                 816,097
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -53,4 +59,7 @@ registers. From run 07 on, hold of the production revision is at 60 ps of
 uncertainty. The figures of runs 08 to 10 are also in ``signoff.csv``.
 Runs 13 and 14 time the 150 MHz grade at 6.666 ns with 60 ps of hold
 uncertainty in the flow's own timer, and runs 15 and 16 are whole runs of
-the sign-off command on it.
+the sign-off command on it. Run 17 gives the sign-off figures of the two
+start layouts that it read, run 18 the flow's own figures of the B layouts
+(first line ``production_b``, second ``fast_b``) with the router markers
+on touched nets, and run 19 the sign-off figures of both.

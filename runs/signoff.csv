@@ -44,3 +44,33 @@ warrigal_enc_fast,setup_slack_ns,0.500775
 warrigal_enc_fast,synth_cells,37561
 warrigal_enc_fast,timed_endpoints,33988
 warrigal_enc_fast,wire_length_um,3.43109e+06
+warrigal_enc_fast_b,bench_link_rate_pct,100
+warrigal_enc_fast_b,bench_read_to_frame_cycles,7
+warrigal_enc_fast_b,bench_record_rate_pct,101
+warrigal_enc_fast_b,cell_area_um2,816097
+warrigal_enc_fast_b,core_area_um2,2.29855e+06
+warrigal_enc_fast_b,die_area_um2,2.3765e+06
+warrigal_enc_fast_b,excepted_endpoints,0
+warrigal_enc_fast_b,exceptions,4
+warrigal_enc_fast_b,hold_slack_ns,0.037397
+warrigal_enc_fast_b,period_ns,6.666
+warrigal_enc_fast_b,power_mw,92.161
+warrigal_enc_fast_b,setup_slack_ns,0.500775
+warrigal_enc_fast_b,synth_cells,38017
+warrigal_enc_fast_b,timed_endpoints,33988
+warrigal_enc_fast_b,wire_length_um,3.43158e+06
+warrigal_enc_production_b,bench_link_rate_pct,100
+warrigal_enc_production_b,bench_read_to_frame_cycles,7
+warrigal_enc_production_b,bench_record_rate_pct,101
+warrigal_enc_production_b,cell_area_um2,807473
+warrigal_enc_production_b,core_area_um2,2.29855e+06
+warrigal_enc_production_b,die_area_um2,2.3765e+06
+warrigal_enc_production_b,excepted_endpoints,0
+warrigal_enc_production_b,exceptions,4
+warrigal_enc_production_b,hold_slack_ns,0.045347
+warrigal_enc_production_b,period_ns,7.5
+warrigal_enc_production_b,power_mw,80.5336
+warrigal_enc_production_b,setup_slack_ns,0.496732
+warrigal_enc_production_b,synth_cells,38017
+warrigal_enc_production_b,timed_endpoints,33988
+warrigal_enc_production_b,wire_length_um,3.33662e+06

@@ -6,7 +6,9 @@ per lane in SRAM by trigger, encodes each hit map in the shorter of a raw and
 a binary-tree code, and stitches the four lanes into 64-bit frames for the
 link serializers. It runs at 133 MHz with about 38,000 standard cells and
 eight SRAM macros, as one hardened block named `warrigal_enc`, and a speed
-grade of the same block runs at 150 MHz.
+grade of the same block runs at 150 MHz. Two further revisions of the
+production revision and of the speed grade come out of the AXI reset with
+every lane disabled.
 
 ![Final layout](doc/layout.png)
 
@@ -62,18 +64,55 @@ points rest on 20000 random cycles` (the hit encoders' `stage_hits`
 registers), and the equivalence checker's proof of the same netlist covers
 them.
 
+### Lanes disabled at reset
+
+The revisions `production_b` and `fast_b` are the production revision and
+the `fast` revision with `CONTROL.LANE_EN` reset to 0, made by an ECO on
+their signed-off layouts (specification, section 15). They are judged by
+the locked limits of their start revisions with a patched model and bench.
+The next table holds their figures, from run 19 (layouts of commit
+5521d91) unless named.
+
+| target | production_b limit | production_b | fast_b limit | fast_b | source |
+|---|---|---|---|---|---|
+| `CONTROL` after the AXI reset | 0x00000000 | 0x00000000 | 0x00000000 | 0x00000000 | bench `reset_values`, `first_access` |
+| clock period, setup at 225 ps | 7.5 ns | +0.49673 ns | 6.666 ns | +0.50078 ns | sign-off, slow corner |
+| hold | 60 ps | +0.045347 ns | 60 ps | +0.03740 ns | sign-off, fast corner |
+| max transition, core nets | 0.8 ns | 0.726 ns worst | 0.8 ns | 0.781 ns worst | sign-off; `make production_b-limits` |
+| clock-path transition, skew | 0.6 ns, 0.6 ns | 0.279 ns, 0.346 ns | 0.6 ns, 0.6 ns | 0.234 ns, 0.230 ns | `make REV-own-checks`, slow corner |
+| hold cells | < 8% | 1.11% | < 8% | 0.31% | `make REV-own-checks` |
+| cells changed against the base | 1,907 (4%) | 276, 4 inverters named | n/a | n/a | `make production_b-changes` |
+| frozen start layout | placement, tree, pins, outline, TopMetal1 | 4 cells added, 22 nets routed again | same | 6 cells added, 20 nets routed again | sign-off `frozen` |
+| clock nets wire by wire | unchanged | 1,203 nets unchanged | unchanged | 1,203 nets unchanged | `make REV-compare` |
+| masks below Metal1 | at added cells only | 4 inverters | at added cells only | 6 inverters | `make REV-compare` (run 18) |
+| static IR drop per rail | 3% | 0.22% VDD, 0.11% VSS | 3% | 0.22% VDD, 0.18% VSS | sign-off |
+| power, workload run | none | 80.5 mW | none | 92.2 mW | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | same | 101%, 100%, 7 cycles | patched bench `test=workload` |
+| coverage, mutants | as released | 99.69%, 98.76%; 93.3%, 90.0% | same | same | sign-off |
+| equivalence | with the patched RTL | proved (exit 0) | same | proved (exit 0) | `make REV-equivalence` |
+
+The form of the change is the fallback: the bits store their complement
+and the write side folds the inversion into an AOI22 gate, so each bit's
+write data gets an inverter in place of fill, and the readers move to the
+net of the other polarity (run 17). The proof against the released RTL
+fails at the four bits' readback, as it must (run 19).
+
 ## Status
 
-All three revisions are signed off. The whole sign-off runs 08 (base), 09
-(production) and 15 (fast) gave SIGNOFF PASS, and the release runs of runs
-10 and 16 (`signoff run --release`) passed on each configuration. The own
+All five revisions are signed off. The whole sign-off runs 08 (base), 09
+(production), 15 (fast) and 19 (`production_b`, `fast_b`) gave SIGNOFF
+PASS, and the release runs of runs 10 and 16 (`signoff run --release`)
+passed on each released configuration. The own
 checks that the command does not make pass on every layout: scan flush,
 four-state check, hold cell area, utilization and keep-out, TopMetal2
 spacing, clock-tree slew and skew at both corners in both modes, the lane
 clock-gate rule, the floorplan check, and the proof of each final netlist
 against the RTL, with the change count and the production limits for the
-production revision. The hand-off views of all three revisions and their
-checks are built by `make views` and `make check-views`.
+production revision. The B revisions add the layer and clock-wire
+comparisons with their start layouts and the proof against the patched
+RTL. The hand-off views of all five revisions and their checks are built by
+`make views` and `make check-views`.
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
 the views of both revisions and changes neither layout: the abstract gives
@@ -116,11 +155,12 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make gds` | clock tree, routing, finishing and the GDS |
 | `make eco` | the production ECO on the routed base, to its GDS |
 | `make fast` | the 150 MHz grade from the RTL to GDS in `build/fast`; `make fast-TARGET` runs any other target for it |
-| `make views` | hand-off views of the three revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode |
+| `make production_b`, `make fast_b` | the lanes-off ECO on the production and fast layouts, to its GDS; `make REV-scope`, `REV-own-checks`, `REV-compare`, `REV-equivalence` and `REV-signoff` for each |
+| `make views` | hand-off views of the five revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode |
 | `make check-views` | each hand-off SDC read in a fresh timer at the slow and fast corners, the timing models read for arcs from an input to an output, and each abstract read against its layout |
 | `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed |
-| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision |
-| `make signoff` | the three revisions from the RTL to GDS, their sign-offs, every own check, the view checks and the top trial |
+| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, and the lock, design and bench checks of `production_b` on its patched copies |
+| `make signoff` | the five revisions from the RTL to GDS, their sign-offs side by side, every own check, the view checks and the top trial |
 
 ## Contents
 
@@ -130,9 +170,9 @@ the synthesis, layout, simulation and equivalence tools named in
 | `tb/`, `model/` | self-checking testbench, reference model, own check benches |
 | `constraints/` | SDC of the modes `func` and `shift`, and of the production and fast revisions |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast revision's settings |
-| `eco/` | RTL and test patches of the production revision (none) |
+| `eco/` | RTL, model and test patches of the lanes-off revisions (the production revision has none) |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the three revisions and the locked limits |
+| `signoff/` | sign-off configurations of the five revisions and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records of the deciding runs |
 | `tests/cases/` | bad inputs that show each own check failing |
