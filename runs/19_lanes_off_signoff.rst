@@ -14,6 +14,9 @@ Both B revisions were signed off on the layouts of run 18 (commit
   (first recording), 3,002 s of DRC.
 * ``signoff run signoff/warrigal_enc_fast_b.toml --record``: SIGNOFF PASS,
   30 passed, the same not applicable, 3,092 s of DRC.
+* ``signoff run ... --release`` on both configurations, with their own
+  output folders: SIGNOFF PASS, 31 passed, not applicable rebuilt, levels,
+  faults. The release bars find nothing open.
 
 Each configuration includes the locked limits of its start revision, names
 the patched RTL, model and bench through ``eco/lanes_off/design.json``, and

@@ -45,8 +45,8 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                               +0.501        +0.037                 816,065    for each bit's write data
 18  5521d91  lanes-off ECO    +0.412  0     +0.047  n/a      0     807,473    touched nets routed with the others
                               +0.457        +0.020                 816,097    held, guides without rip-up
-19  5521d91  B sign-off       +0.497  0     +0.045  n/a      0     807,473    production_b and fast_b signed off
-                              +0.501        +0.037                 816,097
+19  5521d91  B sign-off,      +0.497  0     +0.045  n/a      0     807,473    production_b and fast_b signed off,
+             release          +0.501        +0.037                 816,097    release bars met
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO

@@ -18,13 +18,15 @@ to 900 pixels wide.
 
 ## Targets and results
 
-Three revisions are delivered. The base revision goes to the engineering
+Five revisions are delivered. The base revision goes to the engineering
 run. The production revision is made from the routed base by an ECO, to the
 hold uncertainty of 60 ps and the transition limit of 0.8 ns that the
 radiation qualification sets, and changes no function. The `fast` revision
 is the 150 MHz grade for a chip variant, laid out afresh from the same RTL
-at the production margins on the same outline. The next table holds the
-targets of the specification against the measured results. Base figures are
+at the production margins on the same outline. The revisions
+`production_b` and `fast_b` follow in their own table below. The next table
+holds the targets of the specification against the measured results of the
+first three. Base figures are
 from run 08 (layout of commit 23d9731), production figures from run 09
 (layout of commit 25c1032) and fast figures from run 15 (layout of commit
 54e8bc9). The runs are listed in `runs/README.rst`.
@@ -102,8 +104,8 @@ fails at the four bits' readback, as it must (run 19).
 
 All five revisions are signed off. The whole sign-off runs 08 (base), 09
 (production), 15 (fast) and 19 (`production_b`, `fast_b`) gave SIGNOFF
-PASS, and the release runs of runs 10 and 16 (`signoff run --release`)
-passed on each released configuration. The own
+PASS, and the release runs of runs 10, 16 and 19 (`signoff run --release`)
+passed on each configuration. The own
 checks that the command does not make pass on every layout: scan flush,
 four-state check, hold cell area, utilization and keep-out, TopMetal2
 spacing, clock-tree slew and skew at both corners in both modes, the lane
