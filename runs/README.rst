@@ -47,6 +47,11 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                               +0.457        +0.020                 816,097    held, guides without rip-up
 19  5521d91  B sign-off,      +0.497  0     +0.045  n/a      0     807,473    production_b and fast_b signed off,
              release          +0.501        +0.037                 816,097    release bars met
+20  24b2ceb  make signoff     +0.491  0     +0.039  0        0     805,581    clean checkout rebuilds all five,
+                              +0.497        +0.045                 807,452    the same DEF checksums:
+                              +0.501        +0.037                 816,065    release 1.2
+                              +0.497        +0.045                 807,473
+                              +0.501        +0.037                 816,097
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -62,4 +67,6 @@ uncertainty in the flow's own timer, and runs 15 and 16 are whole runs of
 the sign-off command on it. Run 17 gives the sign-off figures of the two
 start layouts that it read, run 18 the flow's own figures of the B layouts
 (first line ``production_b``, second ``fast_b``) with the router markers
-on touched nets, and run 19 the sign-off figures of both.
+on touched nets, and run 19 the sign-off figures of both. Run 20 lists the
+five revisions in the order base, production, fast, ``production_b``,
+``fast_b``.

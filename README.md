@@ -126,8 +126,12 @@ the same DEF checksums (run 12). Release 1.1 is commit 2a29aa0 and adds the
 150 MHz grade (runs 13 to 16). `make signoff` from a clean checkout of
 2a29aa0 rebuilt the three revisions and ended with exit 0 in 146 minutes,
 with every sign-off, own check and view check passing, the recorded
-figures and unchanged DEF checksums (run 16). Later commits change
-documents and run records only.
+figures and unchanged DEF checksums (run 16). Release 1.2 is commit 24b2ceb
+and adds `production_b` and `fast_b` (runs 17 to 20). `make signoff` from a
+clean checkout of 24b2ceb rebuilt the five revisions and ended with exit 0
+in 106 minutes, with all five sign-offs at SIGNOFF PASS, every own check,
+proof and view check passing, and the DEF checksums of runs 16 and 19
+(run 20). Later commits change documents and run records only.
 
 The sign-off configuration of the production revision includes the locked
 limits, which state 40 ps and 1.2 ns, and cannot restate or tighten them.
