@@ -137,6 +137,10 @@ changes against the base              276 of 1,907, 4 named          n/a
 production margins (60 ps, 0.8 ns)    0 nets over 0.8 ns, pass       locked limits
 ===================================== ============================== ==============================
 
+The change count fails on the bad copy of ``make_eco_changes_bad.py``
+(2,656 cells changed against 1,907, a flop resized, 356 flops moved), and
+the comparisons fail on theirs (run 18).
+
 The floorplan check reads the placement of each layout with its signal
 routing taken out (``scripts/strip_routing.py``), and now follows delay
 cells on scan paths. Before that change it stopped at them and failed on
