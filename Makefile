@@ -13,6 +13,7 @@ include scripts/checks.mk
 include flow/eco.mk
 include flow/fast.mk
 include flow/lanes_off.mk
+include flow/compact.mk
 
 .PHONY: all test ci signoff clean
 
@@ -31,25 +32,26 @@ TEST_CHECKS ?= lock,design,bench,mutants,coverage
 test:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD_DIR)/signoff_test
 
-# Everything that CI runs, the 150 MHz grade placed and checked early too,
-# and the lanes-off bench on its patched copies
+# Everything that CI runs, the 150 MHz grade and the compact revision placed
+# and checked early too, and the lanes-off bench on its patched copies
 ci: test check-gating place check-floorplan equivalence early fast-place fast-check-floorplan fast-early \
-    lanes-off-test
+    lanes-off-test compact-place compact-check-floorplan compact-early
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Every level from the RTL to GDS, ECOs included, then the sign-off command
-# and the own checks that it does not make for all five revisions side by
-# side, each on SIGNOFF_CORES cores, and last the hand-off views of all five
-# and the chip top trial; any failure sets the exit status. The layouts are
+# and the own checks that it does not make for all six revisions side by
+# side, each on SIGNOFF_CORES cores, and last the hand-off views of all six
+# and the chip top trials of the base and compact abstracts; any failure
+# sets the exit status. The layouts are
 # built first at the flow's own thread count, so the side-by-side runs find
 # them made.
 SIGNOFF_CORES ?= 3
 SIGNOFF_ARGS  ?=
 SIGNOFF_RUNS  := base-signoff eco-signoff fast-signoff production_b-signoff fast_b-signoff \
-                 lanes-off-function
+                 compact-signoff lanes-off-function
 
 own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
@@ -60,12 +62,13 @@ base-signoff: gds finish
 	$(MAKE) -k own-checks check-clock-tree equivalence-final || status=1; \
 	exit $$status
 
-signoff: gds finish eco fast production_b fast_b lanes-off-synth
+signoff: gds finish eco fast production_b fast_b compact lanes-off-synth
 	status=0; \
 	$(MAKE) --no-print-directory -k -j$(words $(SIGNOFF_RUNS)) $(SIGNOFF_RUNS) \
 	    SIGNOFF_ARGS="-j $(SIGNOFF_CORES)" TOOL_THREADS=$(SIGNOFF_CORES) CHECK_THREADS=$(SIGNOFF_CORES) \
 	    || status=1; \
 	$(MAKE) -k check-views top-trial || status=1; \
+	$(MAKE) -k top-trial TOP_TRIAL_REVISION=compact TOP_TRIAL_DIR=$(BUILD_DIR)/top_trial_compact || status=1; \
 	exit $$status
 
 clean:

@@ -29,7 +29,8 @@ endef
 
 define revision_abstract_check
 check-abstract-$(1): $$(view_stem_$(1)).lef $(view_layout_$(1))/final.odb
-	@$$(call abstract_check,$$<,$(view_layout_$(1))/final.odb,$(VIEWS_DIR)/$(1)/check_abstract.log)
+	@FLOW_REVISION=$(or $(view_settings_$(1)),base) \
+	    $$(call abstract_check,$$<,$(view_layout_$(1))/final.odb,$(VIEWS_DIR)/$(1)/check_abstract.log)
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_abstract_check,$(revision))))

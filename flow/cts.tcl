@@ -16,7 +16,8 @@ set_dont_use $repair_dont_use
 # A tie cell whose constant was buffered out to far loads is replaced by a
 # tie cell beside each load, and its buffers and inverters go. The timer
 # gives a constant net no slew, so no repair would ever see those wires,
-# while sign-off holds them to the slew limit.
+# while sign-off holds them to the slew limit. The spare groups' tie cells
+# stand beside their loads and are kept as placed.
 set block [ord::get_db_block]
 set tie_for {}
 dict for {master entry} $tie_cells {
@@ -25,7 +26,7 @@ dict for {master entry} $tie_cells {
 }
 set ties {}
 foreach inst [$block getInsts] {
-    if {[dict exists $tie_cells [[$inst getMaster] getName]]} {
+    if {[dict exists $tie_cells [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
         lappend ties $inst
     }
 }

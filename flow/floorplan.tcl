@@ -103,6 +103,13 @@ make_tracks $top_track_layer -x_offset $top_track_offset -x_pitch $top_track_pit
 set keepout_x0 [expr {$core_x0 + [snap_down [expr {(1.0 - $keepout_width_share) * $core_width}] $site_width]}]
 set keepout_y1 [expr {$core_y0 + [snap_up [expr {$keepout_height_share * $core_height}] $row_height]}]
 
+# The monitor's own size, where the outline no longer gives it by shares
+if {[llength $keepout_size] == 2} {
+    lassign $keepout_size keepout_width keepout_height
+    set keepout_x0 [expr {$core_x1 - [snap_up $keepout_width $site_width]}]
+    set keepout_y1 [expr {$core_y0 + [snap_up $keepout_height $row_height]}]
+}
+
 # Rows that reach the keep-out end at its left side
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -145,6 +152,10 @@ if {$channel_width < $min_channel_width} {
 set row_y(B) [expr {$keepout_y1 + [snap_up $macro_halo $row_height]}]
 set row_y(A) [expr {$core_y0 + [snap_down [expr {$core_y1 - $top_band_height - $macro_height - $core_y0}] $row_height]}]
 set middle_height [expr {$row_y(A) - $row_y(B) - $macro_height}]
+
+# Row B macros that do not stand over the keep-out may come down by so
+# many rows, which the middle channel gains and the bottom band loses
+set row_b_low [expr {$row_y(B) - [snap_down $row_b_drop $row_height]}]
 if {$middle_height < $min_middle_height} {
     error "floorplan: middle channel of $middle_height um, below $min_middle_height um"
 }
@@ -167,12 +178,18 @@ foreach inst [$block getInsts] {
     set row  [dict get $lane_row $lane]
     set half [dict get $lane_half $lane]
     set orientation [dict get $row_orientation $row]
-    place_macro -macro_name $name -location [list $macro_x($half,$kind) $row_y($row)] \
+    set macro_y $row_y($row)
+    set macro_width [expr {[$inst getMaster] eq $sram_tot_master ? $tot_width : $map_width}]
+    if {$row eq "B" && $macro_x($half,$kind) + $macro_width <= $keepout_x0 - $macro_halo} {
+        set macro_y $row_b_low
+    }
+    place_macro -macro_name $name -location [list $macro_x($half,$kind) $macro_y] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     lappend sram_insts $inst
+    set macro_low($name) $macro_y
     puts [format "macro %-45s lane %d row %s %-5s %s at %.2f %.2f" \
-        $name $lane $row $half $orientation $macro_x($half,$kind) $row_y($row)]
+        $name $lane $row $half $orientation $macro_x($half,$kind) $macro_y]
 }
 if {[llength $sram_insts] != 8} {
     error "floorplan: found [llength $sram_insts] SRAMs, expected 8"
@@ -194,9 +211,13 @@ foreach row {A B} {
         if {$x1 - $x0 <= 2.0 * $macro_halo} {
             continue
         }
+        # A channel beside a lowered macro reaches down with it
+        if {$row eq "B" && $x0 < $keepout_x0 - $macro_halo} {
+            set y0 [to_dbu $row_b_low]
+        }
         set channel [odb::dbBlockage_create $block [to_dbu [expr {$x0 + $macro_halo}]] $y0 \
             [to_dbu [expr {$x1 - $macro_halo}]] $y1]
-        $channel setMaxDensity [expr {100.0 * $channel_density}]
+        $channel setMaxDensity [expr {100.0 * [dict get $channel_density $row]}]
     }
 }
 
@@ -245,6 +266,7 @@ puts $report [format "aspect_ratio     %.3f" [expr {$core_width / $core_height}]
 puts $report [format "channels         %d" $channel_count]
 puts $report [format "channel_um       %.2f" $channel_width]
 puts $report [format "middle_um        %.2f" $middle_height]
+puts $report [format "row_b_low_um     %.2f" $row_b_low]
 close $report
 puts [format "floorplan: core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height [expr {100 * $utilization}]]
 

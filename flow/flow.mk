@@ -18,12 +18,17 @@ FUNC_SDC        := constraints/func.sdc
 SIGNOFF_CONFIG  ?= signoff/warrigal_enc.toml
 
 # Revision whose settings the layout stages take: base, which the production
-# ECO starts from, or fast, the 150 MHz grade, whose own settings come on top
+# ECO starts from, fast, the 150 MHz grade, or compact, the compact outline,
+# whose own settings come on top
 FLOW_REVISION   ?= base
 FLOW_SETTINGS   := flow/settings.tcl $(if $(filter-out base,$(FLOW_REVISION)),flow/settings_$(FLOW_REVISION).tcl)
 
 FLOW_COMMON     := $(FLOW_SETTINGS) flow/common.tcl $(FUNC_SDC)
 FLOW_ENV        := FLOW_REVISION=$(FLOW_REVISION) FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC)
+
+# The compact revision holds its units to bands by placement regions, from
+# a list of each cell's band made on the power grid's layout
+BAND_GROUPS     := $(if $(filter compact,$(FLOW_REVISION)),$(FLOW_DIR)/band_groups.txt)
 
 .PHONY: synth floorplan place check-floorplan equivalence equivalence-final early FORCE
 
@@ -63,7 +68,7 @@ $(FLOW_DIR)/$(1).md5: flow/$(1).tcl $(FLOW_COMMON) $(2) FORCE
 	$$(call content_stamp,$$@)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
-	$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_DIR)/warrigal_enc.v \
+	$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_DIR)/warrigal_enc.v FLOW_BAND_GROUPS=$(FLOW_DIR)/band_groups.txt \
 	    $$(call layout_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) \
 	    || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
 endef
@@ -72,7 +77,13 @@ $(eval $(call layout_rule,floorplan,$(SYNTH_DIR)/warrigal_enc.v))
 $(eval $(call layout_rule,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_rule,pins,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call layout_rule,pdn,$(FLOW_DIR)/pins.odb))
-$(eval $(call layout_rule,place,flow/scan_stitch.tcl flow/read_regions.tcl flow/read_registers.tcl $(FLOW_DIR)/pdn.odb))
+$(eval $(call layout_rule,place,flow/scan_stitch.tcl flow/read_regions.tcl flow/read_registers.tcl \
+    flow/spare_cells.tcl flow/band_regions.tcl $(BAND_GROUPS) $(FLOW_DIR)/pdn.odb))
+
+$(FLOW_DIR)/band_groups.txt: $(FLOW_DIR)/pdn.odb scripts/band_scope.py
+	$(PYTHON_EXE) scripts/band_scope.py $(FLOW_DIR)/pdn.def $(BAND_SCOPE_LEFS) --groups $@ > $(FLOW_DIR)/band_groups.log 2>&1 \
+	    || (rm -f $@; cat $(FLOW_DIR)/band_groups.log; exit 1)
+	cat $(FLOW_DIR)/band_groups.log
 
 # Placed timing, utilization, constraint checks and the picture
 $(FLOW_DIR)/report.md5: flow/report.tcl flow/image.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb FORCE
@@ -96,9 +107,10 @@ LATE_COMMON := $(FLOW_COMMON) flow/scenes.tcl $(SHIFT_SDC)
 LATE_ENV    := $(FLOW_ENV) FLOW_SHIFT_SDC=$(SHIFT_SDC)
 PYTHON_EXE  ?= python3
 
-.PHONY: cts route finish gds check-clock-tree check-floorplan-bad
+.PHONY: cts global-route route finish gds check-clock-tree check-floorplan-bad
 
 cts: $(FLOW_DIR)/cts.odb
+global-route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/detail_route.odb
 finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
 gds: $(FLOW_DIR)/final.gds
@@ -135,10 +147,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 
 # Views of each revision in $(VIEWS_DIR)/REVISION, from that revision's
 # layout and mode constraints. The ECO revision's layout comes from eco.mk,
-# the 150 MHz grade's from fast.mk and the lanes-off revisions' from
-# lanes_off.mk.
+# the 150 MHz grade's from fast.mk, the lanes-off revisions' from
+# lanes_off.mk and the compact revision's from compact.mk.
 VIEWS_DIR      := $(BUILD_DIR)/views
-VIEW_REVISIONS := base eco fast production_b fast_b
+VIEW_REVISIONS := base eco fast production_b fast_b compact
 VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES     := func shift
 STA_EXE        ?= sta
@@ -148,6 +160,7 @@ view_layout_eco      := $(BUILD_DIR)/eco
 view_layout_fast     := $(BUILD_DIR)/fast/flow
 view_layout_production_b := $(BUILD_DIR)/production_b
 view_layout_fast_b   := $(BUILD_DIR)/fast_b
+view_layout_compact  := $(BUILD_DIR)/compact/flow
 view_sdc_base_func   := $(FUNC_SDC)
 view_sdc_base_shift  := $(SHIFT_SDC)
 view_sdc_eco_func    := constraints/func_eco.sdc
@@ -158,6 +171,8 @@ view_sdc_production_b_func  := constraints/func_eco.sdc
 view_sdc_production_b_shift := constraints/shift_eco.sdc
 view_sdc_fast_b_func        := constraints/func_fast.sdc
 view_sdc_fast_b_shift       := constraints/shift_fast.sdc
+view_sdc_compact_func       := constraints/func_eco.sdc
+view_sdc_compact_shift      := constraints/shift_eco.sdc
 
 # The ECO files source the base ones
 view_sdc_inputs_base := $(FUNC_SDC) $(SHIFT_SDC)
@@ -165,6 +180,7 @@ view_sdc_inputs_eco  := $(FUNC_SDC) $(SHIFT_SDC) constraints/func_eco.sdc constr
 view_sdc_inputs_fast := constraints/func_fast.sdc constraints/shift_fast.sdc
 view_sdc_inputs_production_b := $(view_sdc_inputs_eco)
 view_sdc_inputs_fast_b       := $(view_sdc_inputs_fast)
+view_sdc_inputs_compact      := $(view_sdc_inputs_eco)
 
 # Parasitics of each corner, as the finishing stage extracts them
 view_spef_slow_1p08V_125C := final_slow.spef
@@ -187,6 +203,10 @@ view_hold_uncertainty_eco      := 0.060
 view_hold_uncertainty_fast     := 0.060
 view_hold_uncertainty_production_b := 0.060
 view_hold_uncertainty_fast_b   := 0.060
+view_hold_uncertainty_compact  := 0.060
+
+# Layout settings that each revision's views and their checks read
+view_settings_compact := compact
 VIEW_SETUP_UNCERTAINTY         := 0.225
 
 .PHONY: views check-views check-views-bad check-handoff-sdc-bad check-model-arcs-bad
@@ -207,7 +227,8 @@ view_layout_in_$(1) := $$(addprefix $(view_layout_$(1))/,final.odb final.v final
 view_files_$(1)   := $$(view_stem_$(1)).lef $$(view_stem_$(1)).v $$(view_stem_$(1)).gds \
                      $$(foreach corner,$(VIEW_CORNERS),$$(view_stem_$(1))_$$(corner).lib $$(view_stem_$(1))_$$(corner).spef) \
                      $$(foreach mode,$(VIEW_MODES),$$(view_stem_$(1))_$$(mode).sdc)
-view_env_$(1)     := FLOW_BUILD=$(view_layout_$(1)) FLOW_VIEWS=$(VIEWS_DIR)/$(1)
+view_env_$(1)     := FLOW_BUILD=$(view_layout_$(1)) FLOW_VIEWS=$(VIEWS_DIR)/$(1) \
+                     FLOW_REVISION=$(or $(view_settings_$(1)),base)
 
 .PHONY: views-$(1) check-views-$(1) check-handoff-sdc-$(1) check-model-arcs-$(1)
 
@@ -305,8 +326,11 @@ check-views-bad: check-handoff-sdc-bad check-model-arcs-bad check-abstract-bad
 # Checks
 # ----------------------------------------------------------------------------
 
+# The compact revision also compares its pins with a released layout's,
+# which CHECK_RELEASED_DEF names
 check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/place.def \
+	$(if $(CHECK_RELEASED_DEF),CHECK_RELEASED_DEF=$(CHECK_RELEASED_DEF)) FLOW_REVISION=$(FLOW_REVISION) \
 	    $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CHECK FLOORPLAN)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 

@@ -22,11 +22,38 @@ if {$read_register_pins} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+if {$spare_cells} {
+    source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
+# Units held to their bands above and below row B
+if {$band_regions} {
+    source [file join [file dirname [info script]] band_regions.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
+
+# The band region goes once the cells stand in their bands: repair buffers
+# join no region and would otherwise all be put above row B, away from
+# their nets
+if {$band_regions} {
+    foreach region [[ord::get_db_block] getRegions] {
+        if {[$region getName] eq "band_lower"} {
+            foreach group [$region getGroups] {
+                odb::dbGroup_destroy $group
+            }
+            odb::dbRegion_destroy $region
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -59,6 +59,9 @@ set core_margin_y         11.34
 # Radiation monitor corner, as shares of the core from its lower right corner
 set keepout_width_share   0.15
 set keepout_height_share  0.35
+
+# Keep-out width and height in um, where the shares do not give them
+set keepout_size          {}
 set keepout_layers        {Metal1 Metal2 Metal3 Metal4}
 
 # Macro rows by lane: row A faces its pins down onto the middle channel and
@@ -70,6 +73,9 @@ set top_band_height       120.0
 set macro_halo            10.0
 set min_channel_width     80.0
 set min_middle_height     150.0
+
+# Lowering in um of the row B macros that do not stand over the keep-out
+set row_b_drop            0.0
 
 # Tracks: the cells' grid is 0.48 um in x and 0.42 um in y on Metal1 to
 # Metal5, which the kit's own track file misses.
@@ -122,7 +128,23 @@ set signal_layers         Metal2-Metal5
 set clock_layers          Metal4-Metal5
 set place_density         0.60
 set place_seed            1
-set channel_density       0.30
+set channel_density       {A 0.30 B 0.30}
+
+# Units held by regions to the bands above and below row B, from the band
+# file that make writes beside the power grid's database
+set band_regions          0
+
+# Spare cell groups, off unless a revision sets them: masters of each group,
+# the tie cell of its inputs, and the spacing and reach in um
+set spare_cells           0
+set spare_group           {}
+set spare_tie             sg13g2_tielo
+set spare_spacing         160.0
+set spare_reach           150.0
+set spare_area_share      {0.005 0.015}
+
+# Highest die in um that the floorplan check allows; empty allows any
+set die_height_limit      {}
 
 # Fences for each lane's read registers and first encoder stage at its
 # SRAMs' data pins, whole rows deep at the density below. They are off:
@@ -289,7 +311,8 @@ set empty_cell_pattern    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_cor
 # Revision
 # ----------------------------------------------------------------------------
 
-# The 150 MHz grade takes its own settings on top of these
+# The 150 MHz grade and the compact outline take their own settings on
+# top of these
 set flow_revision base
 if {[info exists ::env(FLOW_REVISION)]} {
     set flow_revision $::env(FLOW_REVISION)

@@ -313,6 +313,11 @@ if {[catch {
     set row_y   [[[lindex [$block getRows] 0] getSite] getHeight]
     set keep_x0 [expr {[$core xMin] + int(floor((1.0 - $keepout_width_share) * [$core dx] / $grid_x + 1e-6)) * $grid_x}]
     set keep_y1 [expr {[$core yMin] + int(ceil($keepout_height_share * [$core dy] / $row_y - 1e-6)) * $row_y}]
+    if {[llength $keepout_size] == 2} {
+        set keep_units [[ord::get_db_block] getDbUnitsPerMicron]
+        set keep_x0 [expr {[$core xMax] - int(ceil([lindex $keepout_size 0] * $keep_units / $grid_x - 1e-6)) * $grid_x}]
+        set keep_y1 [expr {[$core yMin] + int(ceil([lindex $keepout_size 1] * $keep_units / $row_y - 1e-6)) * $row_y}]
+    }
     set keep_x1 [$die xMax]
     set keep_y0 [$die yMin]
     puts "keep-out        [microns $keep_x0] [microns $keep_y0]  [microns $keep_x1] [microns $keep_y1] um"

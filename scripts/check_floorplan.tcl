@@ -170,6 +170,11 @@ if {[catch {
     set row_y  [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
     set keep_x0 [expr {[$core xMin] + int(floor((1.0 - $keepout_width_share) * [$core dx] / $grid_x + 1e-6)) * $grid_x}]
     set keep_y1 [expr {[$core yMin] + int(ceil($keepout_height_share * [$core dy] / $row_y - 1e-6)) * $row_y}]
+    if {[llength $keepout_size] == 2} {
+        set keep_units [[ord::get_db_block] getDbUnitsPerMicron]
+        set keep_x0 [expr {[$core xMax] - int(ceil([lindex $keepout_size 0] * $keep_units / $grid_x - 1e-6)) * $grid_x}]
+        set keep_y1 [expr {[$core yMin] + int(ceil([lindex $keepout_size 1] * $keep_units / $row_y - 1e-6)) * $row_y}]
+    }
     set keep_x1 [$core xMax]
     set keep_y0 [$core yMin]
     puts [format "keep-out  %.2f %.2f  %.2f %.2f um" [expr {$keep_x0 / double($dbu)}] [expr {$keep_y0 / double($dbu)}] \
@@ -300,7 +305,12 @@ if {[catch {
             fail "macro $name is not fixed"
         }
         set box [$inst getBBox]
-        set row_bottom($row) [$box yMin]
+        if {![info exists row_bottom($row)] || [$box yMin] > $row_bottom($row)} {
+            set row_bottom($row) [$box yMin]
+        }
+        if {[$box xMax] > $keep_x0 && [$box yMin] < $keep_y1} {
+            fail "macro $name stands over the keep-out and starts below its top"
+        }
         set half [dict get $lane_half $lane]
         set middle [expr {([$core xMin] + [$core xMax]) / 2}]
         if {($half eq "left" && [$box xMax] > $middle) || ($half eq "right" && [$box xMin] < $middle)} {
@@ -313,7 +323,7 @@ if {[catch {
     if {[info exists row_bottom(A)] && [info exists row_bottom(B)] && $row_bottom(A) <= $row_bottom(B)} {
         fail "macro row A is not above row B"
     }
-    if {[info exists row_bottom(B)] && $row_bottom(B) < $keep_y1} {
+    if {$row_b_drop == 0 && [info exists row_bottom(B)] && $row_bottom(B) < $keep_y1} {
         fail "macro row B starts below the top of the keep-out"
     }
 
@@ -441,6 +451,184 @@ if {[catch {
                 if {![$shape isVia] && [$shape getTechLayer] eq $top_metal} {
                     fail "[$net getName] has a shape on TopMetal2"
                 }
+            }
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Die height and pins against the released revision
+    # ------------------------------------------------------------------------
+
+    if {$die_height_limit ne ""} {
+        set die_height [expr {[$die dy] / double($dbu)}]
+        puts [format "die height  %.2f um, limit %.2f um" $die_height $die_height_limit]
+        if {$die_height > $die_height_limit} {
+            fail [format "die height %.2f um is over %.2f um" $die_height $die_height_limit]
+        }
+    }
+
+    # Pins of both layouts read as text, as name, x, y and layer
+    proc def_pins {path} {
+        set file [open $path]
+        set text [read $file]
+        close $file
+        set pins_text [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+        set pins {}
+        foreach {-> name body} [regexp -all -inline {\n\s*- (\S+) \+ NET([^;]*);} $pins_text] {
+            if {[regexp {LAYER (\S+)} $body -> layer] &&
+                [regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $body -> x y]} {
+                dict set pins [string map {\\ ""} $name] [list $x $y $layer]
+            }
+        }
+        if {![dict size $pins]} {
+            error "the layout $path lists no pins"
+        }
+        return $pins
+    }
+
+    if {[info exists ::env(CHECK_RELEASED_DEF)]} {
+        set released [def_pins $::env(CHECK_RELEASED_DEF)]
+        set current  [def_pins $::env(CHECK_PLACED_DEF)]
+        set compared 0
+        set left_now {}
+        set left_then {}
+        foreach bterm [signal_ports] {
+            set name [$bterm getName]
+            if {![dict exists $released $name]} {
+                fail "port $name has no pin in the released layout"
+                continue
+            }
+            lassign [dict get $released $name] x y layer
+            lassign [dict get $current $name] x_now y_now layer_now
+            set side [side_of [pin_box $name]]
+            if {$side in {top bottom}} {
+                incr compared
+                if {$x_now != $x || $layer_now ne $layer} {
+                    fail [format "port %s at x %.3f on %s, released at x %.3f on %s" $name \
+                        [expr {$x_now / double($dbu)}] $layer_now [expr {$x / double($dbu)}] $layer]
+                }
+            } elseif {$side eq "left"} {
+                lappend left_now [list $name $y_now]
+                lappend left_then [list $name $y]
+            }
+        }
+        set order_now  [lmap item [lsort -integer -index 1 $left_now] {lindex $item 0}]
+        set order_then [lmap item [lsort -integer -index 1 $left_then] {lindex $item 0}]
+        if {$order_now ne $order_then} {
+            fail "the left edge does not keep the released order of its [llength $order_then] pins"
+        }
+        puts "pins against the released layout  $compared on the top and bottom edges, [llength $order_now] in order on the left"
+    }
+
+    # ------------------------------------------------------------------------
+    # Spare cells
+    # ------------------------------------------------------------------------
+
+    if {$spare_cells} {
+        set groups {}
+        set spare_area 0.0
+        set cell_area  0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} {
+                continue
+            }
+            set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            set cell_area [expr {$cell_area + $area}]
+            if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+                continue
+            }
+            set spare_area [expr {$spare_area + $area}]
+            dict lappend groups $group $inst
+            if {![$inst isFixed]} {
+                fail "spare cell [$inst getName] is not locked"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[$iterm isOutputSignal] && [$master getName] ne $spare_tie} {
+                    if {$net ne "NULL"} {
+                        fail "spare cell [$inst getName] drives [$net getName]"
+                    }
+                } elseif {[$iterm isInputSignal]} {
+                    if {$net eq "NULL"} {
+                        fail "spare cell [$inst getName] has an open input"
+                        continue
+                    }
+                    set driver ""
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set driver [[[$other getInst] getMaster] getName]
+                        }
+                    }
+                    if {$driver ne $spare_tie} {
+                        fail "spare cell [$inst getName] input [[$iterm getMTerm] getName] is not tied by $spare_tie"
+                    }
+                }
+            }
+        }
+        set kinds [lsort [concat $spare_group $spare_tie]]
+        set centres {}
+        dict for {group insts} $groups {
+            set masters [lsort [lmap inst $insts {[$inst getMaster] getName}]]
+            if {$masters ne $kinds} {
+                fail "spare group $group holds $masters"
+            }
+            set xs {}
+            set ys {}
+            foreach inst $insts {
+                set box [$inst getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+            lappend centres [list [expr {[tcl::mathfunc::min {*}$xs] / 2.0 + [tcl::mathfunc::max {*}$xs] / 2.0}] \
+                [expr {[tcl::mathfunc::min {*}$ys] / 2.0 + [tcl::mathfunc::max {*}$ys] / 2.0}]]
+        }
+        if {![llength $centres]} {
+            fail "no spare cells"
+        } else {
+            # Every site of every row, sampled each 4.8 um and at the row
+            # ends, to its nearest group
+            set worst 0.0
+            set worst_at {}
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                set x0 [expr {[$box xMin] / double($dbu)}]
+                set x1 [expr {[$box xMax] / double($dbu)}]
+                set points {}
+                for {set x $x0} {$x < $x1} {set x [expr {$x + 4.8}]} {
+                    lappend points $x
+                }
+                lappend points $x1
+                foreach x $points {
+                    set best 1e9
+                    foreach centre $centres {
+                        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                        if {$distance < $best} {
+                            set best $distance
+                        }
+                    }
+                    if {$best > $worst} {
+                        set worst $best
+                        set worst_at [list $x $y]
+                    }
+                }
+            }
+            set share [expr {$spare_area / $cell_area}]
+            puts [format "spare cells  %d groups, %d cells, %.1f um2, %.2f%% of cell area, farthest point %.1f um at %.1f %.1f" \
+                [dict size $groups] [expr {[dict size $groups] * [llength $kinds]}] $spare_area [expr {100 * $share}] \
+                $worst {*}$worst_at]
+            if {$worst > $spare_reach} {
+                fail [format "a row point at %.1f %.1f is %.1f um from the nearest spare group, over %.0f um" \
+                    {*}$worst_at $worst $spare_reach]
+            }
+            lassign $spare_area_share share_min share_max
+            if {$share < $share_min || $share > $share_max} {
+                fail [format "spare cells take %.2f%% of cell area, outside %.1f%% to %.1f%%" \
+                    [expr {100 * $share}] [expr {100 * $share_min}] [expr {100 * $share_max}]]
             }
         }
     }

@@ -1,0 +1,86 @@
+# ============================================================================
+# settings_compact.tcl  Layout settings of the compact outline
+# ============================================================================
+
+# Sourced at the end of settings.tcl when FLOW_REVISION is compact. Only the
+# settings that differ from the released revisions stand here.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Same width and sites, 205 rows: die 2664.00 x 797.58 um. The cells and
+# SRAMs of the released netlist fill 58.3% of this core at the floorplan.
+set frozen_core_size      {2643.84 774.90}
+set target_utilization    0.583
+set die_height_limit      800.0
+
+# The radiation monitor keeps its released size, which is no longer 15% and
+# 35% of the core
+set keepout_size          {396.96 306.18}
+
+# The top band holds the column registers and merges and the write
+# registers that the placer pulls up to them: at 100 um it was 77% dense
+# at placement, with the middle channel at 61%
+set top_band_height       113.4
+
+# Row B macros clear of the keep-out come down 18 rows, so that the middle
+# channel holds the write side, lane control, read registers and first
+# encoder stage of every lane at about 70%. Over the keep-out the middle
+# channel is 104.24 um high.
+set row_b_drop            68.04
+set min_middle_height     100.0
+
+# Spare groups along every band, within 150 um of every point of the rows
+set spare_cells           1
+set spare_group           {sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_1 sg13g2_buf_2
+                           sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+                           sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_mux2_1}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The later encoder stage, the packers and the shared units are held below
+# row B, and the rest of each lane above it. Without this the placer spread
+# every unit evenly: 39,000 um2 of the merger and 69,000 um2 of packers
+# stood above row B.
+set band_regions          1
+
+# The channels of row B carry the first encoder stage's registers down to
+# the second on Metal2 and Metal4, and stay free of cells
+set channel_density       {A 0.30 B 0.0}
+
+# Every read register at its SRAM's data pins, in the middle channel
+set read_register_pins    1
+
+# The synchronized core reset reaches its pins through a planned tree with
+# an 8x repeater every 400 um, kept from repair
+set reset_tree            1
+set reset_tree_branch     400
+set reset_tree_fixed_levels 4
+
+# The production limit of 0.8 ns applies from the first placement: a 1x
+# buffer reaches it at about 600 um of signal wire, and a fifth of each
+# limit is kept in hand for the longer routed channel crossings
+set max_wire_length       600
+set design_slew_margin    20
+set place_wire_limits     1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Mean values of Metal4 and Metal5, on which the tree is routed, and a slew
+# aim under sign-off's 150 ps at the typical corner
+set clock_wire_rc         {6.58e-4 1.26e-4}
+set clock_sink_slew       0.17
+
+# ----------------------------------------------------------------------------
+# Routing and repair
+# ----------------------------------------------------------------------------
+
+set repair_after_timing   1
+set repair_rounds         5
+set channel_buffers       1
+set routed_setup_margin   0.1
