@@ -41,12 +41,12 @@ if {$band_regions} {
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
 
-# The band region goes once the cells stand in their bands: repair buffers
-# join no region and would otherwise all be put above row B, away from
+# The band regions go once the cells stand in their bands: repair buffers
+# join no region and would otherwise all be put in the top band, away from
 # their nets
 if {$band_regions} {
     foreach region [[ord::get_db_block] getRegions] {
-        if {[$region getName] eq "band_lower"} {
+        if {[$region getName] in {band_middle band_lower}} {
             foreach group [$region getGroups] {
                 odb::dbGroup_destroy $group
             }

@@ -152,6 +152,23 @@ set report [open $build_dir/scan_chains.rpt w]
 set chain 0
 foreach band $chains {
     set middle [lindex [lindex [lsort -integer -index 1 $band] [expr {[llength $band] / 2}]] 1]
+
+    # A band that spans a macro row turns at the row, so that the chain
+    # crosses it twice rather than at every flop on either side of the
+    # median
+    if {$scan_row_gap > 0} {
+        set heights [lsort -integer -unique [lmap unit $band {lindex $unit 1}]]
+        set widest 0
+        foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
+            if {$high - $low > $widest} {
+                set widest [expr {$high - $low}]
+                set gap_top $high
+            }
+        }
+        if {$widest >= $scan_row_gap * [$block getDbUnitsPerMicron]} {
+            set middle $gap_top
+        }
+    }
     set lower {}
     set upper {}
     foreach unit $band {

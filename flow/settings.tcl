@@ -120,6 +120,11 @@ set scan_input_ports      scan_in
 set scan_output_ports     scan_out
 set synchronizer_insts    {u_core_reset u_axi_reset}
 
+# Least gap in um between the flops of a chain's band at which the chain
+# turns there rather than at the band's median height; 0 turns at the
+# median
+set scan_row_gap          0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

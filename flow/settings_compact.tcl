@@ -19,17 +19,15 @@ set die_height_limit      800.0
 # 35% of the core
 set keepout_size          {396.96 306.18}
 
-# The top band holds the column registers and merges and the write
-# registers that the placer pulls up to them: at 100 um it was 77% dense
-# at placement, with the middle channel at 61%
-set top_band_height       113.4
+# The top band holds the column registers and merges alone, at about 70%
+set top_band_height       62.0
 
 # Row B macros clear of the keep-out come down 18 rows, so that the middle
 # channel holds the write side, lane control, read registers and first
 # encoder stage of every lane at about 70%. Over the keep-out the middle
-# channel is 104.24 um high.
+# channel is 157.16 um high.
 set row_b_drop            68.04
-set min_middle_height     100.0
+set min_middle_height     150.0
 
 # Spare groups along every band, within 150 um of every point of the rows
 set spare_cells           1
@@ -38,13 +36,24 @@ set spare_group           {sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_1 sg13g2_buf_2
                            sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_mux2_1}
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# A chain whose band of flops spans a macro row turns at the row. Turned at
+# the median height, the chains crossed row A 356 times, a third of the
+# 1,208 nets across it.
+set scan_row_gap          60.0
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-# The later encoder stage, the packers and the shared units are held below
-# row B, and the rest of each lane above it. Without this the placer spread
-# every unit evenly: 39,000 um2 of the merger and 69,000 um2 of packers
-# stood above row B.
+# The write side, lane control, read registers and first encoder stage are
+# held to the middle channel, and the later encoder stage, the packers and
+# the shared units below row B. Without this the placer spread every unit
+# evenly, with 39,000 um2 of the merger and 69,000 um2 of packers above
+# row B. With the lower band alone held, half of the write side went to the
+# top band, and 1,288 nets had to cross row A through 1,101 tracks.
 set band_regions          1
 
 # The channels of row B carry the first encoder stage's registers down to

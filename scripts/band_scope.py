@@ -256,12 +256,14 @@ def main():
     if not components or not nets or not rows:
         sys.exit("FAIL the layout holds no rows, components or nets")
 
-    # Band of each cell for the placer's regions: the write side, lane
-    # control, read registers and first encoder stage above row B, the rest
-    # of the encoder, the packers and the shared units below it
+    # Band of each cell for the placer's regions: the column merges in the
+    # top band; the write side, lane control, read registers and first
+    # encoder stage in the middle channel; the rest of the encoder, the
+    # packers and the shared units below row B
     if arguments.groups:
         labels, _, _ = label_cells(components, nets, outputs)
-        upper_units = {"col_merge", "event_buffer", "read_register", "encoder_stage1", "lane_control"}
+        top_units = {"col_merge"}
+        middle_units = {"event_buffer", "read_register", "encoder_stage1", "lane_control"}
         counts = collections.Counter()
         with open(arguments.groups, "w") as out:
             out.write("# Band of each cell, written by scripts/band_scope.py\n")
@@ -270,11 +272,12 @@ def main():
                 if master.startswith("RM_") or SKIP_MASTERS.match(master):
                     continue
                 unit = re.sub(r"^lane\d\.", "", labels.get(name, "other"))
-                band = "upper" if unit in upper_units else "lower"
+                band = "top" if unit in top_units else "middle" if unit in middle_units else "lower"
                 counts[band] += 1
                 out.write(f"{band} {name}\n")
-        print(f"band groups: {counts['upper']} cells above row B, {counts['lower']} below")
-        if not counts["upper"] or not counts["lower"]:
+        print(f"band groups: {counts['top']} cells in the top band, {counts['middle']} in the middle "
+              f"channel, {counts['lower']} below row B")
+        if not all(counts[band] for band in ("top", "middle", "lower")):
             sys.exit("FAIL a band group is empty")
         sys.exit(0)
     routed = any(wires for _, wires in nets.values())
