@@ -53,17 +53,53 @@ compact-scope: $(ECO_DIR)/final.def scripts/band_scope.py
 	@mkdir -p $(COMPACT_DIR)
 	$(call band_scope,$(ECO_DIR)/final.def,$(COMPACT_DIR)/scope_production.rpt)
 
-# The compact layout at placement, at global routing and at the end. The
-# final layout's bands above row B must be at most COMPACT_BAND_LIMIT
-# percent dense.
-COMPACT_BAND_LIMIT ?= 72
-.PHONY: compact-bands compact-bands-placed compact-bands-routed
+# The compact layout at placement and at the end. The final layout's bands
+# above row B must be about 70% dense at most, which the check holds at
+# COMPACT_BAND_LIMIT percent.
+COMPACT_BAND_LIMIT ?= 71
+.PHONY: compact-bands compact-bands-placed
 compact-bands-placed: lanes-off-src
 	$(COMPACT_MAKE) $(COMPACT_DIR)/flow/place.odb
 	$(call band_scope,$(COMPACT_DIR)/flow/place.def,$(COMPACT_DIR)/flow/bands_placed.rpt)
 
 compact-bands: compact-layout
 	$(call band_scope,$(COMPACT_DIR)/flow/final.def,$(COMPACT_DIR)/flow/bands_final.rpt,--band-limit $(COMPACT_BAND_LIMIT))
+
+# Bad input: a thousand bottom-band cells put in the top band; the check
+# must fail
+.PHONY: compact-bands-bad
+compact-bands-bad: compact-layout
+	$(PYTHON_EXE) tests/cases/make_band_bad.py $(COMPACT_DIR)/flow/final.def $(COMPACT_DIR)/flow/bands_bad.def 760
+	if $(PYTHON_EXE) scripts/band_scope.py $(COMPACT_DIR)/flow/bands_bad.def $(BAND_SCOPE_LEFS) \
+	    --band-limit $(COMPACT_BAND_LIMIT) > $(COMPACT_DIR)/flow/bands_bad.rpt 2>&1; then \
+	    echo "the band check passed a bad input"; exit 1; fi
+	grep -E '^(FAIL|BAND SCOPE)' $(COMPACT_DIR)/flow/bands_bad.rpt
+
+# Paths by class (SRAM reads and inputs, resets, the merger's loop, ports),
+# read registers, reset distribution, clock tree and hold cells, after the
+# tree on placement estimates and on the final extracted layout
+.PHONY: compact-report
+compact-report: compact-layout flow/fast_scope.tcl
+	@mkdir -p $(COMPACT_DIR)/report_cts $(COMPACT_DIR)/report
+	FLOW_SCOPE_STAGE=cts FLOW_REVISION=compact FLOW_BUILD=$(COMPACT_DIR)/flow FLOW_SDC=$(COMPACT_SDC) \
+	FLOW_SHIFT_SDC=$(COMPACT_SHIFT_SDC) FLOW_SCOPE=$(COMPACT_DIR)/report_cts \
+	    $(call layout_stage,flow/fast_scope.tcl,$(COMPACT_DIR)/report_cts/scope.log) \
+	    || (rm -f $(COMPACT_DIR)/report_cts/scope.rpt; tail -20 $(COMPACT_DIR)/report_cts/scope.log; exit 1)
+	FLOW_REVISION=compact FLOW_BUILD=$(COMPACT_DIR)/flow FLOW_SDC=$(COMPACT_SDC) \
+	FLOW_SHIFT_SDC=$(COMPACT_SHIFT_SDC) FLOW_SCOPE=$(COMPACT_DIR)/report \
+	    $(call layout_stage,flow/fast_scope.tcl,$(COMPACT_DIR)/report/scope.log) \
+	    || (rm -f $(COMPACT_DIR)/report/scope.rpt; tail -20 $(COMPACT_DIR)/report/scope.log; exit 1)
+	head -40 $(COMPACT_DIR)/report/scope.rpt
+
+# ----------------------------------------------------------------------------
+# Spare-cell list, a view of the compact revision
+# ----------------------------------------------------------------------------
+
+views-compact: $(VIEWS_DIR)/compact/warrigal_enc_spares.txt
+
+$(VIEWS_DIR)/compact/warrigal_enc_spares.txt: $(COMPACT_DIR)/flow/final.odb scripts/spare_list.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/spare_list.py $(COMPACT_DIR)/flow/final.def $@
 
 # ----------------------------------------------------------------------------
 # Sign-off

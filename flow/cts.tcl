@@ -99,6 +99,27 @@ puts "tie-offs: $tied loads given their own tie cell"
 
 # Sign-off wants a buffer between every switching port and the logic
 buffer_ports -inputs -outputs
+
+# Inputs whose registers stand at their pins meet hold by one delay cell as
+# their port buffer, where hold repair would string buffers at the pins
+if {[llength $port_delay_cell]} {
+    lassign $port_delay_cell pattern master_name
+    set delay_master [[ord::get_db] findMaster $master_name]
+    set swapped 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match $buffer_pattern [[$inst getMaster] getName]]} {
+                $inst swapMaster $delay_master
+                incr swapped
+            }
+        }
+    }
+    puts "port delay cells: $swapped buffers of $pattern inputs"
+}
 detailed_placement
 global_connect
 
@@ -143,6 +164,18 @@ if {$gate_faults} {
 
 # Port budgets count from the mean register clock arrival from here on
 set ::clock_tree_built 1
+
+# Each mode's port budgets take as reference the register nearest the mean
+# arrival over every scene that knows the clock. Here the shift scenes
+# still hold their ideal clock, at which the AXI registers, clocked by clk
+# in shift mode alone, lie at the mean, and one became the reference of
+# every functional port with no clk latency. The shift clock is therefore
+# taken off before the functional constraints are read again.
+if {$tree_constraints_alone} {
+    set_mode shift
+    delete_clock [all_clocks]
+    set_mode func
+}
 read_mode_constraints
 
 # ----------------------------------------------------------------------------

@@ -10,9 +10,19 @@ set ::env(FLOW_ECO) $scope_dir
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] read_registers.tcl]
 
+# The final layout with its extracted parasitics, or an earlier stage
+# after the tree with placement estimates
 set ::clock_tree_built 1
-open_scenes final
-read_scene_parasitics $build_dir/final
+set scope_stage final
+if {[info exists ::env(FLOW_SCOPE_STAGE)]} {
+    set scope_stage $::env(FLOW_SCOPE_STAGE)
+}
+open_scenes $scope_stage
+if {$scope_stage eq "final"} {
+    read_scene_parasitics $build_dir/final
+} else {
+    estimate_parasitics -placement
+}
 set eco_macro_rows [macro_rows]
 
 set block  [ord::get_db_block]
@@ -336,13 +346,36 @@ proc pin_readers {iterm registers} {
     dict keys $found
 }
 
-# Band of a point: below row B, row B, middle channel, row A or above it
-if {[llength $eco_macro_rows] != 2} {
-    error "scope: [llength $eco_macro_rows] macro rows, the floorplan has two"
+# Band of a point: below row B, row B, middle channel, row A or above it.
+# Row A is one height; row B's macros may stand at two, and a point takes
+# the extent of the row B macro nearest to it in x.
+set row_a {}
+set row_b_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        lappend row_b_macros [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    } else {
+        set row_a [list [$box yMin] [$box yMax]]
+    }
 }
-lassign $eco_macro_rows row_b row_a
-proc band_of {y} {
-    lassign $::row_b b_low b_high
+if {[llength $row_b_macros] != 4 || $row_a eq ""} {
+    error "scope: [llength $row_b_macros] macros in row B, the floorplan has four, and row A"
+}
+proc band_of {x y} {
+    set best ""
+    foreach macro $::row_b_macros {
+        lassign $macro x0 x1 y0 y1
+        set distance [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set b_low $y0
+            set b_high $y1
+        }
+    }
     lassign $::row_a a_low a_high
     if {$y < $b_low} {
         return below_b
@@ -401,7 +434,7 @@ dict for {lane found} $lanes {
         }
         set slacks {}
         dict for {inst length} $distance {
-            dict incr band_counts [band_of [lindex [inst_center $inst] 1]]
+            dict incr band_counts [band_of {*}[inst_center $inst]]
             set name [get_full_name [sta::db_to_sta_inst $inst]]
             if {[dict exists $read_ends $name]} {
                 lappend slacks [dict get $read_ends $name]

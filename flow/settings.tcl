@@ -223,6 +223,14 @@ set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate_master     sg13g2_slgcp_1
 set clock_fanout          8
 
+# Input ports, by pattern, whose port buffer becomes the given delay cell;
+# empty keeps the buffers
+set port_delay_cell       {}
+
+# Shift-mode clocks taken off before the constraints are read again after
+# the tree, so that the functional port budgets see no ideal shift clock
+set tree_constraints_alone 0
+
 # Slew aim in ns at the slow corner for the tree's clock pins, tighter than
 # the constraints' clock-path limit; empty takes the limit
 set clock_sink_slew       {}

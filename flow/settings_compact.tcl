@@ -19,15 +19,18 @@ set die_height_limit      800.0
 # 35% of the core
 set keepout_size          {396.96 306.18}
 
-# The top band holds the column registers and merges alone, at about 70%
-set top_band_height       62.0
+# The top band holds the column registers and merges alone, 15 rows above
+# the macro halo. With 13 rows it was 75.9% dense at the end, and with 14
+# rows 74.2%, since the port buffers and hold cells of the 808 column
+# inputs come after placement.
+set top_band_height       69.56
 
 # Row B macros clear of the keep-out come down 18 rows, so that the middle
 # channel holds the write side, lane control, read registers and first
 # encoder stage of every lane at about 70%. Over the keep-out the middle
-# channel is 157.16 um high.
+# channel is 149.60 um high.
 set row_b_drop            68.04
-set min_middle_height     150.0
+set min_middle_height     145.0
 
 # Spare groups along every band, within 150 um of every point of the rows
 set spare_cells           1
@@ -84,6 +87,21 @@ set place_wire_limits     1
 # aim under sign-off's 150 ps at the typical corner
 set clock_wire_rc         {6.58e-4 1.26e-4}
 set clock_sink_slew       0.17
+
+# The SRAMs' input hold of about 1 ns needs two delay cells on each of
+# their 450 inputs on a balanced tree. Clocked ahead of their registers,
+# they need few, so the flow checks the lead as for the 150 MHz grade.
+set sram_clock_lead       {0.2 1.5}
+
+# With the ideal shift clock still loaded when the constraints were read
+# again after the tree, an AXI register became the reference of every
+# functional port, and 911 port paths missed hold by up to 1.29 ns
+set tree_constraints_alone 1
+
+# The column inputs' hold slack lies within hold repair's 50 ps margin, and
+# repair put 1,836 buffers in the top band, which took it from 58% to 78%.
+# A delay cell as each column input's port buffer meets the margin at once.
+set port_delay_cell       {col* sg13g2_dlygate4sd1_1}
 
 # ----------------------------------------------------------------------------
 # Routing and repair

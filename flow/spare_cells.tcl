@@ -4,7 +4,9 @@
 
 # Sourced by place.tcl ahead of global placement. Each group is one run of
 # cells in one row, with its inputs on a tie cell of its own and its outputs
-# open, so that a later change can be made on the metal layers alone.
+# open, so that a later change can be made on the metal layers alone. The
+# tie net of group N is spare_N_low, since a net may not take the name of
+# the tie cell spare_N_tie in the netlist.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -224,7 +226,7 @@ foreach point $group_points {
         error [format "spare cells: group %d does not fit its row at %.2f %.2f" $group $x $y]
     }
 
-    set tie_net [odb::dbNet_create $block spare_${group}_tie]
+    set tie_net [odb::dbNet_create $block spare_${group}_low]
     $tie_net setSigType SIGNAL
     set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
     odb::dbITerm_connect [$tie findITerm $tie_pin] $tie_net
