@@ -1052,8 +1052,12 @@ foreach entry $paths {
     set start_time [get_property [lindex $points 0] arrival]
     set arrival [get_property [lindex $points end] arrival]
     set start_pin [get_property $path_end startpoint]
-    set launch [lindex [rise_arrival [clock_pin_of [sta::sta_to_db_inst [get_cells -of_objects $start_pin]]] \
-        func_slow] 2]
+    set start_cell [get_cells -quiet -of_objects $start_pin]
+    if {$start_cell eq ""} {
+        set launch 0.0
+    } else {
+        set launch [lindex [rise_arrival [clock_pin_of [sta::sta_to_db_inst $start_cell]] func_slow] 2]
+    }
     set stages {}
     set previous $start_time
     foreach point [lrange $points 1 end] {

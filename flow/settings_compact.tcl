@@ -88,6 +88,13 @@ set place_wire_limits     1
 set clock_wire_rc         {6.58e-4 1.26e-4}
 set clock_sink_slew       0.17
 
+# A leaf cluster took five read registers above lane 1's lowered 256x64 and
+# one encoder register 148 um below them, under the macro, and its wire went
+# round the row to 154 ps of slew at the typical corner, over sign-off's
+# 150 ps. Clusters of at most 100 um cannot span a macro row and its halos
+# (139 um).
+set clock_cluster_diameter 100
+
 # The SRAMs' input hold of about 1 ns needs two delay cells on each of
 # their 450 inputs on a balanced tree. Clocked ahead of their registers,
 # they need few, so the flow checks the lead as for the 150 MHz grade.
