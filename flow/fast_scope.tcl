@@ -1034,6 +1034,28 @@ foreach scene {func_slow func_fast} {
 }
 
 # ----------------------------------------------------------------------------
+# Lane enable fan-out
+# ----------------------------------------------------------------------------
+
+section "Lane enable fan-out"
+set enable_cells [get_cells -quiet {u_axi_regs.lane_enable*}]
+if {[llength $enable_cells] != 4} {
+    error "scope: [llength $enable_cells] lane enable registers, expected 4"
+}
+puts $report "Worst slack of the paths from the four LANE_EN bits to the lanes, by scene (ns)."
+foreach scene [scene_names] {
+    set line [format "  %-12s" $scene]
+    foreach min_max {max min} {
+        set path_ends [find_timing_paths -path_delay $min_max -scene $scene -from $enable_cells \
+            -group_path_count 1000 -endpoint_path_count 1]
+        set slacks [lmap path_end $path_ends {get_property $path_end slack}]
+        set worst [expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+        append line [format "  %s %7s over %3d ends" [expr {$min_max eq "max" ? "setup" : "hold"}] $worst [llength $slacks]]
+    }
+    puts $report $line
+}
+
+# ----------------------------------------------------------------------------
 # Worst setup paths
 # ----------------------------------------------------------------------------
 
@@ -1052,11 +1074,21 @@ foreach entry $paths {
     set start_time [get_property [lindex $points 0] arrival]
     set arrival [get_property [lindex $points end] arrival]
     set start_pin [get_property $path_end startpoint]
+    # A path from a port or from a cell without a clock pin has no launch
+    # latency of its own
+    set launch 0.0
     set start_cell [get_cells -quiet -of_objects $start_pin]
-    if {$start_cell eq ""} {
+    if {$start_cell ne ""} {
+        set start_inst [sta::sta_to_db_inst $start_cell]
+        if {$start_inst ne "NULL" && $start_inst ne ""} {
+            set clock_pin [clock_pin_of $start_inst]
+            if {$clock_pin ne ""} {
+                set launch [lindex [rise_arrival $clock_pin func_slow] 2]
+            }
+        }
+    }
+    if {$launch eq ""} {
         set launch 0.0
-    } else {
-        set launch [lindex [rise_arrival [clock_pin_of [sta::sta_to_db_inst $start_cell]] func_slow] 2]
     }
     set stages {}
     set previous $start_time
@@ -1066,7 +1098,11 @@ foreach entry $paths {
             continue
         }
         set time [get_property $point arrival]
-        set cell [get_cells -of_objects $pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            set previous $time
+            continue
+        }
         lappend stages [list [expr {$time - $previous}] [get_full_name $cell] [get_property $cell ref_name] \
             [format %.3f [get_property $pin slew_max]]]
         set previous $time
