@@ -140,13 +140,12 @@ if {$clock_sink_slew ne ""} {
     }
     set_mode func
 }
-# A leaf cluster wider than a macro row and its halos could take sinks on
-# both sides of the row, whose wire then goes round it through a channel
-set cluster_limit {}
-if {$clock_cluster_diameter ne ""} {
-    set cluster_limit [list -sink_clustering_max_diameter $clock_cluster_diameter]
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout
+
+# Leaf nets that reach across a macro row give up those sinks
+if {$clock_leaf_rows} {
+    source [file join [file dirname [info script]] clock_leaf_rows.tcl]
 }
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout {*}$cluster_limit
 
 # Each clock gate drives exactly one buffer: the gate cell has one weak
 # drive, and its own edge would break the clock slew limit at the ECO.

@@ -223,8 +223,10 @@ set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate_master     sg13g2_slgcp_1
 set clock_fanout          8
 
-# Widest leaf cluster of the tree in um; empty leaves it to the tree builder
-set clock_cluster_diameter {}
+# Sinks of a leaf net on the other side of a macro row from its driver
+# moved to a leaf net on their own side whose driver is within reach (um)
+set clock_leaf_rows       0
+set clock_leaf_reach      100.0
 
 # Input ports, by pattern, whose port buffer becomes the given delay cell;
 # empty keeps the buffers

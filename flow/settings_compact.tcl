@@ -91,9 +91,10 @@ set clock_sink_slew       0.17
 # A leaf cluster took five read registers above lane 1's lowered 256x64 and
 # one encoder register 148 um below them, under the macro, and its wire went
 # round the row to 154 ps of slew at the typical corner, over sign-off's
-# 150 ps. Clusters of at most 100 um cannot span a macro row and its halos
-# (139 um).
-set clock_cluster_diameter 100
+# 150 ps. Such a sink moves to a leaf net on its own side. Clusters limited
+# to 100 um instead split the AXI registers into leaves of unequal wire, and
+# the hand-off SDC's axi_clk reference lay 11.9 ps off the mean.
+set clock_leaf_rows       1
 
 # The SRAMs' input hold of about 1 ns needs two delay cells on each of
 # their 450 inputs on a balanced tree. Clocked ahead of their registers,
