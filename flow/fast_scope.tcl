@@ -1056,6 +1056,30 @@ foreach scene [scene_names] {
 }
 
 # ----------------------------------------------------------------------------
+# First encoder stage to the second
+# ----------------------------------------------------------------------------
+
+# In the compact floorplan these paths cross row B, from the middle channel
+# to the bottom band
+section "Encoder stage 1 to stage 2"
+set stage_cells [get_cells -quiet {g_lane*.u_lane.u_hit_encoder.stage_*}]
+if {![llength $stage_cells]} {
+    error "scope: no first-stage registers of the encoders"
+}
+puts $report "Worst slack of the paths from the [llength $stage_cells] first-stage registers, by scene (ns)."
+foreach scene [scene_names] {
+    set line [format "  %-12s" $scene]
+    foreach min_max {max min} {
+        set path_ends [find_timing_paths -path_delay $min_max -scene $scene -from $stage_cells \
+            -group_path_count 100000 -endpoint_path_count 1]
+        set slacks [lmap path_end $path_ends {get_property $path_end slack}]
+        set worst [expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+        append line [format "  %s %7s over %4d ends" [expr {$min_max eq "max" ? "setup" : "hold"}] $worst [llength $slacks]]
+    }
+    puts $report $line
+}
+
+# ----------------------------------------------------------------------------
 # Worst setup paths
 # ----------------------------------------------------------------------------
 
