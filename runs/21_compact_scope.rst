@@ -43,7 +43,7 @@ lane control      33      1,012   1,408   2,453   0.3%
 all cells         159,633 272,920 374,899 807,452
 row area          292,547 444,499 689,996
 density           54.6%   61.4%   54.3%
-================= ======= ======= ======= =======
+================= ======= ======= ======= ======= =======
 
 The column merges, the four event buffers with their read registers and
 the first encoder stage need 413,608 um2 at the final cell area, 0.41 mm2.

@@ -14,6 +14,21 @@ warrigal_enc,setup_slack_ns,0.49142
 warrigal_enc,synth_cells,37965
 warrigal_enc,timed_endpoints,33988
 warrigal_enc,wire_length_um,3.34864e+06
+warrigal_enc_compact,bench_link_rate_pct,100
+warrigal_enc_compact,bench_read_to_frame_cycles,7
+warrigal_enc_compact,bench_record_rate_pct,101
+warrigal_enc_compact,cell_area_um2,831659
+warrigal_enc_compact,core_area_um2,2.04871e+06
+warrigal_enc_compact,die_area_um2,2.12475e+06
+warrigal_enc_compact,excepted_endpoints,0
+warrigal_enc_compact,exceptions,4
+warrigal_enc_compact,hold_slack_ns,0.080942
+warrigal_enc_compact,period_ns,7.5
+warrigal_enc_compact,power_mw,80.0336
+warrigal_enc_compact,setup_slack_ns,0.991573
+warrigal_enc_compact,synth_cells,38017
+warrigal_enc_compact,timed_endpoints,33988
+warrigal_enc_compact,wire_length_um,3.13486e+06
 warrigal_enc_eco,bench_link_rate_pct,100
 warrigal_enc_eco,bench_read_to_frame_cycles,7
 warrigal_enc_eco,bench_record_rate_pct,101
