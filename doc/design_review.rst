@@ -321,3 +321,59 @@ B-6   low      Four mutants survive the B bench, as in the  Three only hold a ga
                released revisions.                          gate rule in ``reset_gating``; one is        sign-off mutants
                                                             thought equivalent and was not decided.
 ===== ======== ============================================ ============================================ ===============================
+
+8. Compact outline
+==================
+
+The plan of the compact revision (specification, section 16) and its locked
+limits were reviewed for budgets and limits by one reader who had no part in
+them. The next table gives the five findings (CO-1 to CO-5) and the
+weaknesses that the work itself found (C-1 to C-5), each with its cover.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix or reason for none                       covered by
+===== ======== ============================================ ============================================ ===============================
+CO-1  high     With two full-width macro rows the bands     The area of each unit in each band of the    run 21 (scope); runs 22 and 23
+               above row B lose 90 um, about 0.55 mm2 of    production layout is measured first: 0.41    (bands at placement and at the
+               rows remain, and the lane logic that must    mm2 above row B with the first encoder       end); ``make compact-bands``
+               stay there needs about 0.44 mm2, 81%.        stage. Row B's three macros clear of the
+                                                            keep-out come down 18 rows, and the top band
+                                                            holds the column merges alone.
+CO-2  medium   All of encoder stage 2 below row B widens    The cut lies after the first encoder stage   runs 22 and 23 (crossings by
+               each lane's crossing from about 103 to       and the channels of row B are free of        channel at placement and on the
+               about 135 signals, about 285 in a channel    cells. C-2 gives the counts against the 230  routed wires)
+               of two lanes, with cells taking Metal2.      of the plan.
+CO-3  medium   58.4% at the floorplan and a 39.5% keep-out  Both are the compact revision's own          ``make compact-check-floorplan``
+               share are changed without saying so, and     figures, held by its floorplan check. The    (utilization 58.42%, keep-out
+               spare cells meet the rule that every cell    released revisions keep the 52% outline.     396.96 x 306.18 um); section
+               serves the function.                         The specification lists the spare cells and  16.4 of the specification
+                                                            their use.
+CO-4  medium   Spare groups 250 um apart leave points about Groups at most 160 um apart at the rows'     ``make compact-check-floorplan``
+               200 um from any group, against 150 um.       centre lines, in as many rows as each band   (farthest point, count, area
+                                                            needs, and two groups at the ends of each    share); bad inputs in
+                                                            channel.                                     ``make compact-check-floorplan-bad``
+CO-5  low      Equal margins of 11.34 um give a core that   Margins of 10.08 um at the sides and 11.34   floorplan report: core
+               is not a whole number of sites and 79.7 um   um at the top and bottom, 5,508 sites and    2643.84 x 774.90 um, channels
+               channels.                                    80.16 um channels.                           80.16 um
+C-1   medium   The widest channel carries 273 routed        Not changed. The channels routed with no     run 23; sign-off routing and
+               signals (358 by the placed estimate),        marker, and the released layout carried up   DRC
+               against about 230 in the plan. Row A's       to 346. The write data of two lanes must
+               channels carry the write data of two lanes   cross row A on each side of the centre.
+               each.
+C-2   medium   The flow reads the constraints again after   The compact flow takes the shift clock off   run 22 (trials F and G); hold
+               the tree with the shift scenes' ideal clock  before that reading. The released            cells at the tree: 2,545 before,
+               loaded, and an AXI register, clocked by      revisions keep their flow, so that their     139 after
+               ``clk`` in shift mode only, became the       layouts do not change. They are signed off,
+               reference of every functional port (1.29 ns  but whether their flow met the same choice
+               of false hold misses, 2,545 hold buffers).   at the tree was not checked.
+C-3   low      The band report and the placement regions    The regions steer placement only and are     runs 21 to 23; sign-off timing
+               give each flat cell the unit of the          taken off after global placement. Timing
+               registers that it feeds, so a few cells      and routing are judged on the layout.
+               count in another unit than their own.
+C-4   low      The farthest row point lies 148.4 um from a  Not changed. The floorplan check fails when  ``make compact-check-floorplan``
+               spare group, 1.6 um inside 150 um, and the   a change of the bands takes it over 150 um.
+               bottom band ends 74.3% dense, against 54%
+               in the released layouts (no limit there).
+C-5   low      The band check holds the bands above row B   The plan asks for about 70%. The bands end   ``make compact-bands``,
+               to 71%, not 70%.                             at 68.1% and 69.7%.                          ``make compact-bands-bad``
+===== ======== ============================================ ============================================ ===============================

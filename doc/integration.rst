@@ -21,17 +21,19 @@ Warrigal-ENC specification, sections 2 and 10.
 2. Views
 ========
 
-Five revisions of the block are delivered: the base revision for the
+Six revisions of the block are delivered: the base revision for the
 engineering run, the production ECO revision, which differs from it in
 hold margin and transition limit only (Warrigal-ENC specification,
 section 13), the 150 MHz grade ``fast``, laid out afresh from the same
-RTL (section 14), and ``production_b`` and ``fast_b``, which are the
+RTL (section 14), ``production_b`` and ``fast_b``, which are the
 production revision and the 150 MHz grade with ``CONTROL.LANE_EN`` reset to
-0 (section 15). ``make views`` writes the views of each revision into its
+0 (section 15), and ``compact``, the function of ``production_b`` laid out
+afresh on a lower outline with spare cells (section 16 and section 11 of
+these notes). ``make views`` writes the views of each revision into its
 own folder, ``build/views/base``, ``build/views/eco``, ``build/views/fast``,
-``build/views/production_b`` and ``build/views/fast_b`` (``make views-base``
-and so on write one). The next table lists the views, which have the same
-names in every folder.
+``build/views/production_b``, ``build/views/fast_b`` and
+``build/views/compact`` (``make views-base`` and so on write one). The next
+table lists the views, which have the same names in every folder.
 
 ==================================== =======================================================
 file                                 content
@@ -61,6 +63,7 @@ ECO          ``build/eco/final.*``           ``constraints/func_eco.sdc``, ``con
 fast         ``build/fast/flow/final.*``     ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
 production_b ``build/production_b/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
 fast_b       ``build/fast_b/final.*``        ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
+compact      ``build/compact/flow/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
 ============ =============================== ==============================================================
 
 The base and production revisions have the same outline, pins, macros,
@@ -166,7 +169,7 @@ keep-out (section 7). Outside the keep-out the top therefore routes over the
 block in TopMetal2 only.
 
 Three checks run on the views of each revision (``make check-views-base``,
-``make check-views-eco`` and so on for each of the five). The first reads each hand-off SDC, one command at
+``make check-views-eco`` and so on for each of the six). The first reads each hand-off SDC, one command at
 a time, into a fresh timer with the netlist and the parasitics and the
 kit's libraries of one corner, once at the slow corner and once at the fast
 corner. It fails on any command that errors or prints a warning, on any
@@ -423,3 +426,72 @@ the block's inner pins, so they serve flat timing of that revision's
 netlist and parasitics only, and a top that reads the block as a model
 takes its budgets from section 6. The ports above that have no timing path
 keep their budgets in the files, but a timer reports no path for them.
+
+11. Compact revision
+====================
+
+The ``compact`` revision is the block on a 797.58 um high outline for a
+chip variant with a taller pad ring (Warrigal-ENC specification, section
+16). It has the function of ``production_b``, so ``CONTROL`` reads 0 after
+the AXI reset and software enables the lanes as section 2 gives. Its views
+are written into ``build/views/compact`` by ``make views-compact``, with the
+names of section 2 and one more file, ``warrigal_enc_spares.txt``. Its mode
+constraints are the production ones, ``constraints/func_eco.sdc`` and
+``constraints/shift_eco.sdc``, and its layout is ``build/compact/flow``.
+
+11.1 What differs
+-----------------
+
+The next table gives what differs from ``production_b``, from the sign-off
+runs of each (runs 19 and 24).
+
+============================= ============================ ============================
+item                          ``production_b``             ``compact``
+============================= ============================ ============================
+die                           2664.00 x 892.08 um          2664.00 x 797.58 um
+footprint (OVERLAP polygon)   0 0, 2256.96 0, 2256.96      0 0, 2256.96 0, 2256.96
+                              317.52, 2664 317.52, 2664    317.52, 2664 317.52, 2664
+                              892.08, 0 892.08             797.58, 0 797.58
+keep-out                      x 2256.96 to 2664.00,        the same
+                              y 0 to 317.52
+top and bottom pins           section 3.1                  the same places and layers
+left pins, y                  22.68 to 858.90              22.26 to 771.12, same order
+supply straps, y              about 11 to 881 um           about 11 to 786 um
+placement, tree, routing      production ECO of the base   laid out afresh
+spare cells                   none                         1,116 in 93 groups
+setup slack, slow             +0.49673 ns                  +0.99157 ns
+hold slack, fast              +0.045347 ns                 +0.080942 ns
+mean clock arrival, slow      1.61 ns                      1.63 ns
+power, workload run           80.5 mW                      80.0 mW
+============================= ============================ ============================
+
+The left-edge pins keep their order and their grouping by band: ``rdo_*``,
+``s_axi_*`` and scan chains 0 and 1 from y 22.26 to 249.90 um, ``rst_n``,
+``test_mode``, ``scan_en`` and chains 2 and 3 from 412.86 to 573.72 um, and
+chains 4 and 5 from 740.88 to 771.12 um. The top reads the block as for the
+other revisions, with the abstract's footprint polygon of the table. Over
+the keep-out the abstract is open as section 7 gives, and the top trial of
+``make signoff`` reads the compact abstract the same way
+(``build/top_trial_compact``).
+
+11.2 Spare cells
+----------------
+
+The block carries spare gates so that a later functional change can be
+made on Metal1 to Metal5 and their vias alone. ``warrigal_enc_spares.txt``
+lists each spare cell with its group, instance name, cell, place and
+orientation. Each group is a run of an ``sg13g2_tielo`` and eleven gates
+(two inverters, two buffers, two NAND2, two NOR2, an A21OI, an A22OI and a
+MUX2) in one row. Every gate input is on the group's tie net
+``spare_N_low`` and every output is open. The instances are named
+``spare_N_K_CELL`` and the tie cell ``spare_N_tie``. Every point of the
+standard-cell rows lies within 150 um (Manhattan) of a group.
+
+A change that uses a spare gate cuts the inputs that it needs from the tie
+net, joins them and the output to the nets of the change, and routes them
+with every other net held, as the lanes-off ECO of release 1.2 did
+(Warrigal-ENC specification, section 15). The gates are on no scan chain and
+in no clock tree, and they are not in the netlist's function, so the
+equivalence proof of the revision leaves them out and the proof of a change
+takes them in. There are no spare flops. A change that needs state must use
+the block's own registers or a new revision.

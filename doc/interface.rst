@@ -113,8 +113,9 @@ address      name              access reset                  content
 0x04         ``CONTROL``       RW     0x0000000F in base,    [3:0] ``LANE_EN``, [8] ``FORCE_RAW``
                                       production and
                                       ``fast``, 0x00000000
-                                      in ``production_b``
-                                      and ``fast_b``
+                                      in ``production_b``,
+                                      ``fast_b`` and
+                                      ``compact``
 0x08         ``STATUS``        RO     0x00000000             [0] ``ALIGNED``
 0x10         ``EVT_SENT``      RC     0                      [15:0] events released
 0x14         ``FRAMES_SENT``   RC     0                      [15:0] frames transferred
@@ -141,8 +142,8 @@ once the clear acts.
 4. Start-up
 ===========
 
-In the ``production_b`` and ``fast_b`` revisions every lane is disabled after
-the AXI reset. A disabled lane accepts and discards its records, so each
+In the ``production_b``, ``fast_b`` and ``compact`` revisions every lane is
+disabled after the AXI reset. A disabled lane accepts and discards its records, so each
 released event gives one empty header until software enables the lanes.
 Software enables them with the following steps, so that the first event
 after the restart carries data.
@@ -203,12 +204,12 @@ event is taken as the ports see it, at the ``clk`` edge that accepts the
 record with the end-of-event bit on the later of the lane's two ports. The
 start of merging after a core reset counts as a close.
 
-In the ``production_b`` and ``fast_b`` revisions the AXI reset alone clears
-``LANE_EN``, and the column ports keep working through it. Each lane keeps
-the enable of every event that it started before the reset, which can be up
-to 16 closed events and its open event, and the event that it starts at its
-next close is disabled. The lanes reach that close at different events, so
-the events around the reset can carry mixed lane masks. An event whose
-records all arrive after the reset in a quiet gap still carries data in
-every lane that was enabled, because each lane started that event at its
-last close before the reset.
+In the ``production_b``, ``fast_b`` and ``compact`` revisions the AXI reset
+alone clears ``LANE_EN``, and the column ports keep working through it. Each
+lane keeps the enable of every event that it started before the reset, which
+can be up to 16 closed events and its open event, and the event that it
+starts at its next close is disabled. The lanes reach that close at
+different events, so the events around the reset can carry mixed lane masks.
+An event whose records all arrive after the reset in a quiet gap still
+carries data in every lane that was enabled, because each lane started that
+event at its last close before the reset.

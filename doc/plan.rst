@@ -914,3 +914,220 @@ test                follows          checks
 The lane gate check runs on the patched RTL with ``reset_gating`` among its
 runs. The final netlist of each B revision is proved equal to the patched
 RTL, and the same proof against the released RTL must fail.
+
+16. Compact revision
+====================
+
+16.1 Targets
+------------
+
+A chip variant needs about 90 um of its periphery's height for its pad
+ring. The block's width and its top-edge pins are set by the matrix's
+columns, so the ``compact`` revision keeps the width and comes down to at
+most 800 um high. It is laid out afresh at the production margins, with the
+function of ``production_b`` (section 15), because every chip still to be
+made takes that function. The base, production, ``fast``, ``production_b``
+and ``fast_b`` revisions are unchanged. The next table gives the targets of
+the compact revision against the released ones.
+
+=============================== ===================== =====================
+figure                          ``production_b``      ``compact``
+=============================== ===================== =====================
+die                             2664.00 x 892.08 um   2664.00 x 797.58 um
+die area                        2,376,501 um2         2,124,753 um2, at most
+                                                      2,131,200 um2
+core                            2643.84 x 869.40 um   2643.84 x 774.90 um,
+                                                      205 rows
+keep-out                        396.96 x 306.18 um    the same size and place
+cells and macros at floorplan   52% of the core       58.4% of the core
+``clk``, ``axi_clk``, shift     7.5, 15.0, 50 ns      the same
+hold, setup uncertainty         60 ps, 225 ps         the same
+max transition, core nets       0.8 ns                0.8 ns
+clock-path transition, skew     0.6 ns, 0.6 ns        the same
+hold cells                      under 8% of area      under 8% of area
+port budgets                    section 10            section 10
+pins                            section 9             top and bottom edges at
+                                                      the released x places,
+                                                      left edge in the
+                                                      released order
+spare cells                     none                  within 150 um of every
+                                                      point of the rows
+=============================== ===================== =====================
+
+The die-to-core margins are 10.08 um at the sides and 11.34 um at the top
+and bottom, so the core keeps its 5,508 sites and its three channels of
+80.16 um beside the macros. The utilization at the floorplan and the
+keep-out's share of the core height (39.5%) follow from the variant's
+outline and the monitor's fixed size. They are the compact revision's own
+figures, which its floorplan check holds, while the released revisions keep
+the 52% outline of section 9.
+
+16.2 Bands
+----------
+
+In the released layout the column merges, event buffers with their read
+registers and the first encoder stage take 0.41 mm2 at the final cell area
+(run 21). Two full-width macro rows at one height leave about 0.52 mm2 of
+rows above row B on a 797.58 um die, which would make that logic about 79%
+dense. The three row B macros that do not stand over the keep-out therefore
+come down by 18 rows, and lane 3's 256x64 stays over it. The middle channel
+gains about 126,000 um2 of rows, which the bottom band loses. The bottom
+band was 54% dense in the released layout.
+
+The next table gives the arrangement from the bottom of the core, in um.
+
+=============================== ======================= =======================
+region                          place (y)               holds
+=============================== ======================= =======================
+bottom band                     11.34 to 250.82 under   second encoder stage,
+                                the lowered macros,     packers, frame merger,
+                                to 318.86 under lane    frame FIFO, readout
+                                3's 256x64              control, AXI registers
+row B, MX (pins up)             260.82 to 379.60;       lanes 1 and 3
+                                lane 3's 256x64 at
+                                328.86 to 447.64
+middle channel                  379.60 to 597.24        write side, pointers and
+                                (217.64 high), 149.60   end-pointer tables, read
+                                high over lane 3's      registers at the data
+                                256x64                  pins, first encoder stage
+row A, R0 (pins down)           597.24 to 716.02        lanes 0 and 2
+top band                        716.02 to 786.24        column-port registers and
+                                (70.22 high)            ``col_merge``
+=============================== ======================= =======================
+
+The top band is sized for the column merges alone at about 70% at the
+final cell area, which includes the port buffers and hold cells of the 808
+column inputs, and has 15 rows above the macro halo. The cut between the middle channel and the bottom
+band lies after the first encoder stage. That is about 117 signals a lane,
+where the cut after the code choice would be about 103, but the first stage
+alone keeps the middle channel under 70%, so the channels of row B are kept
+free of cells instead. Placement holds each unit to its band with regions,
+which are taken off once global placement ends, so that repair buffers can
+stand by their nets. Scan chains whose band of flops spans a macro row turn
+at the row, so that each crosses it twice. The densities and crossings of
+the layout are given in section 16.7.
+
+16.3 Pins and grid
+------------------
+
+The pins are placed by the rules of section 9 from the same core width, so
+every top- and bottom-edge pin keeps its released x place and layer, and the
+frame port stays clear of the keep-out. The left-edge pins keep their order
+and are spread over the shorter stretches beside the bands.
+
+The grid is that of section 9 on the shorter core: Metal1 rails, TopMetal1
+straps of 6 um at a pitch of 40 um with the block pins, and Metal5 straps of
+2 um at 25 um over the SRAMs. One TopMetal1 strap over the 774.90 um core
+is about 2.7 ohm and carries about 1.3 mA at 100 mW, which gives about
+0.4 mV when fed along its length from the chip top and 1.7 mV from one end,
+against the 36 mV of 3%. The static drop is shared with the chip top, whose
+own drop adds to it.
+
+16.4 Spare cells
+----------------
+
+Spare gates let a later functional change be made on the metal layers
+alone. The kit has no gate array base cells, so each change must find
+ordinary cells already placed and powered near the nets that it touches.
+The spare cells are placed in groups at the rows' centre lines, at most
+160 um apart along each band, in as many rows of groups as each band needs
+for every point of the standard-cell rows to lie within 150 um (Manhattan)
+of a group. A group in a channel of a macro row becomes two groups just
+beyond the channel's ends. Each group holds the next cells in one run.
+
+=================== ===== =================================================
+cell                count use
+=================== ===== =================================================
+``sg13g2_inv_1``    1     inversion of a weak net
+``sg13g2_inv_2``    1     inversion, or a stronger driver
+``sg13g2_buf_1``    1     repeater, delay
+``sg13g2_buf_2``    1     repeater
+``sg13g2_nand2_1``  2     gating, decoding
+``sg13g2_nor2_1``   2     gating, decoding
+``sg13g2_a21oi_1``  1     AND-OR-invert, set and clear terms
+``sg13g2_a22oi_1``  1     AND-OR-invert, a select between two terms
+``sg13g2_mux2_1``   1     a select between two nets
+``sg13g2_tielo``    1     holds every input of the group at 0
+=================== ===== =================================================
+
+Every input of a group is tied to its own tie cell and every output is left
+open, so the gates are powered and stable and drive nothing. Their names
+begin with ``spare_``. They are placed before the clock tree, locked, and
+kept from every repair and tie-off step, and fill takes the rest of each
+row. There are no spare flops, because connecting one later would change the
+frozen clock tree. A change cuts a spare gate's inputs from its tie net and
+joins them and its output to the nets that it needs, on Metal1 to Metal5,
+with the rest of the layout held.
+
+The layout has 93 groups of 12 cells, 1,116 cells in all, with 9,618 um2 of
+area, 1.21% of the cell area at placement and 1.16% at the end. The
+farthest point of the rows lies 148.4 um from a group (run 22).
+
+16.5 Method
+-----------
+
+The compact revision runs the stages of the base flow in its own build
+folder with ``FLOW_REVISION=compact``, which adds
+``flow/settings_compact.tcl`` to the settings, on the patched RTL of the
+lanes-off function and with the production constraints ``func_eco.sdc`` and
+``shift_eco.sdc``. Each step that differs is switched by a setting that is
+off for the released revisions, so that their layouts do not change. It
+takes the steps of the ``fast`` revision that meet the 0.8 ns limit from the
+first placement (section 14.2): read registers held at their pins, the reset
+tree, electrical repair with wires cut at 600 um and a fifth of each limit
+in hand, the tree built on the values of Metal4 and Metal5, and up to five
+rounds of routed repair with channel buffers. Three steps are its own. The
+column inputs take a delay cell as port buffer, which meets their hold
+margin in one cell. The constraints are read again after the tree with the
+shift clock taken off, so that the functional port budgets take their
+reference register from the functional scenes alone. A register clock pin
+on a leaf net whose driver stands across a macro row moves to a leaf net of
+the same root and depth on its own side, because the tree builder clusters
+sinks without seeing the macros.
+
+16.6 Verification
+-----------------
+
+The compact revision has its own sign-off configuration,
+``signoff/warrigal_enc_compact.toml``, which includes its locked limits and
+judges the patched RTL with the patched model and testbench of section 15.6.
+Its final netlist is proved equal to the patched RTL, with ``scan_en`` held
+at 0 and the spare cells left as placed. The own checks of the released
+revisions run on its netlist, layout and GDS: scan flush, four-state check,
+hold cells, utilization and keep-out, TopMetal2 spacing, and clock-tree slew
+and skew at both corners in both modes. The lane gate rule runs on the
+patched RTL. The floorplan check also holds the die height, the top- and
+bottom-edge pins against the released base layout, the left edge's order,
+and the spare groups' cells, ties, area share and farthest point. The band
+report of the final layout holds the bands above row B to about 70%.
+
+16.7 Results
+------------
+
+The compact layout is signed off (run 24). The next table gives its
+figures against the targets of section 16.1, from the sign-off run and the
+own checks of the final layout.
+
+=============================== ===================== =====================
+figure                          target                ``compact``
+=============================== ===================== =====================
+die                             at most 800 um high   797.58 um,
+                                                      2,124,753 um2
+setup slack, slow               0 ns or more          +0.99157 ns
+hold slack, fast, 60 ps         0 ns or more          +0.080942 ns
+worst transition, core nets     0.8 ns                0.7226 ns
+worst clock pin slew, typical   150 ps                92.0 ps
+clock skew, slow and fast       0.6 ns                0.370 ns, 0.216 ns
+hold cells                      under 8% of area      2.05%
+top band, middle channel        about 70%             69.0%, 70.5%
+bottom band                     none                  74.1%
+widest macro-row channel        about 230 signals     283 routed
+spare cells                     within 150 um         148.4 um, 1.16%
+static IR drop, VDD and VSS     3%                    0.16%, 0.17%
+power, workload run             none                  80.0 mW
+=============================== ===================== =====================
+
+The widest channel is the left channel of row B, which carries nets of both
+encoder stages of lanes 0 and 1 between the middle channel and the bottom
+band. It routed without a marker, and the released layout's channels
+carried up to 346 signals.

@@ -52,6 +52,14 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                               +0.501        +0.037                 816,065    release 1.2
                               +0.497        +0.045                 807,473
                               +0.501        +0.037                 816,097
+21  22c30f1  compact scope    +0.497  0     +0.045  n/a      n/a   807,452    0.41 mm2 above row B: row B macros
+                                                                              clear of the keep-out come down
+22  23cdbcd  compact,         +1.390  0     -0.707  0        n/a   797,213    three bands held by regions, chains
+             placement                                                        turn at macro rows (trials A to I)
+23  944eb9d  compact, final   +0.945  0     +0.069  0        0     831,659    leaf clock pins kept on their side of
+                                                                              the macro rows (trials I to K)
+24  944eb9d  compact,         +0.992  0     +0.081  0        0     831,659    compact revision signed off, release
+             sign-off                                                         bars met
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -69,4 +77,7 @@ start layouts that it read, run 18 the flow's own figures of the B layouts
 (first line ``production_b``, second ``fast_b``) with the router markers
 on touched nets, and run 19 the sign-off figures of both. Run 20 lists the
 five revisions in the order base, production, fast, ``production_b``,
-``fast_b``.
+``fast_b``. Runs 21 to 23 of the compact revision are read from the flow's
+own timer and the band report, with hold at 60 ps of uncertainty, run 22
+at the placement of trial I that was kept, and run 24 from the sign-off
+command's whole runs.

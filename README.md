@@ -8,7 +8,8 @@ link serializers. It runs at 133 MHz with about 38,000 standard cells and
 eight SRAM macros, as one hardened block named `warrigal_enc`, and a speed
 grade of the same block runs at 150 MHz. Two further revisions of the
 production revision and of the speed grade come out of the AXI reset with
-every lane disabled.
+every lane disabled, and a compact revision of that function fits a
+797.58 um high outline and carries spare cells.
 
 ![Final layout](doc/layout.png)
 
@@ -18,13 +19,14 @@ to 900 pixels wide.
 
 ## Targets and results
 
-Five revisions are delivered. The base revision goes to the engineering
+Six revisions are delivered. The base revision goes to the engineering
 run. The production revision is made from the routed base by an ECO, to the
 hold uncertainty of 60 ps and the transition limit of 0.8 ns that the
 radiation qualification sets, and changes no function. The `fast` revision
 is the 150 MHz grade for a chip variant, laid out afresh from the same RTL
 at the production margins on the same outline. The revisions
-`production_b` and `fast_b` follow in their own table below. The next table
+`production_b` and `fast_b`, and the `compact` revision, follow in tables
+of their own below. The next table
 holds the targets of the specification against the measured results of the
 first three. Base figures are
 from run 08 (layout of commit 23d9731), production figures from run 09
@@ -100,12 +102,47 @@ write data gets an inverter in place of fill, and the readers move to the
 net of the other polarity (run 17). The proof against the released RTL
 fails at the four bits' readback, as it must (run 19).
 
+### Compact outline
+
+The `compact` revision has the function of `production_b` on an outline
+2664.00 um wide and 797.58 um high, for a chip variant whose pad ring needs
+the height (specification, section 16). It is laid out afresh at the
+production margins. The three row B macros that do not stand over the
+keep-out sit 18 rows lower than the fourth, to give the middle channel
+room, and 93 groups of spare gates let a later change be made on the metal
+layers alone. The next table holds its figures, from
+run 24 (layout of commit 944eb9d) unless named.
+
+![Compact layout](doc/layout_compact.png)
+
+| target | limit | compact | source |
+|---|---|---|---|
+| die | 2664.00 um wide, at most 800 um high, at most 2,131,200 um2 | 2664.00 x 797.58 um, 2,124,753 um2 | sign-off goals; `make compact-check-floorplan` |
+| clock period, setup at 225 ps | 7.5 ns | +0.99157 ns | sign-off, slow corner |
+| hold | 60 ps | +0.080942 ns | sign-off, fast corner |
+| max transition, core nets | 0.8 ns | 0.7226 ns worst | sign-off |
+| clock-path transition, skew | 0.6 ns, 0.6 ns | 0.284 ns; 0.370 ns (slow), 0.216 ns (fast) | `make compact-check-clock-tree` |
+| hold cells | < 8% of cell area | 2.05% | `make compact-check-hold-buffers` |
+| bands above row B | about 70% at the end | 69.0% top, 70.5% middle | `make compact-bands` (run 23) |
+| widest macro-row channel | about 230 signals | 283 routed | `make compact-bands` (run 23), listed in the review table |
+| utilization at the floorplan | the compact revision's own | 58.42% | `make compact-check-floorplan` |
+| pins | released places and order | 886 top and bottom pins at their x, 121 left in order | `make compact-check-floorplan` |
+| spare cells | within 150 um of every row point, about 1% | 93 groups, 1,116 cells, 148.4 um, 1.16% | `make compact-check-floorplan` |
+| keep-out | no cells, no Metal1-4 | empty | `make compact-check-keepout` |
+| scan | 6 chains | 6 chains of 1,184, flushed | `make compact-check-scan-flush` |
+| static IR drop per rail | 3% | 0.16% VDD, 0.17% VSS | sign-off |
+| power, workload run | none | 80.0 mW | sign-off |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | patched bench `test=workload` |
+| coverage, mutants | 90% and 85%, 70% | 99.69%, 98.76%; 93.3%, 90.0% | sign-off |
+| equivalence | with the patched RTL | proved (exit 0) | `make compact-equivalence-final` |
+
 ## Status
 
-All five revisions are signed off. The whole sign-off runs 08 (base), 09
-(production), 15 (fast) and 19 (`production_b`, `fast_b`) gave SIGNOFF
-PASS, and the release runs of runs 10, 16 and 19 (`signoff run --release`)
-passed on each configuration. The own
+All six revisions are signed off. The whole sign-off runs 08 (base), 09
+(production), 15 (fast), 19 (`production_b`, `fast_b`) and 24 (`compact`)
+gave SIGNOFF PASS, and the release runs of runs 10, 16, 19 and 24
+(`signoff run --release`) passed on each configuration. The own
 checks that the command does not make pass on every layout: scan flush,
 four-state check, hold cell area, utilization and keep-out, TopMetal2
 spacing, clock-tree slew and skew at both corners in both modes, the lane
@@ -113,8 +150,11 @@ clock-gate rule, the floorplan check, and the proof of each final netlist
 against the RTL, with the change count and the production limits for the
 production revision. The B revisions add the layer and clock-wire
 comparisons with their start layouts and the proof against the patched
-RTL. The hand-off views of all five revisions and their checks are built by
-`make views` and `make check-views`.
+RTL. The compact revision adds the die height, the released pin places,
+the spare cells and the band densities to its floorplan checks, and its
+final netlist is proved equal to the patched RTL. The hand-off views of all
+six revisions and their checks are built by `make views` and
+`make check-views`.
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
 the views of both revisions and changes neither layout: the abstract gives
@@ -162,11 +202,12 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make eco` | the production ECO on the routed base, to its GDS |
 | `make fast` | the 150 MHz grade from the RTL to GDS in `build/fast`; `make fast-TARGET` runs any other target for it |
 | `make production_b`, `make fast_b` | the lanes-off ECO on the production and fast layouts, to its GDS; `make REV-scope`, `REV-own-checks`, `REV-compare`, `REV-equivalence` and `REV-signoff` for each |
-| `make views` | hand-off views of the five revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode |
+| `make compact` | the compact revision from the patched RTL to GDS in `build/compact`; `make compact-TARGET` runs any other target for it, and `make compact-scope`, `compact-bands`, `compact-report`, `compact-check-floorplan` and `compact-signoff` are its own |
+| `make views` | hand-off views of the six revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode, and the spare-cell list of the compact revision |
 | `make check-views` | each hand-off SDC read in a fresh timer at the slow and fast corners, the timing models read for arcs from an input to an output, and each abstract read against its layout |
-| `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed |
-| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, and the lock, design and bench checks of `production_b` on its patched copies |
-| `make signoff` | the five revisions from the RTL to GDS, their sign-offs side by side, every own check, the view checks and the top trial |
+| `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed (`TOP_TRIAL_REVISION=compact` for the compact abstract) |
+| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, the lock, design and bench checks of `production_b` on its patched copies, and placement, the floorplan check and the early sign-off of the compact revision |
+| `make signoff` | the six revisions from the RTL to GDS, their sign-offs side by side, every own check, the view checks and the top trials of the base and compact abstracts |
 
 ## Contents
 
@@ -175,10 +216,10 @@ the synthesis, layout, simulation and equivalence tools named in
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, own check benches |
 | `constraints/` | SDC of the modes `func` and `shift`, and of the production and fast revisions |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast revision's settings |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast and compact revisions' settings |
 | `eco/` | RTL, model and test patches of the lanes-off revisions (the production revision has none) |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the five revisions and the locked limits |
+| `signoff/` | sign-off configurations of the six revisions and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records of the deciding runs |
 | `tests/cases/` | bad inputs that show each own check failing |
