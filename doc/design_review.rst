@@ -341,7 +341,7 @@ CO-1  high     With two full-width macro rows the bands     The area of each uni
                                                             holds the column merges alone.
 CO-2  medium   All of encoder stage 2 below row B widens    The cut lies after the first encoder stage   runs 22 and 23 (crossings by
                each lane's crossing from about 103 to       and the channels of row B are free of        channel at placement and on the
-               about 135 signals, about 285 in a channel    cells. C-2 gives the counts against the 230  routed wires)
+               about 135 signals, about 285 in a channel    cells. C-1 gives the counts against the 230  routed wires)
                of two lanes, with cells taking Metal2.      of the plan.
 CO-3  medium   58.4% at the floorplan and a 39.5% keep-out  Both are the compact revision's own          ``make compact-check-floorplan``
                share are changed without saying so, and     figures, held by its floorplan check. The    (utilization 58.42%, keep-out

@@ -995,17 +995,17 @@ top band                        716.02 to 786.24        column-port registers an
                                 (70.22 high)            ``col_merge``
 =============================== ======================= =======================
 
-The top band is sized for the column merges alone at about 70% at the
-final cell area, which includes the port buffers and hold cells of the 808
-column inputs, and has 15 rows above the macro halo. The cut between the middle channel and the bottom
-band lies after the first encoder stage. That is about 117 signals a lane,
-where the cut after the code choice would be about 103, but the first stage
-alone keeps the middle channel under 70%, so the channels of row B are kept
-free of cells instead. Placement holds each unit to its band with regions,
-which are taken off once global placement ends, so that repair buffers can
-stand by their nets. Scan chains whose band of flops spans a macro row turn
-at the row, so that each crosses it twice. The densities and crossings of
-the layout are given in section 16.7.
+The top band is sized for the column merges alone at about 70% at the final
+cell area, which includes the port buffers and hold cells of the 808 column
+inputs, and has 15 rows above the macro halo. The cut between the middle
+channel and the bottom band lies after the first encoder stage. That is
+about 117 signals a lane, where the cut after the code choice would be about
+103, but the first stage alone keeps the middle channel at about 70%, so the
+channels of row B are kept free of cells instead. Placement holds each unit
+to its band with regions, which are taken off once global placement ends, so
+that repair buffers can stand by their nets. Scan chains whose band of flops
+spans a macro row turn at the row, so that each crosses it twice. The
+densities and crossings of the layout are given in section 16.7.
 
 16.3 Pins and grid
 ------------------
@@ -1029,11 +1029,12 @@ own drop adds to it.
 Spare gates let a later functional change be made on the metal layers
 alone. The kit has no gate array base cells, so each change must find
 ordinary cells already placed and powered near the nets that it touches.
-The spare cells are placed in groups at the rows' centre lines, at most
-160 um apart along each band, in as many rows of groups as each band needs
-for every point of the standard-cell rows to lie within 150 um (Manhattan)
-of a group. A group in a channel of a macro row becomes two groups just
-beyond the channel's ends. Each group holds the next cells in one run.
+The standard-cell rows form rectangles of equal extent, and each rectangle
+that the groups already placed do not reach gets groups of its own, at most
+160 um apart along it and in as many levels as its height needs, so that
+every point of the rows lies within 150 um (Manhattan) of a group. A group
+that would fall in a channel of a macro row becomes two groups just beyond
+the channel's ends. Each group holds the next cells in one run of one row.
 
 =================== ===== =================================================
 cell                count use
