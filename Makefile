@@ -43,12 +43,14 @@ ci: test check-gating place check-floorplan equivalence early fast-place fast-ch
 
 # Every level from the RTL to GDS, ECOs included, then the sign-off command
 # and the own checks that it does not make for all six revisions side by
-# side, each on SIGNOFF_CORES cores, and last the hand-off views of all six
-# and the chip top trials of the base and compact abstracts; any failure
-# sets the exit status. The layouts are
+# side, at most SIGNOFF_JOBS at once and each on SIGNOFF_CORES cores, and
+# last the hand-off views of all six and the chip top trials of the base
+# and compact abstracts; any failure sets the exit status. The layouts are
 # built first at the flow's own thread count, so the side-by-side runs find
-# them made.
+# them made. Six sign-offs at once ran out of the machine's 47 GB, and the
+# router check of one was killed.
 SIGNOFF_CORES ?= 3
+SIGNOFF_JOBS  ?= 4
 SIGNOFF_ARGS  ?=
 SIGNOFF_RUNS  := base-signoff eco-signoff fast-signoff production_b-signoff fast_b-signoff \
                  compact-signoff lanes-off-function
@@ -64,7 +66,7 @@ base-signoff: gds finish
 
 signoff: gds finish eco fast production_b fast_b compact lanes-off-synth
 	status=0; \
-	$(MAKE) --no-print-directory -k -j$(words $(SIGNOFF_RUNS)) $(SIGNOFF_RUNS) \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS) \
 	    SIGNOFF_ARGS="-j $(SIGNOFF_CORES)" TOOL_THREADS=$(SIGNOFF_CORES) CHECK_THREADS=$(SIGNOFF_CORES) \
 	    || status=1; \
 	$(MAKE) -k check-views top-trial || status=1; \
