@@ -60,6 +60,9 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                                                                               the macro rows (trials I to K)
 24  944eb9d  compact,         +0.992  0     +0.081  0        0     831,659    compact revision signed off, release
              sign-off                                                         bars met
+25  04c046b  make signoff     +0.991  0     +0.081  0        0     831,659    six layouts rebuilt, five sign-offs
+                                                                              pass, one killed for memory: at most
+                                                                              four at once
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -80,4 +83,5 @@ five revisions in the order base, production, fast, ``production_b``,
 ``fast_b``. Runs 21 to 23 of the compact revision are read from the flow's
 own timer and the band report, with hold at 60 ps of uncertainty, run 22
 at the placement of trial I that was kept, and run 24 from the sign-off
-command's whole runs.
+command's whole runs, and run 25 gives the compact revision's figures of
+its clean-checkout sign-off.
