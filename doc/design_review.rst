@@ -355,25 +355,27 @@ CO-4  medium   Spare groups 250 um apart leave points about Groups at most 160 u
 CO-5  low      Equal margins of 11.34 um give a core that   Margins of 10.08 um at the sides and 11.34   floorplan report: core
                is not a whole number of sites and 79.7 um   um at the top and bottom, 5,508 sites and    2643.84 x 774.90 um, channels
                channels.                                    80.16 um channels.                           80.16 um
-C-1   medium   The widest channel carries 273 routed        Not changed. The channels routed with no     run 23; sign-off routing and
-               signals (358 by the placed estimate),        marker, and the released layout carried up   DRC
-               against about 230 in the plan. Row A's       to 346. The write data of two lanes must
-               channels carry the write data of two lanes   cross row A on each side of the centre.
+C-1   medium   The widest channel (row B, left) carries     Not changed. The channels routed with no     run 23; sign-off routing and
+               283 routed signals, against about 230 in     marker, and the released layout carried up   DRC
+               the plan; at placement the estimate was 358  to 346. The write data of two lanes must
+               in row A's left channel (run 22). Row A's    cross row A on each side of the centre.
+               channels carry the write data of two lanes
                each.
 C-2   medium   The flow reads the constraints again after   The compact flow takes the shift clock off   run 22 (trials F and G); hold
-               the tree with the shift scenes' ideal clock  before that reading. The released            cells at the tree: 2,545 before,
-               loaded, and an AXI register, clocked by      revisions keep their flow, so that their     139 after
-               ``clk`` in shift mode only, became the       layouts do not change. They are signed off,
-               reference of every functional port (1.29 ns  but whether their flow met the same choice
-               of false hold misses, 2,545 hold buffers).   at the tree was not checked.
+               the tree with the shift clock loaded, and an before that reading. The released            cells at the tree: 2,545 before,
+               AXI register, clocked by ``clk`` in shift    revisions keep their flow, so that their     139 after; run 26
+               mode only, became the reference of every     layouts do not change. Run 26 reads their    (``make tree-reference``)
+               functional port (1.29 ns of false hold       references after the tree: each is a
+               misses, 2,545 hold buffers). Why it won in   register of its own mode within 2 ps of the
+               trial F is not settled (run 26).             mean at both corners.
 C-3   low      The band report and the placement regions    The regions steer placement only and are     runs 21 to 23; sign-off timing
                give each flat cell the unit of the          taken off after global placement. Timing
                registers that it feeds, so a few cells      and routing are judged on the layout.
                count in another unit than their own.
 C-4   low      The farthest row point lies 148.4 um from a  Not changed. The floorplan check fails when  ``make compact-check-floorplan``
                spare group, 1.6 um inside 150 um, and the   a change of the bands takes it over 150 um.
-               bottom band ends 74.3% dense, against 54%
+               bottom band ends 74.1% dense, against 54%
                in the released layouts (no limit there).
 C-5   low      The band check holds the bands above row B   The plan asks for about 70%. The bands end   ``make compact-bands``,
-               to 71%, not 70%.                             at 68.1% and 69.7%.                          ``make compact-bands-bad``
+               to 71%, not 70%.                             at 69.0% and 70.5% (run 23).                 ``make compact-bands-bad``
 ===== ======== ============================================ ============================================ ===============================

@@ -131,6 +131,15 @@ $(eval $(call late_rule,global_route,global_route,$(FLOW_DIR)/cts.odb))
 $(eval $(call late_rule,detail_route,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call late_rule,final,finish,$(FLOW_DIR)/detail_route.odb))
 
+# Port budget references as the flow reads the constraints after the tree
+# (a report; runs for each revision with a tree of its own: base, fast-,
+# compact-)
+.PHONY: tree-reference
+tree-reference: $(FLOW_DIR)/cts.odb flow/tree_reference.tcl
+	$(LATE_ENV) $(call layout_stage,flow/tree_reference.tcl,$(FLOW_DIR)/tree_reference.log) \
+	    || (rm -f $(FLOW_DIR)/tree_reference.rpt; tail -20 $(FLOW_DIR)/tree_reference.log; exit 1)
+	cat $(FLOW_DIR)/tree_reference.rpt
+
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/final_image.tcl flow/settings.tcl
 	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1 \

@@ -63,6 +63,8 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 25  04c046b  make signoff     +0.991  0     +0.081  0        0     831,659    six layouts rebuilt, five sign-offs
                                                                               pass, one killed for memory: at most
                                                                               four at once
+26  2e84db9  tree, report     n/a     n/a   n/a     n/a      n/a   n/a        released trees took port references
+                                                                              of their own mode: flow unchanged
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -84,4 +86,5 @@ five revisions in the order base, production, fast, ``production_b``,
 own timer and the band report, with hold at 60 ps of uncertainty, run 22
 at the placement of trial I that was kept, and run 24 from the sign-off
 command's whole runs, and run 25 gives the compact revision's figures of
-its clean-checkout sign-off.
+its clean-checkout sign-off. Run 26 reads the port budget references on the
+trees of run 27's clean checkout and gives no slack.

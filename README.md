@@ -212,6 +212,7 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make fast` | the 150 MHz grade from the RTL to GDS in `build/fast`; `make fast-TARGET` runs any other target for it |
 | `make production_b`, `make fast_b` | the lanes-off ECO on the production and fast layouts, to its GDS; `make REV-scope`, `REV-own-checks`, `REV-compare`, `REV-equivalence` and `REV-signoff` for each |
 | `make compact` | the compact revision from the patched RTL to GDS in `build/compact`; `make compact-TARGET` runs any other target for it, and `make compact-scope`, `compact-bands`, `compact-report`, `compact-check-floorplan` and `compact-signoff` are its own |
+| `make tree-reference` | a report of the register that each port budget takes as reference when the flow reads the constraints again after the tree (`fast-` and `compact-tree-reference` for those revisions) |
 | `make views` | hand-off views of the six revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode, and the spare-cell list of the compact revision |
 | `make check-views` | each hand-off SDC read in a fresh timer at the slow and fast corners, the timing models read for arcs from an input to an output, and each abstract read against its layout |
 | `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed (`TOP_TRIAL_REVISION=compact` for the compact abstract) |
