@@ -84,6 +84,10 @@ AXI register, which ``clk`` reaches in shift mode alone, lay at the ideal
 mean and became the reference of every functional port with no ``clk``
 latency. Trial G takes the shift clock off before that second reading
 (``tree_constraints_alone``), and the tree then needed 139 hold cells.
+Run 26 later found the tree builder leaving the shift clock propagated on
+the base layout, so the ideal clock given here as the cause is not settled;
+a register that ``clk`` reaches in shift mode alone is ranked on the shift
+scenes only either way.
 
 Trial G routed clean at +0.383 ns, but hold repair put 1,836 buffers in the
 top band for column inputs whose slack lay within its 50 ps margin, and the
