@@ -65,6 +65,9 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                                                                               four at once
 26  2e84db9  tree, report     n/a     n/a   n/a     n/a      n/a   n/a        released trees took port references
                                                                               of their own mode: flow unchanged
+27  2e84db9  make signoff     +0.991  0     +0.081  0        0     831,659    six layouts, six sign-offs, every own
+                                                                              check and view check pass: release
+                                                                              1.3 is 2e84db9
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -87,4 +90,5 @@ own timer and the band report, with hold at 60 ps of uncertainty, run 22
 at the placement of trial I that was kept, and run 24 from the sign-off
 command's whole runs, and run 25 gives the compact revision's figures of
 its clean-checkout sign-off. Run 26 reads the port budget references on the
-trees of run 27's clean checkout and gives no slack.
+trees of run 27's clean checkout and gives no slack, and run 27 gives the
+compact revision's figures of the whole clean-checkout run.
