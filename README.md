@@ -171,16 +171,17 @@ and adds `production_b` and `fast_b` (runs 17 to 20). `make signoff` from a
 clean checkout of 24b2ceb rebuilt the five revisions and ended with exit 0
 in 106 minutes, with all five sign-offs at SIGNOFF PASS, every own check,
 proof and view check passing, and the DEF checksums of runs 16 and 19
-(run 20). Release 1.3 is commit 04c046b and adds the `compact` revision
-(runs 21 to 25). `make signoff` from a clean checkout of 04c046b rebuilt
-the six layouts with the recorded DEF checksums and gave SIGNOFF PASS on
-five revisions, the compact one included, but the six sign-offs side by
-side ran out of memory and the production revision's was killed at its
-router check, so the run did not end with exit 0 (run 25). That check
-passed when run again alone in the same clone, and `make signoff` now runs
-at most four sign-offs at once (commit 8230f50). A whole clean
-`make signoff` of release 1.3 is still to be run. Later commits change
-documents, run records and that limit only.
+(run 20). Release 1.3 is commit 2e84db9: commit 04c046b,
+which adds the `compact` revision (runs 21 to 24), with `make signoff`
+limited to four sign-offs at once (commit 8230f50) and documents. `make
+signoff` from a clean checkout of 04c046b gave SIGNOFF PASS on five
+revisions, but its six sign-offs side by side ran out of memory and the
+production revision's was killed at its router check (run 25). `make
+signoff` from a clean checkout of 2e84db9 rebuilt the six layouts with the
+recorded DEF checksums and passed all six sign-offs, every own check, proof
+and view check, and both top trials, in 142 minutes (run 27). Later commits
+change documents, run records and a report target (`make tree-reference`,
+run 26) only.
 
 The sign-off configuration of the production revision includes the locked
 limits, which state 40 ps and 1.2 ns, and cannot restate or tighten them.
