@@ -20,7 +20,7 @@ The shell that started the run did not keep its exit status. The
 ``signoff`` recipe ends with ``exit $status``, set to 1 by any failed
 step, and make writes an error line for any recipe that ends non-zero;
 the log holds none, and every step below reports a pass. Section 5 gives
-the run that repeats it with the exit status kept.
+the run that repeats it with the exit status kept, which ended with exit 0.
 
 1. Layouts
 ==========
@@ -93,4 +93,14 @@ abstract.
 5. Repeat with the exit status kept
 ===================================
 
-To be written when the repeat ends.
+``make signoff`` ran again on a second fresh clone of commit 2e84db9, with
+an empty build folder and an empty home folder, from 16:14, its exit status
+kept by the shell that started it::
+
+   make signoff exit status: 0 after 160 minutes
+
+It gave the same six DEF checksums, the same six ``SIGNOFF PASS`` lines
+with the figures of section 2, and the same own checks, proofs, view checks
+and top trials as sections 3 and 4, with no failure line and no make error
+line. DRC took 2,819 to 3,000 s in each run. No process was killed for
+memory.

@@ -66,8 +66,9 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 26  2e84db9  tree, report     n/a     n/a   n/a     n/a      n/a   n/a        released trees took port references
                                                                               of their own mode: flow unchanged
 27  2e84db9  make signoff     +0.991  0     +0.081  0        0     831,659    six layouts, six sign-offs, every own
-                                                                              check and view check pass: release
-                                                                              1.3 is 2e84db9
+                                                                              check and view check pass, exit 0 on
+                                                                              a second clean run: release 1.3 is
+                                                                              2e84db9
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO

@@ -179,7 +179,8 @@ revisions, but its six sign-offs side by side ran out of memory and the
 production revision's was killed at its router check (run 25). `make
 signoff` from a clean checkout of 2e84db9 rebuilt the six layouts with the
 recorded DEF checksums and passed all six sign-offs, every own check, proof
-and view check, and both top trials, in 142 minutes (run 27). Later commits
+and view check, and both top trials, in 142 minutes; a second clean run of
+2e84db9 did the same and ended with exit 0 in 160 minutes (run 27). Later commits
 change documents, run records and a report target (`make tree-reference`,
 run 26) only.
 
