@@ -116,4 +116,4 @@ same layout (DEF checksum ``8c5c4d29``), but the checks of its sign-off that
 the killed run did not reach (among them DRC and LVS) were not run again
 here. Release 1.3 therefore has not had one clean ``make signoff`` that
 ended with exit 0. A whole run with at most four sign-offs at once stays to
-be made.
+be made; run 27 made it on commit 2e84db9.
