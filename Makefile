@@ -14,6 +14,7 @@ include flow/eco.mk
 include flow/fast.mk
 include flow/lanes_off.mk
 include flow/compact.mk
+include flow/lane_status.mk
 
 .PHONY: all test ci signoff clean
 
@@ -33,27 +34,29 @@ test:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD_DIR)/signoff_test
 
 # Everything that CI runs, the 150 MHz grade and the compact revision placed
-# and checked early too, and the lanes-off bench on its patched copies
+# and checked early too, the lanes-off and lane-status benches on their
+# patched copies, and the bad gate lists of the lane-status edit, which
+# need the compact layout
 ci: test check-gating place check-floorplan equivalence early fast-place fast-check-floorplan fast-early \
-    lanes-off-test compact-place compact-check-floorplan compact-early
+    lanes-off-test compact-place compact-check-floorplan compact-early lane-status-test compact_m1-edit-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Every level from the RTL to GDS, ECOs included, then the sign-off command
-# and the own checks that it does not make for all six revisions side by
+# and the own checks that it does not make for all seven revisions side by
 # side, at most SIGNOFF_JOBS at once and each on SIGNOFF_CORES cores, and
-# last the hand-off views of all six and the chip top trials of the base
-# and compact abstracts; any failure sets the exit status. The layouts are
-# built first at the flow's own thread count, so the side-by-side runs find
-# them made. Six sign-offs at once ran out of the machine's 47 GB, and the
+# last the hand-off views of all seven and the chip top trials of the base,
+# compact and compact_m1 abstracts; any failure sets the exit status. The
+# layouts are built first at the flow's own thread count, so the
+# side-by-side runs find them made. Six sign-offs at once ran out of the machine's 47 GB, and the
 # router check of one was killed.
 SIGNOFF_CORES ?= 3
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_ARGS  ?=
 SIGNOFF_RUNS  := base-signoff eco-signoff fast-signoff production_b-signoff fast_b-signoff \
-                 compact-signoff lanes-off-function
+                 compact-signoff compact_m1-signoff lanes-off-function
 
 own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
@@ -64,13 +67,14 @@ base-signoff: gds finish
 	$(MAKE) -k own-checks check-clock-tree equivalence-final || status=1; \
 	exit $$status
 
-signoff: gds finish eco fast production_b fast_b compact lanes-off-synth
+signoff: gds finish eco fast production_b fast_b compact compact_m1 lanes-off-synth lane-status-synth
 	status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS) \
 	    SIGNOFF_ARGS="-j $(SIGNOFF_CORES)" TOOL_THREADS=$(SIGNOFF_CORES) CHECK_THREADS=$(SIGNOFF_CORES) \
 	    || status=1; \
 	$(MAKE) -k check-views top-trial || status=1; \
 	$(MAKE) -k top-trial TOP_TRIAL_REVISION=compact TOP_TRIAL_DIR=$(BUILD_DIR)/top_trial_compact || status=1; \
+	$(MAKE) -k top-trial TOP_TRIAL_REVISION=compact_m1 TOP_TRIAL_DIR=$(BUILD_DIR)/top_trial_compact_m1 || status=1; \
 	exit $$status
 
 clean:

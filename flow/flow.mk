@@ -157,9 +157,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # Views of each revision in $(VIEWS_DIR)/REVISION, from that revision's
 # layout and mode constraints. The ECO revision's layout comes from eco.mk,
 # the 150 MHz grade's from fast.mk, the lanes-off revisions' from
-# lanes_off.mk and the compact revision's from compact.mk.
+# lanes_off.mk, the compact revision's from compact.mk and compact_m1's from
+# lane_status.mk.
 VIEWS_DIR      := $(BUILD_DIR)/views
-VIEW_REVISIONS := base eco fast production_b fast_b compact
+VIEW_REVISIONS := base eco fast production_b fast_b compact compact_m1
 VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES     := func shift
 STA_EXE        ?= sta
@@ -170,6 +171,7 @@ view_layout_fast     := $(BUILD_DIR)/fast/flow
 view_layout_production_b := $(BUILD_DIR)/production_b
 view_layout_fast_b   := $(BUILD_DIR)/fast_b
 view_layout_compact  := $(BUILD_DIR)/compact/flow
+view_layout_compact_m1 := $(BUILD_DIR)/compact_m1
 view_sdc_base_func   := $(FUNC_SDC)
 view_sdc_base_shift  := $(SHIFT_SDC)
 view_sdc_eco_func    := constraints/func_eco.sdc
@@ -182,6 +184,8 @@ view_sdc_fast_b_func        := constraints/func_fast.sdc
 view_sdc_fast_b_shift       := constraints/shift_fast.sdc
 view_sdc_compact_func       := constraints/func_eco.sdc
 view_sdc_compact_shift      := constraints/shift_eco.sdc
+view_sdc_compact_m1_func    := constraints/func_eco.sdc
+view_sdc_compact_m1_shift   := constraints/shift_eco.sdc
 
 # The ECO files source the base ones
 view_sdc_inputs_base := $(FUNC_SDC) $(SHIFT_SDC)
@@ -190,6 +194,7 @@ view_sdc_inputs_fast := constraints/func_fast.sdc constraints/shift_fast.sdc
 view_sdc_inputs_production_b := $(view_sdc_inputs_eco)
 view_sdc_inputs_fast_b       := $(view_sdc_inputs_fast)
 view_sdc_inputs_compact      := $(view_sdc_inputs_eco)
+view_sdc_inputs_compact_m1   := $(view_sdc_inputs_eco)
 
 # Parasitics of each corner, as the finishing stage extracts them
 view_spef_slow_1p08V_125C := final_slow.spef
@@ -213,9 +218,11 @@ view_hold_uncertainty_fast     := 0.060
 view_hold_uncertainty_production_b := 0.060
 view_hold_uncertainty_fast_b   := 0.060
 view_hold_uncertainty_compact  := 0.060
+view_hold_uncertainty_compact_m1 := 0.060
 
 # Layout settings that each revision's views and their checks read
 view_settings_compact := compact
+view_settings_compact_m1 := compact
 VIEW_SETUP_UNCERTAINTY         := 0.225
 
 .PHONY: views check-views check-views-bad check-handoff-sdc-bad check-model-arcs-bad
