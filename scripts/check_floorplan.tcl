@@ -525,6 +525,19 @@ if {[catch {
     # ------------------------------------------------------------------------
 
     if {$spare_cells} {
+        # Spares that a metal-only change may use, from its gate list
+        set listed {}
+        if {[info exists ::env(CHECK_SPARE_GATES)]} {
+            set file [open $::env(CHECK_SPARE_GATES)]
+            foreach line [split [read $file] \n] {
+                if {[lindex $line 0] eq "spare"} {
+                    lappend listed [lindex $line 1]
+                }
+            }
+            close $file
+            set listed [lsort -unique $listed]
+        }
+        set used {}
         set groups {}
         set spare_area 0.0
         set cell_area  0.0
@@ -543,6 +556,7 @@ if {[catch {
             if {![$inst isFixed]} {
                 fail "spare cell [$inst getName] is not locked"
             }
+            set faults {}
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {[$iterm getSigType] in {POWER GROUND}} {
@@ -550,7 +564,7 @@ if {[catch {
                 }
                 if {[$iterm isOutputSignal] && [$master getName] ne $spare_tie} {
                     if {$net ne "NULL"} {
-                        fail "spare cell [$inst getName] drives [$net getName]"
+                        lappend faults "spare cell [$inst getName] drives [$net getName]"
                     }
                 } elseif {[$iterm isInputSignal]} {
                     if {$net eq "NULL"} {
@@ -564,8 +578,15 @@ if {[catch {
                         }
                     }
                     if {$driver ne $spare_tie} {
-                        fail "spare cell [$inst getName] input [[$iterm getMTerm] getName] is not tied by $spare_tie"
+                        lappend faults "spare cell [$inst getName] input [[$iterm getMTerm] getName] is not tied by $spare_tie"
                     }
+                }
+            }
+            if {[llength $faults] && [$inst getName] in $listed} {
+                lappend used $inst
+            } else {
+                foreach text $faults {
+                    fail $text
                 }
             }
         }
@@ -624,6 +645,49 @@ if {[catch {
             if {$worst > $spare_reach} {
                 fail [format "a row point at %.1f %.1f is %.1f um from the nearest spare group, over %.0f um" \
                     {*}$worst_at $worst $spare_reach]
+            }
+            # Used spares, and the reach of the groups whose NAND, NOR and
+            # AND-OR-invert gates are all still free, which is reported only
+            if {[info exists ::env(CHECK_SPARE_GATES)]} {
+                set names [lsort [lmap inst $used {$inst getName}]]
+                puts [format "spare cells used  %d of %d listed: %s" [llength $used] [llength $listed] [join $names " "]]
+                foreach name $listed {
+                    if {$name ni $names} {
+                        fail "listed spare cell $name is not used"
+                    }
+                }
+                set free_centres {}
+                set index 0
+                dict for {group insts} $groups {
+                    set logic_used 0
+                    foreach inst $insts {
+                        if {$inst in $used && [regexp {_(nand2|nor2|a21oi|a22oi)_} [$inst getName]]} {
+                            set logic_used 1
+                        }
+                    }
+                    if {!$logic_used} {
+                        lappend free_centres [lindex $centres $index]
+                    }
+                    incr index
+                }
+                set free_worst 0.0
+                set free_at {}
+                foreach row [$block getRows] {
+                    set box [$row getBBox]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                    for {set x [expr {[$box xMin] / double($dbu)}]} {$x <= [$box xMax] / double($dbu)} {set x [expr {$x + 4.8}]} {
+                        set best 1e9
+                        foreach centre $free_centres {
+                            set best [expr {min($best, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+                        }
+                        if {$best > $free_worst} {
+                            set free_worst $best
+                            set free_at [list $x $y]
+                        }
+                    }
+                }
+                puts [format "spare logic reach  %d groups with NAND, NOR and AOI gates all free, farthest row point %.1f um at %.1f %.1f (reported, not held)" \
+                    [llength $free_centres] $free_worst {*}$free_at]
             }
             lassign $spare_area_share share_min share_max
             if {$share < $share_min || $share > $share_max} {

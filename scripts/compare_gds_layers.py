@@ -85,6 +85,8 @@ def main():
     parser.add_argument("--form", choices=["metal-only", "fallback"], required=True)
     parser.add_argument("--allow-cells", default="",
                         help="in the fallback form, cells that may be added or removed, as patterns")
+    parser.add_argument("--held", default="",
+                        help="wiring layers that must not differ, such as Via4,Metal5")
     args = parser.parse_args()
 
     names = layer_names()
@@ -134,6 +136,8 @@ def main():
             faults.append(f"{name} differs, a layer below Metal1, in the metal-only form")
         elif base not in WIRING and "wiring" in sources:
             faults.append(f"{name} differs outside the cells, a layer below Metal1")
+        if base in args.held.split(","):
+            faults.append(f"{name} differs, a layer that the change must hold")
     for (kind, cell), count in sorted(changed_cells.items()):
         if cell.startswith("VIA_") or cell.startswith("via"):
             continue
