@@ -80,7 +80,7 @@ COMPACT_M1_ENV    = FLOW_REVISION=compact FLOW_BUILD=$(COMPACT_M1_START) FLOW_EC
 compact_m1_stage = $(COMPACT_M1_ENV) $(call layout_stage,$(1),$(COMPACT_M1_DIR)/$(2).log) \
                    || (tail -20 $(COMPACT_M1_DIR)/$(2).log; exit 1)
 
-.PHONY: compact_m1 compact_m1-scope
+.PHONY: compact_m1 compact_m1-scope compact_m1-image
 compact_m1-scope: $(COMPACT_M1_DIR)/scope.rpt
 
 COMPACT_M1_COMMON := flow/eco_common.tcl flow/scenes.tcl flow/common.tcl flow/settings.tcl \
@@ -289,7 +289,8 @@ compact_m1-equivalence-compact: $(COMPACT_M1_DIR)/final.odb compact-layout
 
 # Lane clock gates and four-state outputs on the twice-patched RTL with the
 # twice-patched bench
-LANE_STATUS_GATING_BENCH := $(subst $(LANES_OFF_SRC)/,$(LANE_STATUS_SRC)/,$(LANES_OFF_GATING_BENCH))
+LANE_STATUS_GATING_BENCH := $(addprefix $(LANE_STATUS_SRC)/,$(filter-out tb/warrigal_enc_tb.sv tb/warrigal_enc_gating_tb.sv,$(GATING_BENCH)) \
+                            tb/tb_lanes_off.sv tb/tb_lane_status.sv tb/warrigal_enc_tb.sv tb/warrigal_enc_gating_tb.sv)
 
 lane-status-function: lane-status-src $(LANE_STATUS_RTL_DIR)/.patched
 	status=0; \
@@ -308,3 +309,10 @@ compact_m1-signoff: $(COMPACT_M1_DIR)/final.gds lane-status-src $(LANE_STATUS_SY
 	$(MAKE) --no-print-directory -k compact_m1-own-checks compact_m1-compare compact_m1-equivalence \
 	    compact_m1-equivalence-compact lane-status-function || status=1; \
 	exit $$status
+
+# Picture of the new wiring over the outline, macros and keep-out, of
+# which doc/layout_compact_m1.png is a copy
+compact_m1-image: $(COMPACT_M1_DIR)/lane_status.png
+
+$(COMPACT_M1_DIR)/lane_status.png: $(COMPACT_M1_DIR)/final.odb flow/lane_status_image.py $(COMPACT_M1_GATES)
+	$(PYTHON_EXE) flow/lane_status_image.py $(COMPACT_M1_DIR)/final.def $(COMPACT_M1_GATES) $@

@@ -48,6 +48,7 @@
       "build/lane_status/src/tb/tb_control.sv",
       "build/lane_status/src/tb/tb_workload.sv",
       "build/lane_status/src/tb/tb_lanes_off.sv",
+      "build/lane_status/src/tb/tb_lane_status.sv",
       "build/lane_status/src/tb/warrigal_enc_tb.sv"
     ],
     "inc": [],
@@ -56,9 +57,9 @@
     "plusargs": [
       "+test=workload",
       "+test=empty",
-      "+test=resets +then=reset_values,reset_traffic,first_access",
+      "+test=resets +then=reset_values,reset_traffic,first_access,active_reset,full_table,revision",
       "+test=truncate",
-      "+test=enables +then=lanes_off,enable_write,reset_gating",
+      "+test=enables +then=lanes_off,enable_write,reset_gating,lane_active,status_bits,held_read",
       "+test=requests",
       "+test=restart",
       "+test=codes",
