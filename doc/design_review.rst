@@ -379,3 +379,60 @@ C-4   low      The farthest row point lies 148.4 um from a  Not changed. The flo
 C-5   low      The band check holds the bands above row B   The plan asks for about 70%. The bands end   ``make compact-bands``,
                to 71%, not 70%.                             at 69.0% and 70.5% (run 23).                 ``make compact-bands-bad``
 ===== ======== ============================================ ============================================ ===============================
+
+
+9. Lane status and revision register
+====================================
+
+The plan of the ``compact_m1`` revision (specification, section 17), a
+metal-only change on the spare cells of the compact layout, was reviewed by
+one reader who had no part in it, for ordinary operation, limits and mode
+changes, and budgets. The next table gives the five findings (MO-1 to MO-5),
+each with its cover.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix or reason for none                       covered by
+===== ======== ============================================ ============================================ ===============================
+MO-1  high     The kit has no flop with an enable, so each  The new terms join ``read_value`` ahead of   bench tests of a response held
+               ``s_axi_rdata`` bit loads                    the hold select or are gated by ``read``.    with ``araddr`` at 0x08 and
+               ``read ? read_value : Q``. A term ORed in    This takes about 16 to 18 gates, not 12.     0x0C; proof against the
+               behind that select changes a held response.                                               twice-patched RTL
+               A ``CONTROL`` read held with ``rready`` low
+               turns bit 0 to 1 when the next read puts
+               0x0C on ``araddr``, and 0x08 ORs the lane
+               enables into a held counter read.
+MO-2  medium   A script that refuses every edit of a        The gate list names the few non-spare pins   the gate-list script's bad
+               non-spare cell cannot make any join, because that move. The script refuses any other move inputs, each refused once
+               the D-side pins of ``s_axi_rdata`` must move of a non-spare pin, any new instance and a
+               to the outputs of spare gates.               spare that is already used.
+MO-3  medium   Routing every touched net again, as in       Nets that only gain a load keep their        frozen layers in the
+               release 1.2, changes Via4 and Metal5 where a wiring, and only the new branches are routed ``compact_m1`` sign-off; GDS
+               net that only gains a load (the four         and spliced in. The frozen layers are Via4,  layer comparison with
+               ``event_enabled`` outputs through row A,     Metal5, TopVia1 and TopMetal1, and a layer   ``compact``
+               ``read``, the address decode) has Metal5     that cannot be held leaves the list with its
+               wiring. A frozen table holding only TopVia1  reason.
+               and TopMetal1 would not see it.
+MO-4  medium   ``event_enabled`` loads at the merged close, The specification (sections 4.3, 15.3, 15.4  the bench test with a full
+               and the interface took the close as the      and 17.3) and the interface (section 5)      end-pointer table and a write
+               ports see it. With a full end-pointer table  state the merged close and the wait on a     after the ports took the
+               the ports accept the open event's            full table for every revision.               end-of-event records; the
+               end-of-event records while the merge waits,  ``LANE_ACTIVE`` is exact at that close. The  corrected specification
+               so a ``LANE_EN`` write in that wait reaches  released model takes the ports' close, as
+               an earlier event than the interface gave it  section 15.6 says, and the model of
+               to, and ``LANE_ACTIVE`` changes later than a ``compact_m1`` takes the merged close.
+               test written from the interface expects.
+MO-5  low      Every input of a spare group sits on a       An unused input of an AND term joins the     the gate-list script's bad
+               ``tielo``, so an unused input of an AND term other input of its term, and the script      inputs
+               left tied holds the gate constant. A NAND2   refuses one left on a tie net.
+               used as an inverter gives 1, and an A21OI
+               used as a NOR with A2 tied gives the inverse
+               of B1.
+===== ======== ============================================ ============================================ ===============================
+
+The review recomputed these budgets and found them to close. A 1x buffer
+drives about 600 um and a 2x about 1 mm of Metal3 within 0.8 ns, so 10 to
+14 repeaters serve the four long nets. The worst new path from ``clk`` to
+``axi_clk`` takes about 4.4 ns of the 7.5 ns period. With the driver's
+diffusion on the net, jumpers on Metal1 to Metal4 meet the antenna limit.
+The widest channel of row B goes from 283 to at most 287 of about 334
+tracks, and the keys of the frozen table pass the change as planned.

@@ -21,18 +21,21 @@ Warrigal-ENC specification, sections 2 and 10.
 2. Views
 ========
 
-Six revisions of the block are delivered: the base revision for the
+Seven revisions of the block are delivered: the base revision for the
 engineering run, the production ECO revision, which differs from it in
 hold margin and transition limit only (Warrigal-ENC specification,
 section 13), the 150 MHz grade ``fast``, laid out afresh from the same
 RTL (section 14), ``production_b`` and ``fast_b``, which are the
 production revision and the 150 MHz grade with ``CONTROL.LANE_EN`` reset to
-0 (section 15), and ``compact``, the function of ``production_b`` laid out
+0 (section 15), ``compact``, the function of ``production_b`` laid out
 afresh on a lower outline with spare cells (section 16 and section 11 of
+these notes), and ``compact_m1``, the compact layout with a lane status and
+a revision register added on its metal layers (section 17 and section 12 of
 these notes). ``make views`` writes the views of each revision into its
 own folder, ``build/views/base``, ``build/views/eco``, ``build/views/fast``,
-``build/views/production_b``, ``build/views/fast_b`` and
-``build/views/compact`` (``make views-base`` and so on write one). The next
+``build/views/production_b``, ``build/views/fast_b``,
+``build/views/compact`` and ``build/views/compact_m1`` (``make views-base``
+and so on write one). The next
 table lists the views, which have the same names in every folder.
 
 ==================================== =======================================================
@@ -64,6 +67,7 @@ fast         ``build/fast/flow/final.*``     ``constraints/func_fast.sdc``, ``co
 production_b ``build/production_b/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
 fast_b       ``build/fast_b/final.*``        ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
 compact      ``build/compact/flow/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+compact_m1   ``build/compact_m1/final.*``    ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
 ============ =============================== ==============================================================
 
 The base and production revisions have the same outline, pins, macros,
@@ -127,7 +131,7 @@ reset. To keep the first event after start-up, it writes ``LANE_EN`` while
 the core reset is held and releases ``rst_n`` after the write response, in
 the steps of the interface specification, section 4. A write between events
 applies from the second event after it. The AXI reset alone disables each
-lane at its own next event close, so the lane masks of the events around it
+lane at its own next merged close, so the lane masks of the events around it
 are mixed (specification, section 15.4).
 
 The timing models of each revision carry its own clock insertion delay, and
@@ -169,7 +173,7 @@ keep-out (section 7). Outside the keep-out the top therefore routes over the
 block in TopMetal2 only.
 
 Three checks run on the views of each revision (``make check-views-base``,
-``make check-views-eco`` and so on for each of the six). The first reads each hand-off SDC, one command at
+``make check-views-eco`` and so on for each of the seven). The first reads each hand-off SDC, one command at
 a time, into a fresh timer with the netlist and the parasitics and the
 kit's libraries of one corner, once at the slow corner and once at the fast
 corner. It fails on any command that errors or prints a warning, on any
@@ -495,3 +499,41 @@ in no clock tree, and they are not in the netlist's function, so the
 equivalence proof of the revision leaves them out and the proof of a change
 takes them in. There are no spare flops. A change that needs state must use
 the block's own registers or a new revision.
+
+12. Lane status revision
+========================
+
+The ``compact_m1`` revision is the ``compact`` layout with two read-only
+registers added, ``STATUS.LANE_ACTIVE`` and ``REVISION`` (Warrigal-ENC
+specification, section 17, and Warrigal-ENC interface specification,
+section 3). The change connects spare gates of the compact layout on
+Metal1 to Metal4 and Via1 to Via3 alone. Every cell keeps its master and
+place, and every mask below Metal1 is that of ``compact``, so wafers held
+before the metal layers can take either metal set. The rest of the function
+is that of ``compact``, so ``CONTROL`` reads 0 after the AXI reset and
+software enables the lanes as section 2 gives.
+
+The next table gives what differs from ``compact``.
+
+============================= ============================ ====================================
+item                          ``compact``                  ``compact_m1``
+============================= ============================ ====================================
+``STATUS`` (0x08)             [0] ``ALIGNED``              [0] ``ALIGNED``, [4:1] ``LANE_ACTIVE``
+address 0x0C                  not listed, reads zero       ``REVISION``, reads 0x00000001
+layout                        laid out afresh              the ``compact`` layout with spare
+                                                           gates connected
+masks that differ             n/a                          Metal1 to Metal4, Via1 to Via3
+============================= ============================ ====================================
+
+Software reads ``REVISION`` before it relies on ``LANE_ACTIVE``. Address
+0x0C and bits [4:1] of ``STATUS`` read zero in every other revision, so a
+lane status of zero there would be taken for disabled lanes. The start-up
+steps of the interface specification, section 4, begin with that read.
+
+The views of ``compact_m1`` are built as those of ``compact``, into
+``build/views/compact_m1`` by ``make views-compact_m1``, from the layout in
+``build/compact_m1`` with the production constraints. The footprint, the
+keep-out, the pins and the supply straps are those of ``compact``
+(section 11.1), so the top reads the block as it reads the compact
+revision. The timing models and hand-off constraints are written from the
+``compact_m1`` layout.

@@ -102,9 +102,11 @@ place. ``bresp`` and ``rresp`` are always ``OKAY`` (0).
 ============
 
 The registers are 32 bits wide at byte addresses that are multiples of 4.
-Address bits [1:0] are ignored. Reads of addresses not listed return zero,
-and writes to them are ignored. A write to a read-only register is ignored.
-Every access gets the response ``OKAY``.
+Address bits [1:0] are ignored. Reads of addresses not listed for the
+revision return zero, and writes to them are ignored. A write to a
+read-only register is ignored. Every access gets the response ``OKAY``.
+The rows marked ``compact_m1`` apply to that revision only, and its
+``STATUS`` row takes the place of the one above it.
 
 ============ ================= ====== ====================== =================================
 address      name              access reset                  content
@@ -114,9 +116,14 @@ address      name              access reset                  content
                                       production and
                                       ``fast``, 0x00000000
                                       in ``production_b``,
-                                      ``fast_b`` and
-                                      ``compact``
+                                      ``fast_b``,
+                                      ``compact`` and
+                                      ``compact_m1``
 0x08         ``STATUS``        RO     0x00000000             [0] ``ALIGNED``
+0x08         ``STATUS``        RO     0x00000000             in ``compact_m1``: [0] ``ALIGNED``,
+                                                             [4:1] ``LANE_ACTIVE``
+0x0C         ``REVISION``      RO     0x00000001             in ``compact_m1``: [7:0] metal
+                                                             revision, constant
 0x10         ``EVT_SENT``      RC     0                      [15:0] events released
 0x14         ``FRAMES_SENT``   RC     0                      [15:0] frames transferred
 0x18         ``REQ_DROPPED``   RC     0                      [15:0] requests dropped
@@ -139,27 +146,39 @@ specification, section 2.3). A counter whose clear has been accepted on the
 AXI port but has not yet acted in the core reads as zero, which is its value
 once the clear acts.
 
+``LANE_ACTIVE[k]`` is the enable that lane k applies to the event that it is
+writing now (Warrigal-ENC specification, section 17.2). A read accepted at
+an ``axi_clk`` edge returns it as it was just before that edge. It changes
+at the lane's merged close (section 5), and until merging starts after a
+core reset it follows ``LANE_EN[k]`` one ``clk`` edge later. ``REVISION``
+reads 1 in ``compact_m1``, and address 0x0C reads zero in every other
+revision.
+
 4. Start-up
 ===========
 
-In the ``production_b``, ``fast_b`` and ``compact`` revisions every lane is
-disabled after the AXI reset. A disabled lane accepts and discards its records, so each
-released event gives one empty header until software enables the lanes.
-Software enables them with the following steps, so that the first event
-after the restart carries data.
+In the ``production_b``, ``fast_b``, ``compact`` and ``compact_m1``
+revisions every lane is disabled after the AXI reset. A disabled lane
+accepts and discards its records, so each released event gives one empty
+header until software enables the lanes. Software enables them with the
+following steps, so that the first event after the restart carries data.
 
 1. Assert ``rst_n`` and ``s_axi_aresetn`` for at least their minimum lengths
    (Warrigal-ENC specification, section 2.2).
 2. Release ``s_axi_aresetn`` and keep ``rst_n`` asserted.
-3. Configure the matrix front ends.
-4. Write ``CONTROL`` with the wanted ``LANE_EN`` and ``FORCE_RAW``, and wait
+3. Read ``REVISION`` (0x0C). It reads 1 in ``compact_m1`` and 0 in every
+   other revision, and ``LANE_ACTIVE`` is used only where it reads 1.
+4. Configure the matrix front ends.
+5. Write ``CONTROL`` with the wanted ``LANE_EN`` and ``FORCE_RAW``, and wait
    for the write response.
-5. Release ``rst_n``.
+6. Release ``rst_n``.
 
 The lanes sample ``LANE_EN`` in every cycle until merging starts after a core
-reset, so the first merged event takes the written value. The same steps
-serve the base, production and ``fast`` revisions, in which step 4 can be
-left out when every lane is to be enabled.
+reset, so the first merged event takes the written value. In
+``compact_m1``, ``LANE_ACTIVE`` reads the written ``LANE_EN`` once the
+internal core reset has released. The same steps serve the base, production
+and ``fast`` revisions, in which step 5 can be left out when every lane is
+to be enabled.
 
 5. Requests that meet
 =====================
@@ -178,11 +197,30 @@ change of ``CONTROL.LANE_EN[k]`` by a write or  the change takes effect in lane 
 by the AXI reset                                lane's current event, which is the event that
                                                 started at the lane's last close, even if none of
                                                 its records has arrived. The enable is sampled at
-                                                each close for the next event, and in every cycle
+                                                each close for the next event, as it was just
+                                                before the close's edge, and in every cycle
                                                 until merging starts after a core reset.
-change of ``CONTROL.LANE_EN[k]`` less than 8    the event that starts at that close takes either
-``clk`` cycles after, or less than 2 ``clk``    value (the order is free)
-cycles before, the close of an event of lane k
+change of ``CONTROL.LANE_EN[k]`` less than 8    the event that starts at that event's close takes
+``clk`` cycles after, or less than 2 ``clk``    either value (the order is free)
+cycles before, the ports' close of an event of
+lane k, while the lane's write side takes items
+change of ``CONTROL.LANE_EN[k]`` after the      the next event of lane k takes the new value,
+ports' close of an event of lane k, while the   because the event whose end-of-event records wait
+lane holds 16 closed events that are neither    closes only when an entry is freed
+released nor discarded
+write of ``CONTROL.LANE_EN[k]`` and read of     the read returns ``LANE_ACTIVE[k]`` as it was just
+``STATUS`` in ``compact_m1``                    before the read's accepting edge. The write changes
+                                                it at lane k's first close after the write's edge,
+                                                or at the next ``clk`` edge while merging has not
+                                                started, so a read accepted at the write's edge
+                                                returns the old value.
+close of an event of lane k at the ``axi_clk``  the read returns the enable of the event that
+edge that accepts a read of ``STATUS`` in       closes, from before the edge
+``compact_m1``
+read response held with ``rready`` low while    ``rdata`` keeps the held response whatever
+``araddr`` shows the next address (0x08, 0x0C   ``araddr`` shows, and the next read is accepted
+or any other)                                   at the earliest at the edge after the response
+                                                transfers
 write to ``CONTROL.FORCE_RAW`` while records    each record uses the value at its encoder stage 1;
 are in the encoder                              the order of records is kept
 readout request and a discard of the same head  the request decides: a release or discard acts once,
@@ -200,16 +238,29 @@ two events released back to back                the second header follows the fi
 In the lane enable rows a write changes ``LANE_EN`` at the ``axi_clk`` edge of
 its transfer, and the AXI reset changes it at the edge at which the internal
 AXI reset asserts (Warrigal-ENC specification, section 2.2). The close of an
-event is taken as the ports see it, at the ``clk`` edge that accepts the
-record with the end-of-event bit on the later of the lane's two ports. The
-start of merging after a core reset counts as a close.
+event is the merged close, the ``clk`` edge at which the lane's merge passes
+the event's last record to the write side (Warrigal-ENC specification,
+section 4.3). The start of merging after a core reset counts as a close.
+The ports' close is the earlier ``clk`` edge that accepts the record with
+the end-of-event bit on the later of the lane's two ports. While the lane's
+write side takes items, the merged close follows it by less than 8 ``clk``
+cycles. While the write side stalls, both port slots can accept the
+end-of-event records of the open event and the merge waits. With 16 closed
+events held, the wait ends only when the oldest entry is read out or
+discarded, and a full buffer behind a closed event holds the merge in the
+same way until buffer space is freed. In ``compact_m1`` the bit
+``LANE_ACTIVE[k]`` changes at the merged close, so a read shows which
+enable the next event of lane k has taken.
 
-In the ``production_b``, ``fast_b`` and ``compact`` revisions the AXI reset
-alone clears ``LANE_EN``, and the column ports keep working through it. Each
-lane keeps the enable of every event that it started before the reset, which
-can be up to 16 closed events and its open event, and the event that it
-starts at its next close is disabled. The lanes reach that close at
-different events, so the events around the reset can carry mixed lane masks.
-An event whose records all arrive after the reset in a quiet gap still
-carries data in every lane that was enabled, because each lane started that
-event at its last close before the reset.
+In the ``production_b``, ``fast_b``, ``compact`` and ``compact_m1``
+revisions the AXI reset alone clears ``LANE_EN``, and the column ports keep
+working through it. Each lane keeps the enable of every event that it
+started before the reset, which can be up to 16 closed events and its open
+event, and the event that it starts at its next close is disabled. The
+lanes reach that close at different events, so the events around the reset
+can carry mixed lane masks. An event whose records all arrive after the
+reset in a quiet gap still carries data in every lane that was enabled,
+because each lane started that event at its last close before the reset. A
+lane whose merge still waits with 16 closed events held and both
+end-of-event records of the previous event accepted has not started the
+event yet, so the event is disabled in it.

@@ -77,8 +77,9 @@ During a core reset the AXI port keeps working. Counters read as zero and
 ``STATUS.ALIGNED`` reads as zero. During an AXI reset the core keeps working
 with the reset values of ``CONTROL``. Force-raw is off. All lanes are enabled
 in the base, production and ``fast`` revisions, and all lanes are disabled in
-the ``production_b`` and ``fast_b`` revisions (section 15). A changed lane
-enable takes effect at the lane's next event boundary (section 4.3).
+the ``production_b``, ``fast_b``, ``compact`` and ``compact_m1`` revisions
+(sections 15 to 17). A changed lane enable takes effect at the lane's next
+merged close (section 4.3).
 
 A transfer accepted before the internal reset asserts completes normally up
 to that edge. Any later result it would have given is lost.
@@ -250,16 +251,35 @@ The following rules keep the lane live at its limits.
 4.3 Lane enable
 ---------------
 
-The lane enable ``CONTROL.LANE_EN[k]`` is sampled when the lane's merged
-stream starts an event, that is in every cycle until merging starts after a
-core reset, and then at the edge of each event close. Every record, with or
-without hits, passes the lane's write side as one item, so a lane that stalls
-takes no record at all, and a full table also stops truncation. A disabled lane still tracks the end-of-event bits of
-both ports, accepts and discards their records and closes an entry with the
-lane-enabled flag clear and a count of zero. The header's lane mask comes
-from these entries. The reset value of ``LANE_EN`` depends on the revision
-(section 2.2), and section 15 covers the revisions whose lanes are disabled
-at reset.
+Each lane holds the enable of the event that it is writing in a register of
+its column merge, ``event_enabled``, which marks every item that the merge
+passes to the write side. The register takes ``CONTROL.LANE_EN[k]`` at every
+``clk`` edge until merging starts after a core reset, the edge at which
+merging starts included. From then on it loads once per event, at the
+merged close. That is the ``clk`` edge at which the merge passes the event's
+last record to the write side, which writes the event's entry at the same
+edge. The next event therefore takes the enable as it was just before that
+edge. Every record, with or without hits, passes the lane's write side as
+one item, so a lane that stalls takes no record at all, and a full table
+also stops truncation.
+
+The ports see an event end earlier, at the edge that accepts the later of
+its two end-of-event records. While the write side takes items, the merged
+close follows within a few cycles. While the write side stalls (section
+4.2), the merge waits, but each empty port slot still accepts one record.
+With a full end-pointer table both slots can therefore accept the
+end-of-event records of the open event while the merge waits for a free
+entry, which comes only when the oldest entry is read out or discarded
+(section 5.2). A full buffer behind a closed event holds the merge in the
+same way until buffer space is freed. A change of ``LANE_EN`` in such a wait
+is taken by the event after the waiting one, because the waiting event took
+its enable at the previous merged close.
+
+A disabled lane still tracks the end-of-event bits of both ports, accepts
+and discards their records and closes an entry with the lane-enabled flag
+clear and a count of zero. The header's lane mask comes from these entries.
+The reset value of ``LANE_EN`` depends on the revision (section 2.2), and
+section 15 covers the revisions whose lanes are disabled at reset.
 
 4.4 Encoder and packer
 ----------------------
@@ -819,13 +839,16 @@ the restart of section 2.3 carries data.
 15.3 Writes between events
 --------------------------
 
-A lane samples its enable at the close of the previous event, so an event
-already has its enable before its first record arrives. A write of
-``LANE_EN`` between events therefore applies from the second event after
-it. When a write in a quiet gap before event N+1 enables a lane, event N+1
-is still empty in that lane and its data starts with event N+2. For a change
-near an event close, the event that starts at that close may take either
-value, in the window that the interface specification, section 5, gives.
+A lane samples its enable at the merged close of the previous event
+(section 4.3), so an event already has its enable before its first record is
+merged. A write of ``LANE_EN`` between events therefore applies from the
+second event after it. When a write in a quiet gap before event N+1 enables
+a lane, event N+1 is still empty in that lane and its data starts with event
+N+2. A write made while the lane's merge waits on a full end-pointer table,
+after its ports have accepted both end-of-event records of event N, is taken
+by event N+1, because event N has not closed yet. For a change near an event
+close, the event that starts at that close may take either value, in the
+window that the interface specification, section 5, gives.
 
 15.4 Resets alone
 -----------------
@@ -835,11 +858,14 @@ released revisions it enables every lane. Traffic on the column ports
 continues through it (section 2.2). The lane-enabled flag is fixed per table
 entry, so each lane keeps the enable of every event that it started before
 the reset, up to 16 closed events and the open one, and switches at its own
-next event close. The lanes reach that close at different events, so the
-lane masks of the events around the reset are mixed. An event whose records
-all arrive after a reset in a quiet gap still carries data in the lanes that
-were enabled, because each lane started that event, with its enable, at its
-last close before the reset.
+next merged close (section 4.3). The lanes reach that close at different
+events, so the lane masks of the events around the reset are mixed. An event
+whose records all arrive after a reset in a quiet gap still carries data in
+the lanes that were enabled, because each lane started that event, with its
+enable, at its last merged close before the reset. The exception is a lane
+whose merge still waits on a full end-pointer table at the reset with both
+end-of-event records of the previous event accepted. That lane starts the
+event only after the reset, so the event is disabled in it.
 
 The core reset alone leaves ``LANE_EN`` as written, and the restart of
 section 2.3 is unchanged. After both resets the lanes stay disabled through
@@ -872,9 +898,13 @@ patched testbench. The patches are applied to copies, so the released
 revisions keep their own model and testbench. The model resets ``CONTROL``
 to 0. It flags a change of ``LANE_EN`` inside the window of the interface
 specification, section 5, as a fault of the stimulus, because either outcome
-is correct there. The common reset sequence of the testbench writes
-``LANE_EN`` = 0xF after each AXI reset, as software does, so the released
-tests keep their checks.
+is correct there. The model takes the close as the ports see it, and the
+window covers the merged close only while the write side takes items. The
+model therefore cannot judge a change of ``LANE_EN`` made while a merge
+waits on a full end-pointer table, and no test of the released or patched
+testbench makes such a change. The common reset sequence of the testbench
+writes ``LANE_EN`` = 0xF after each AXI reset, as software does, so the
+released tests keep their checks.
 
 Six tests are added. They run after two of the twelve bench runs in the
 same simulation, as the plusarg ``+then=`` names them, so the bench keeps
@@ -1132,3 +1162,194 @@ The widest channel is the left channel of row B, which carries nets of both
 encoder stages of lanes 0 and 1 between the middle channel and the bottom
 band. It routed without a marker, and the released layout's channels
 carried up to 346 signals.
+
+17. Lane status and revision register
+=====================================
+
+17.1 Targets
+------------
+
+A lane applies a changed ``LANE_EN`` only at its next merged close (section
+4.3), and no register shows when that has happened, so run control can find
+the first event with a new lane mask only in the frame headers. The
+``compact_m1`` revision adds two read-only registers for it: the enable that
+each lane applies to the event that it is writing, and a revision number.
+Both read state that the design already holds, so they need no flip-flop and
+are made on the metal layers alone from the spare gates of section 16.4.
+``compact_m1`` shares every mask below Metal1 with ``compact``, so wafers
+held before the metal layers can take either metal set. The six earlier
+revisions are unchanged and do not get the registers. The next table gives
+the targets of ``compact_m1`` against ``compact``.
+
+========================= ============================================ ============================================
+item                      ``compact``                                  ``compact_m1``
+========================= ============================================ ============================================
+sign-off configuration    ``signoff/warrigal_enc_compact.toml``, with  ``signoff/warrigal_enc_compact_m1.toml``,
+                          the locked limits                            with the same locked limits
+                          ``signoff/warrigal_enc_compact.limits.toml``
+function                  released RTL with the lanes-off patches      the same with the lane-status patches
+                          (section 15)                                 (section 17.2)
+layout                    laid out afresh (section 16)                 the final database of ``compact`` with spare
+                                                                       gates connected, every cell keeping its
+                                                                       master and place, fill included
+masks below Metal1        its own                                      those of ``compact``
+clocks                    7.5, 15.0, 50 ns                             the same
+hold, setup uncertainty   60 ps, 225 ps                                the same
+max transition, core nets 0.8 ns                                       0.8 ns
+die, keep-out, pins, grid section 16.1 and 16.3                        the same, held by the frozen table
+========================= ============================================ ============================================
+
+The frozen table of ``compact_m1`` compares its layout with the final
+``compact`` layout. It holds the layers below Metal1, the placement, the
+clock tree, the ports, the pins, their order and the outline, and the mask
+layers Via4, Metal5, TopVia1 and TopMetal1.
+
+17.2 Registers
+--------------
+
+The next table gives the two registers as they read in ``compact_m1``.
+
+======= ============== ============================================ =============================
+address name           bits                                         reset
+======= ============== ============================================ =============================
+0x08    ``STATUS``     [0] ``ALIGNED`` (section 2.3),               0 while the core reset is
+                       [4:1] ``LANE_ACTIVE``                        asserted
+0x0C    ``REVISION``   [7:0] metal revision                         0x00000001, constant
+======= ============== ============================================ =============================
+
+``LANE_ACTIVE[k]`` is the enable that lane k applies to the event that it
+is writing now, which is the lane's ``event_enabled`` register (section
+4.3). The value is exact. A read accepted at an ``axi_clk`` edge returns
+``event_enabled`` as it was just before that edge. ``LANE_ACTIVE[k]``
+therefore changes at the lane's merged close. Until merging starts after a
+core reset it follows ``LANE_EN[k]`` one ``clk`` edge later, so a read
+accepted at the ``axi_clk`` edge after a write of ``LANE_EN`` returns the
+written value. Like the rest of ``STATUS`` it reads 0 while the internal
+core reset is asserted.
+
+Address 0x0C is not listed in the other revisions and reads zero there, as
+do bits [4:1] of ``STATUS``. Software therefore reads ``REVISION`` before it
+relies on ``LANE_ACTIVE``, and takes ``LANE_ACTIVE`` into account only where
+``REVISION`` reads 1.
+
+17.3 Close of an event
+----------------------
+
+``LANE_ACTIVE[k]`` changes at the merged close of section 4.3, the edge at
+which lane k's merge passes the event's last record to the write side. The
+ports see the event end earlier, when they accept the later of its two
+end-of-event records. In normal traffic the two are a few cycles apart.
+When the lane's end-pointer table is full, both port slots can accept the
+end-of-event records of the open event while the merge waits for a free
+entry. The merged close then comes only after the oldest entry of the lane
+has been read out or discarded. A write of ``LANE_EN`` during that wait is
+taken by the event after the waiting one, and ``LANE_ACTIVE[k]`` shows the
+new value from the waiting event's merged close. The same holds in every
+revision, and ``compact_m1`` only makes the close visible.
+
+17.4 Form of the change
+-----------------------
+
+The registers are read from nets that the ``compact`` layout already holds,
+and the change joins spare gates to them. The read data registers are scan
+flops without an enable, so each holds its value through its ``D`` logic,
+which is ``read ? value : Q``. Bits 0 and 1 have a discrete hold select, and
+in bits 2 to 4 synthesis folded the hold term into the read multiplexer. A
+term ORed at ``D`` behind the hold would change a response held with
+``rready`` low, so every new term is qualified by the read strobe and only
+the five ``D`` pins move to the spare gates' outputs.
+
+``STATUS`` bits 1 to 4 read 0 in ``compact``, so at a ``STATUS`` read a
+2-input mux can select the lane's enable in place of the released bit, and
+an AND-OR term with an inverter gives the same function. Word 2 is already
+decoded for ``ALIGNED``. Word 3 is not, and ``REVISION`` bit 0 takes a NAND
+of the two upper address pairs being zero and a NOR of that with the NAND of
+address bits 3 and 2. The next table gives the terms.
+
+============ ============================================= ==========================================
+bit          next value of the read data register          spare gates
+============ ============================================= ==========================================
+0            ``D0`` or (``read`` and word 3)               NAND2, NOR2, A21OI, INV
+1, 2         ``D`` or (``read`` and word 2 and the         NAND2 and INV shared, a MUX2 each
+             enable of lane 0 or 1)
+3, 4         the same with lane 2 or 3                     NAND2 and INV shared, an A21OI or A22OI
+                                                           and an INV each
+============ ============================================= ==========================================
+
+The twelve logic gates come from groups 0 and 15, within 93 um of the read
+data registers. An AND term that a gate does not need takes the net of the
+other input of its term, never the tie net, so the A22OI of bit 4 has
+``D4`` on both inputs of its second term. Each enable runs from its lane's
+register in the top band through a channel of rows A and B to the bottom
+band, 1.4 to 2.3 mm, and 16 spare ``buf_2`` repeaters split the four runs
+into segments of at most about 620 um. The first repeater of each chain
+stands within 55 um of its register. The gate list
+(``eco/lane_status/gates.txt``) names every spare pin, its net and the five
+moved ``D`` pins, 28 spare cells in all.
+
+17.5 Method and results
+-----------------------
+
+``make compact_m1`` applies the gate list to the final ``compact`` database.
+The edit script refuses a spare that is already used, a pin of a non-spare
+cell that the list does not name as moved, a new instance, and an AND-term
+input left on a tie net while the other input of its term carries a signal.
+No cell is added, removed, moved or resized, no repair round runs and no
+fill is removed. The new and changed nets are routed on Metal1 to Metal4 in
+a scratch session in which every other net is held as fixed special
+wiring. Nets that only gain a load keep their wiring, and the router joins
+the new pin to it. Four antenna faults on long Metal3 runs into a repeater
+input were met by bridges on Metal4. The splice back into the database
+refuses new wiring on Via4 and above and a start wire of a joined net that
+the new wiring does not cover.
+
+The next table gives the figures of the change, from run 29.
+
+=============================== ===================================================
+item                            ``compact_m1``
+=============================== ===================================================
+spare cells used                28 of 1,116 (12 logic gates, 16 buffers)
+nets routed whole, joined       51 (28 new, 5 old ``D`` nets, 18 tie nets), 9
+new wire                        8,164 um, 7,602 um of it in the enable chains
+worst slew of a new net         0.481 ns (limit 0.8 ns)
+enable to read data, setup      +3.589 ns (one ``clk`` period, slow corner)
+read data, hold                 +0.198 ns (fast corner, 60 ps uncertainty)
+address to read data, setup     +5.441 ns under the AXI input budget of 6 ns
+layers that differ              Metal1 to Metal4, Via1 to Via3
+widest row B channel            285 signals, against 283 in ``compact``
+=============================== ===================================================
+
+The sign-off figures of the revision are given in the README, with the run
+that made each.
+
+17.6 Verification
+-----------------
+
+The testbench of ``compact_m1`` runs on the RTL with the lanes-off patches
+and then the lane-status patches, with the model and testbench patched in
+the same order, all applied to copies. The testbench patch comes on top of the
+lanes-off patch and removes or loosens no check. The model takes the
+merged close, where the released model takes the close as the ports see it
+(section 15.6). The added tests check the following:
+
+* ``REVISION`` reads 0x00000001, and the other unlisted addresses still
+  read zero.
+* ``LANE_ACTIVE`` reads zero while the core reset is asserted, follows
+  ``LANE_EN`` while merging has not started, and after a write of
+  ``LANE_EN`` in traffic changes in each lane at that lane's next merged
+  close.
+* After the AXI reset alone in traffic, each lane's bit falls at that
+  lane's own merged close.
+* With the end-pointer table full, a write of ``LANE_EN`` after the ports
+  have accepted both end-of-event records of the open event is taken by the
+  event after it, and ``LANE_ACTIVE`` changes only at the merged close.
+* A read response held with ``s_axi_rready`` low keeps its data while
+  ``s_axi_araddr`` shows 0x08 or 0x0C for the next read.
+* ``ALIGNED`` and the other bits of ``STATUS`` keep their meaning.
+
+Each added test is also run on the ``compact`` RTL and must fail there
+where it tests the new function. The mutants of the twice-patched RTL must
+reach the scores of the released revisions. The final netlist is proved
+equal to the twice-patched RTL, and the same proof against the ``compact``
+RTL must fail at ``s_axi_rdata[4:0]`` alone. A layer-by-layer comparison of
+the GDS with that of ``compact`` must show no difference below Metal1.
