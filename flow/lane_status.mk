@@ -292,14 +292,17 @@ compact_m1-equivalence-compact: $(COMPACT_M1_DIR)/final.odb compact-layout
 LANE_STATUS_GATING_BENCH := $(addprefix $(LANE_STATUS_SRC)/,$(filter-out tb/warrigal_enc_tb.sv tb/warrigal_enc_gating_tb.sv,$(GATING_BENCH)) \
                             tb/tb_lanes_off.sv tb/tb_lane_status.sv tb/warrigal_enc_tb.sv tb/warrigal_enc_gating_tb.sv)
 
-lane-status-function: lane-status-src $(LANE_STATUS_RTL_DIR)/.patched
-	status=0; \
+.PHONY: lane-status-gating lane-status-xcheck-rtl
+lane-status-function: lane-status-gating lane-status-xcheck-rtl
+
+lane-status-gating: lane-status-src $(LANE_STATUS_RTL_DIR)/.patched
 	$(MAKE) --no-print-directory check-gating GATING_DIR=$(LANE_STATUS_DIR)/gating \
 	    GATING_RTL="$(LANE_STATUS_RTL)" GATING_BENCH="$(LANE_STATUS_GATING_BENCH)" \
-	    GATING_RUNS="gating enables reset_gating" || status=1; \
-	mkdir -p $(LANE_STATUS_DIR)/xcheck; \
-	$(call xcheck,$(LANE_STATUS_DIR)/xcheck,$(LANE_STATUS_RTL)) || status=1; \
-	exit $$status
+	    GATING_RUNS="gating enables reset_gating"
+
+lane-status-xcheck-rtl: $(LANE_STATUS_RTL_DIR)/.patched
+	@mkdir -p $(LANE_STATUS_DIR)/xcheck
+	$(call xcheck,$(LANE_STATUS_DIR)/xcheck,$(LANE_STATUS_RTL))
 
 # The command, then the own checks, comparisons and proofs that it does not
 # make; the first failure sets the exit status
