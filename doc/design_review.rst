@@ -387,46 +387,81 @@ C-5   low      The band check holds the bands above row B   The plan asks for ab
 The plan of the ``compact_m1`` revision (specification, section 17), a
 metal-only change on the spare cells of the compact layout, was reviewed by
 one reader who had no part in it, for ordinary operation, limits and mode
-changes, and budgets. The next table gives the five findings (MO-1 to MO-5),
-each with its cover.
+changes, and budgets. The next table gives the five findings (MO-1 to MO-5)
+and the weaknesses that the work itself found (L-1 to L-8), each with its
+cover.
 
 ===== ======== ============================================ ============================================ ===============================
 id    severity failing case                                 fix or reason for none                       covered by
 ===== ======== ============================================ ============================================ ===============================
-MO-1  high     The kit has no flop with an enable, so each  The new terms join ``read_value`` ahead of   bench tests of a response held
-               ``s_axi_rdata`` bit loads                    the hold select or are gated by ``read``.    with ``araddr`` at 0x08 and
-               ``read ? read_value : Q``. A term ORed in    This takes about 16 to 18 gates, not 12.     0x0C; proof against the
-               behind that select changes a held response.                                               twice-patched RTL
-               A ``CONTROL`` read held with ``rready`` low
+MO-1  high     The kit has no flop with an enable, so each  Every new term is qualified by ``read``.     ``held_read`` test, which fails
+               ``s_axi_rdata`` bit loads ``read ?           Synthesis folded the hold of bits 2 to 4     on an RTL copy with the terms
+               read_value : Q``. A term ORed in behind that into the read multiplexer (L-2), so the      behind the hold; runs 28 and
+               select changes a held response: a            terms join at the ``D`` pins: 12 logic       29; proof against the twice-
+               ``CONTROL`` read held with ``rready`` low    gates, 16 repeaters.                         patched RTL
                turns bit 0 to 1 when the next read puts
                0x0C on ``araddr``, and 0x08 ORs the lane
                enables into a held counter read.
-MO-2  medium   A script that refuses every edit of a        The gate list names the few non-spare pins   the gate-list script's bad
-               non-spare cell cannot make any join, because that move. The script refuses any other move inputs, each refused once
-               the D-side pins of ``s_axi_rdata`` must move of a non-spare pin, any new instance and a
-               to the outputs of spare gates.               spare that is already used.
-MO-3  medium   Routing every touched net again, as in       Nets that only gain a load keep their        frozen layers in the
-               release 1.2, changes Via4 and Metal5 where a wiring, and only the new branches are routed ``compact_m1`` sign-off; GDS
-               net that only gains a load (the four         and spliced in. The frozen layers are Via4,  layer comparison with
-               ``event_enabled`` outputs through row A,     Metal5, TopVia1 and TopMetal1, and a layer   ``compact``
-               ``read``, the address decode) has Metal5     that cannot be held leaves the list with its
-               wiring. A frozen table holding only TopVia1  reason.
-               and TopMetal1 would not see it.
-MO-4  medium   ``event_enabled`` loads at the merged close, The specification (sections 4.3, 15.3, 15.4  the bench test with a full
-               and the interface took the close as the      and 17.3) and the interface (section 5)      end-pointer table and a write
-               ports see it. With a full end-pointer table  state the merged close and the wait on a     after the ports took the
-               the ports accept the open event's            full table for every revision.               end-of-event records; the
-               end-of-event records while the merge waits,  ``LANE_ACTIVE`` is exact at that close. The  corrected specification
-               so a ``LANE_EN`` write in that wait reaches  released model takes the ports' close, as
-               an earlier event than the interface gave it  section 15.6 says, and the model of
-               to, and ``LANE_ACTIVE`` changes later than a ``compact_m1`` takes the merged close.
-               test written from the interface expects.
-MO-5  low      Every input of a spare group sits on a       An unused input of an AND term joins the     the gate-list script's bad
-               ``tielo``, so an unused input of an AND term other input of its term, and the script      inputs
-               left tied holds the gate constant. A NAND2   refuses one left on a tie net.
-               used as an inverter gives 1, and an A21OI
+MO-2  medium   A script that refuses every edit of a non-   The gate list names the five ``D`` pins that ``make compact_m1-edit-bad``
+               spare cell cannot make any join, because the move. The script refuses any other change of (13 bad lists, each refused);
+               D-side pins of ``s_axi_rdata`` must move to  a non-spare pin, any new instance and a      run 29
+               the outputs of spare gates.                  spare that is already used.
+MO-3  medium   Routing every touched net again, as in       Nets that only gain a load keep their wiring sign-off ``frozen`` (run 30);
+               release 1.2, changes Via4 and Metal5 where a and the router joins the new pin to it, on   ``make compact_m1-compare``;
+               net that only gains a load (the four         Metal1 to Metal4. The frozen layers are      ``make compact_m1-splice-bad``
+               ``event_enabled`` outputs, ``read``, the     Via4, Metal5, TopVia1 and TopMetal1. None of
+               address decode) has Metal5 wiring. A frozen  the nine joined nets had Metal5 wiring (run
+               table holding only TopVia1 and TopMetal1     28).
+               would not see it.
+MO-4  medium   ``event_enabled`` loads at the merged close, The specification (sections 4.3, 15.3, 15.4  ``full_table`` test; the
+               and the interface took the close as the      and 17.3) and the interface (section 5)      corrected specification
+               ports see it. With a full end-pointer table  state the merged close and the wait for
+               the ports accept the open event's end-of-    every revision. ``LANE_ACTIVE`` is exact at
+               event records while the merge waits, so a    that close. The released model takes the
+               ``LANE_EN`` write in that wait reaches an    ports' close (L-1), and the model of
+               earlier event than the interface gave it to. ``compact_m1`` takes the merged close.
+MO-5  low      Every input of a spare group sits on a       An unused input of an AND term joins the     ``and_term_tied`` bad list of
+               ``tielo``, so an unused input of an AND term other input of its term, as ``B2`` of the    ``make compact_m1-edit-bad``
+               left tied holds the gate constant. A NAND2   A22OI of bit 4 does, and the script refuses
+               used as an inverter gives 1, and an A21OI    one left on a tie net.
                used as a NOR with A2 tied gives the inverse
                of B1.
+L-1   medium   The released model closes an event as the    Listed against the released bench, which is  ``full_table`` test
+               ports see it and holds no 16-entry table, so locked and stays as it is. The
+               no released test tells the two closes apart: ``compact_m1`` model takes the merged close.
+               a model copy that samples at the ports'      The model copy fails ``full_table``.
+               close passes all 12 released runs.
+L-2   low      Synthesis folded the hold term of bits 2 to  The terms join at the ``D`` pins, qualified  run 28; the proofs of run 29
+               4 into the read multiplexer, so no one       by ``read``. Bits 1 and 2 use a MUX2, which
+               select input serves the plan's join ahead of is exact because the released ``STATUS``
+               the hold.                                    bits 1 to 4 read 0.
+L-3   medium   The held shapes leave router markers of      Bridges on Metal4 by a jumper-only antenna   run 29; sign-off ``antenna``,
+               their own, so the route never closes and the repair after the route (4 nets), then one    ``routing``, ``drc`` (run 30)
+               router's own cure of antennas does not run:  more route, and lane 1's third repeater
+               3 nets broke the Metal3 ratio (293 against   moved to group 82.
+               200) at a repeater or AOI input, and one
+               short stayed beside the pins of group 84.
+L-4   low      The router splits a joined net's start wire  The splice checks that the new wiring covers ``make compact_m1-splice-bad``;
+               where the branch joins it and covers pin     each such element and refuses any start wire ``make compact_m1-compare``
+               patches with new wires, so 5 start elements  that moved. The masks from Via4 up are
+               are not kept as written.                     unchanged.
+L-5   low      After the change the 91 groups whose NAND,   Reported, not held, as the plan asks. A      ``make compact_m1-check-
+               NOR and AOI gates are all free reach every   later change there takes logic from groups 1 floorplan``
+               row point within 284.2 um, not 150 um. The   or 16, about 150 um farther.
+               worst point is beside the AXI registers,
+               where groups 0 and 15 are now used.
+L-6   low      The widest row B channel carries 285         Within the 287 of the plan; routed with no   run 29 (band scope)
+               signals, 2 more than ``compact`` (C-1).      marker.
+L-7   low      The edit script's comparison of every other  Seen to fail once on a copy of the script    run 29, section 5
+               non-spare pin with the start cannot be       that also moved a ``D`` pin. No bad list
+               reached from a gate list, because the script covers it.
+               connects only the pins that a list names.
+L-8   low      The model infers the merged close from the   Listed. A fault that moved the slot's        the bench's data checks
+               column ports, at the edge at which the       emptying would move the model too, and the
+               slot's ``ready`` rises, because the bench    data checks would have to catch it.
+               may not look inside the design. Reads on
+               both sides of a ``LANE_ACTIVE`` change are
+               required only in ``lane_active``.
 ===== ======== ============================================ ============================================ ===============================
 
 The review recomputed these budgets and found them to close. A 1x buffer

@@ -31,3 +31,32 @@ Synthesis of the patched RTL is the reference netlist of the proofs only.
 The layouts are made by ``flow/lanes_off_edit.tcl``,
 ``flow/lanes_off_route.tcl`` and ``flow/lanes_off_final.tcl`` from the
 routed production and 150 MHz layouts.
+
+The ``compact_m1`` revision adds ``STATUS.LANE_ACTIVE`` and ``REVISION`` to
+the function of ``compact`` (Warrigal-ENC specification, section 17). Its
+patches stand in ``lane_status/`` and go on top of the lanes-off patches:
+``make lane-status-src`` applies both sets in order to a copy in
+``build/lane_status/src``, and the RTL patch alone gives the copy in
+``build/lane_status/rtl_src`` that synthesis, the proofs and the RTL checks
+read. The next table lists the files.
+
+============================= ================================================================
+file                          change
+============================= ================================================================
+``lane_status/rtl.patch``     each lane's applied enable out of ``col_merge`` to ``axi_regs``,
+                              ``STATUS[4:1]`` and ``REVISION`` at 0x0C
+``lane_status/model.patch``   the merged close, ``LANE_ACTIVE`` and ``REVISION`` in the
+                              reference model
+``lane_status/tb.patch``      the added tests in ``tb/tb_lane_status.sv``, the check of every
+                              ``STATUS`` read against the model, and the released checks of
+                              ``STATUS`` and unlisted addresses taking bits [4:1] and 0x0C
+                              from the model
+``lane_status/design.json``   the design description of ``compact_m1``
+``lane_status/gates.txt``     the gate list of the metal-only change: spare pins, their nets
+                              and the five moved ``D`` pins
+============================= ================================================================
+
+The layout is made by ``flow/lane_status_edit.tcl``,
+``flow/lane_status_route.tcl``, ``flow/splice_branches.py`` and
+``flow/lane_status_final.tcl`` from the routed compact layout.
+
