@@ -29,6 +29,21 @@ warrigal_enc_compact,setup_slack_ns,0.991573
 warrigal_enc_compact,synth_cells,38017
 warrigal_enc_compact,timed_endpoints,33988
 warrigal_enc_compact,wire_length_um,3.13486e+06
+warrigal_enc_compact_m1,bench_link_rate_pct,100
+warrigal_enc_compact_m1,bench_read_to_frame_cycles,7
+warrigal_enc_compact_m1,bench_record_rate_pct,101
+warrigal_enc_compact_m1,cell_area_um2,831659
+warrigal_enc_compact_m1,core_area_um2,2.04871e+06
+warrigal_enc_compact_m1,die_area_um2,2.12475e+06
+warrigal_enc_compact_m1,excepted_endpoints,0
+warrigal_enc_compact_m1,exceptions,4
+warrigal_enc_compact_m1,hold_slack_ns,0.080814
+warrigal_enc_compact_m1,period_ns,7.5
+warrigal_enc_compact_m1,power_mw,80.0462
+warrigal_enc_compact_m1,setup_slack_ns,0.993063
+warrigal_enc_compact_m1,synth_cells,37829
+warrigal_enc_compact_m1,timed_endpoints,33988
+warrigal_enc_compact_m1,wire_length_um,3.14389e+06
 warrigal_enc_eco,bench_link_rate_pct,100
 warrigal_enc_eco,bench_read_to_frame_cycles,7
 warrigal_enc_eco,bench_record_rate_pct,101
