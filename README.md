@@ -8,8 +8,9 @@ link serializers. It runs at 133 MHz with about 38,000 standard cells and
 eight SRAM macros, as one hardened block named `warrigal_enc`, and a speed
 grade of the same block runs at 150 MHz. Two further revisions of the
 production revision and of the speed grade come out of the AXI reset with
-every lane disabled, and a compact revision of that function fits a
-797.58 um high outline and carries spare cells.
+every lane disabled, a compact revision of that function fits a
+797.58 um high outline and carries spare cells, and a metal-only revision
+of the compact layout adds a lane status and a revision register.
 
 ![Final layout](doc/layout.png)
 
@@ -19,14 +20,14 @@ to 900 pixels wide.
 
 ## Targets and results
 
-Six revisions are delivered. The base revision goes to the engineering
+Seven revisions are delivered. The base revision goes to the engineering
 run. The production revision is made from the routed base by an ECO, to the
 hold uncertainty of 60 ps and the transition limit of 0.8 ns that the
 radiation qualification sets, and changes no function. The `fast` revision
 is the 150 MHz grade for a chip variant, laid out afresh from the same RTL
 at the production margins on the same outline. The revisions
-`production_b` and `fast_b`, and the `compact` revision, follow in tables
-of their own below. The next table
+`production_b` and `fast_b`, the `compact` revision and its metal-only
+revision `compact_m1` follow in tables of their own below. The next table
 holds the targets of the specification against the measured results of the
 first three. Base figures are
 from run 08 (layout of commit 23d9731), production figures from run 09
@@ -137,12 +138,53 @@ run 24 (layout of commit 944eb9d) unless named.
 | coverage, mutants | 90% and 85%, 70% | 99.69%, 98.76%; 93.3%, 90.0% | sign-off |
 | equivalence | with the patched RTL | proved (exit 0) | `make compact-equivalence-final` |
 
+### Lane status on the compact layout
+
+The `compact_m1` revision is the signed-off `compact` layout with two
+read-only registers added on its metal layers alone: `STATUS[4:1]`
+(`LANE_ACTIVE`), the enable that each lane applies to the event that it is
+writing, and `REVISION` at 0x0C, which reads 1 (specification, section 17).
+It shares every mask below Metal1 with `compact`, and the other six
+revisions stay as released. Twelve spare gates beside the AXI registers
+make the read terms, each qualified by the read strobe so that a held
+response keeps its data, and 16 spare buffers repeat the four enables
+from the top band through the macro rows' channels. The picture shows the
+new wiring (red: enable chains, green: read terms, yellow: spare cells
+used) over the macros and the keep-out, drawn by
+`flow/lane_status_image.py`. The next table holds its figures, from run 30
+(layout of commit 88a8263) unless named.
+
+![Lane status wiring](doc/layout_compact_m1.png)
+
+| target | limit | compact_m1 | source |
+|---|---|---|---|
+| function | `compact` and the two registers | twice-patched bench passes, 15 of 15 items; six added tests fail on the `compact` RTL | sign-off bench; run 30 |
+| metal-only | no cell added, removed, resized or moved | 0, 0, 0, 0; 60 nets rerouted | sign-off `frozen` |
+| held masks | Via4, Metal5, TopVia1, TopMetal1 unchanged | unchanged; Metal1-4 and Via1-3 differ, nothing below Metal1 | sign-off `frozen`; `make compact_m1-compare` (run 29) |
+| clock nets | unchanged | every clock wire unchanged | `make compact_m1-compare` (run 29) |
+| clock period, setup at 225 ps | 7.5 ns | +0.99306 ns | sign-off, slow corner |
+| hold | 60 ps | +0.080814 ns | sign-off, fast corner |
+| new paths, `clk` to `axi_clk` | one `clk` period | +3.589 ns setup, +0.666 ns hold (fast) | `changed_paths.rpt` (run 29) |
+| max transition, core nets | 0.8 ns | 0.7226 ns worst; new nets 0.481 ns worst | sign-off; run 29 |
+| clock-path transition, skew | 0.6 ns, 0.6 ns | 0.284 ns; 0.365 ns (slow), 0.213 ns (fast) | `make compact_m1-own-checks` |
+| hold cells | < 8% of cell area | 2.05% | `make compact_m1-own-checks` |
+| spare cells used | from the gate list | 28 of 1,116; free-logic reach 284.2 um (reported) | `make compact_m1-check-floorplan` |
+| widest macro-row channel | about 287 signals | 285 routed | run 29, listed in the review table |
+| keep-out, TopMetal2, scan | as `compact` | empty, 0 shapes, 6 chains flushed | `make compact_m1-own-checks` |
+| static IR drop per rail | 3% | 0.16% VDD, 0.17% VSS | sign-off |
+| power, workload run | none | 80.0 mW | sign-off |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | twice-patched bench `test=workload` |
+| coverage, mutants | 90% and 85%, 70% | 99.69%, 98.76%; 93.3%, 90.0% | sign-off |
+| equivalence | with the twice-patched RTL | proved (exit 0); against the `compact` RTL it fails at `s_axi_rdata[0]`, and with the five moved pins put back it proves (exit 0) | `make compact_m1-equivalence`, `make compact_m1-equivalence-compact` |
+| views, top trial | as `compact` | view checks pass; trial 12 of 12 monitor cells, overflow 0, DRC 0 | `make check-views-compact_m1`, `make top-trial` |
+
 ## Status
 
-All six revisions are signed off. The whole sign-off runs 08 (base), 09
-(production), 15 (fast), 19 (`production_b`, `fast_b`) and 24 (`compact`)
-gave SIGNOFF PASS, and the release runs of runs 10, 16, 19 and 24
-(`signoff run --release`) passed on each configuration. The own
+All seven revisions are signed off. The whole sign-off runs 08 (base), 09
+(production), 15 (fast), 19 (`production_b`, `fast_b`), 24 (`compact`) and
+30 (`compact_m1`) gave SIGNOFF PASS, and the release runs of runs 10, 16,
+19, 24 and 30 (`signoff run --release`) passed on each configuration. The own
 checks that the command does not make pass on every layout: scan flush,
 four-state check, hold cell area, utilization and keep-out, TopMetal2
 spacing, clock-tree slew and skew at both corners in both modes, the lane
@@ -152,9 +194,11 @@ production revision. The B revisions add the layer and clock-wire
 comparisons with their start layouts and the proof against the patched
 RTL. The compact revision adds the die height, the released pin places,
 the spare cells and the band densities to its floorplan checks, and its
-final netlist is proved equal to the patched RTL. The hand-off views of all
-six revisions and their checks are built by `make views` and
-`make check-views`.
+final netlist is proved equal to the patched RTL. The `compact_m1` revision
+adds the layer and clock-wire comparisons with `compact`, the used spare
+cells to its floorplan check, and the proofs against the twice-patched and
+the `compact` RTL. The hand-off views of all seven revisions and their
+checks are built by `make views` and `make check-views`.
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
 the views of both revisions and changes neither layout: the abstract gives
@@ -214,12 +258,13 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make fast` | the 150 MHz grade from the RTL to GDS in `build/fast`; `make fast-TARGET` runs any other target for it |
 | `make production_b`, `make fast_b` | the lanes-off ECO on the production and fast layouts, to its GDS; `make REV-scope`, `REV-own-checks`, `REV-compare`, `REV-equivalence` and `REV-signoff` for each |
 | `make compact` | the compact revision from the patched RTL to GDS in `build/compact`; `make compact-TARGET` runs any other target for it, and `make compact-scope`, `compact-bands`, `compact-report`, `compact-check-floorplan` and `compact-signoff` are its own |
+| `make compact_m1` | the lane-status revision from the compact layout and the gate list to GDS in `build/compact_m1`; `make compact_m1-scope`, `compact_m1-own-checks`, `compact_m1-compare`, `compact_m1-equivalence`, `compact_m1-equivalence-compact`, `compact_m1-image` and `compact_m1-signoff`, and the bad inputs `compact_m1-edit-bad`, `compact_m1-splice-bad`, `compact_m1-compare-bad` and `compact_m1-check-floorplan-bad` |
 | `make tree-reference` | a report of the register that each port budget takes as reference when the flow reads the constraints again after the tree (`fast-` and `compact-tree-reference` for those revisions) |
-| `make views` | hand-off views of the six revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode, and the spare-cell list of the compact revision |
+| `make views` | hand-off views of the seven revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode, and the spare-cell list of the compact revision |
 | `make check-views` | each hand-off SDC read in a fresh timer at the slow and fast corners, the timing models read for arcs from an input to an output, and each abstract read against its layout |
-| `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed (`TOP_TRIAL_REVISION=compact` for the compact abstract) |
-| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, the lock, design and bench checks of `production_b` on its patched copies, and placement, the floorplan check and the early sign-off of the compact revision |
-| `make signoff` | the six revisions from the RTL to GDS, their sign-offs side by side, every own check, the view checks and the top trials of the base and compact abstracts |
+| `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed (`TOP_TRIAL_REVISION=compact` or `compact_m1` for those abstracts) |
+| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, the lock, design and bench checks of `production_b` on its patched copies, and placement, the floorplan check and the early sign-off of the compact revision, the lock, design and bench checks of `compact_m1` on its patched copies, and the bad gate lists of its edit script |
+| `make signoff` | the seven revisions from the RTL to GDS, their sign-offs side by side (at most four at once), every own check, the view checks and the top trials of the base, compact and `compact_m1` abstracts |
 
 ## Contents
 
@@ -229,9 +274,9 @@ the synthesis, layout, simulation and equivalence tools named in
 | `tb/`, `model/` | self-checking testbench, reference model, own check benches |
 | `constraints/` | SDC of the modes `func` and `shift`, and of the production and fast revisions |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast and compact revisions' settings |
-| `eco/` | RTL, model and test patches of the lanes-off revisions (the production revision has none) |
+| `eco/` | RTL, model and test patches of the lanes-off revisions and of `compact_m1`, and its gate list (the production revision has none) |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the six revisions and the locked limits |
+| `signoff/` | sign-off configurations of the seven revisions and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records of the deciding runs |
 | `tests/cases/` | bad inputs that show each own check failing |
