@@ -116,8 +116,16 @@ The change is metal-only. Twelve logic gates in groups 0 and 15 make the
 terms, and 16 spare ``buf_2`` cells repeat the four enables, at most about
 620 um apart. The first buffer of each chain stands within 55 um of its
 enable register, so the 1x register drives only a short branch, and no
-segment comes near 0.8 ns at the slow corner. The gate list is
-``eco/lane_status/gates.txt`` and run 29 gives the layout.
+segment comes near 0.8 ns at the slow corner. By the slow-corner table of
+``sg13g2_buf_2`` and the platform's Metal3 values (0.183 fF and 1.54 ohm a
+micron), a 620 um segment loads a repeater with about 0.116 pF, for an
+output transition of about 0.38 ns, and the wire's resistance brings it to
+about 0.5 ns at the far end. A 1 mm segment would reach about 0.8 ns. The
+new short paths, from the read strobe and the decode through two or three
+gates to ``D``, lengthen paths that hold 0.235 ns of hold slack at the fast
+corner, and the enable chains are long, so no hold miss is expected and no
+hold cell is needed. The gate list is ``eco/lane_status/gates.txt`` and run
+29 gives the layout.
 
 ================= ============================================================ ======================
 purpose           gates (group)                                                output

@@ -132,6 +132,12 @@ twice-patched RTL. The netlist simulations (``gatesim``) pass every run,
 the six added tests included, on the final netlist from three random
 starts and from all ones.
 
+The release run read the same layout with the release bars and compared
+the figures with ``runs/signoff.csv``: ``PASS  record  17 of 17 items
+passed`` and ``SIGNOFF PASS warrigal_enc_compact_m1: 31 passed; not
+applicable: rebuilt, levels, faults``, with the same figures. Its DRC took
+1,138 s beside the first sign-offs of run 31.
+
 3. First run
 ============
 

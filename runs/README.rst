@@ -69,6 +69,14 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                                                                               check and view check pass, exit 0 on
                                                                               a second clean run: release 1.3 is
                                                                               2e84db9
+28  88a8263  lane-status      +0.945  0     +0.069  n/a      n/a   831,659    metal-only: 12 spare gates at the read
+             scope                                                            data registers, terms qualified by the
+                                                                              read strobe, 16 spare repeaters
+29  88a8263  compact_m1 ECO   +0.946  0     +0.069  n/a      0     831,659    new wiring on Metal1 to Metal4 with
+                                                                              every other net held, bridges for 4
+                                                                              antenna nets (tries a to c)
+30  dc65c7f  compact_m1       +0.993  0     +0.081  0        0     831,659    compact_m1 signed off, release bars
+             sign-off                                                         met
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -93,3 +101,6 @@ command's whole runs, and run 25 gives the compact revision's figures of
 its clean-checkout sign-off. Run 26 reads the port budget references on the
 trees of run 27's clean checkout and gives no slack, and run 27 gives the
 compact revision's figures of the whole clean-checkout run.
+Runs 28 and 29 of ``compact_m1`` are read from the flow's own timer on the
+start and final layouts, with hold at 60 ps of uncertainty, and run 30 from
+the sign-off command's whole runs.
