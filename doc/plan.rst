@@ -901,8 +901,9 @@ specification, section 5, as a fault of the stimulus, because either outcome
 is correct there. The model takes the close as the ports see it, and the
 window covers the merged close only while the write side takes items. The
 model therefore cannot judge a change of ``LANE_EN`` made while a merge
-waits on a full end-pointer table, and no test of the released or patched
-testbench makes such a change. The common reset sequence of the testbench
+waits on a full end-pointer table, and no test of the released or
+lanes-off testbench makes such a change. The lane-status testbench does
+(section 17.6). The common reset sequence of the testbench
 writes ``LANE_EN`` = 0xF after each AXI reset, as software does, so the
 released tests keep their checks.
 

@@ -242,6 +242,13 @@ row, and fences at the SRAM pins made the layout worse (run 05). The fast
 revision holds every read register at its pins. Three mutants that only
 hold a lane clock gate open survive the sign-off bench, which may not look
 inside the design, and are caught by the own check `make check-gating`.
+The review table's section 9 lists what the `compact_m1` work found open:
+the released model closes an event as the ports see it, so no released
+test tells that close from the merged one (only the patched bench's
+`full_table` test does); the groups whose logic gates are all still free
+now reach the bottom-left corner within 284.2 um, not 150 um; the widest
+channel of row B carries 285 signals; and one refusal of the gate-list
+script can be reached only by a changed copy of the script.
 
 ## Building
 
