@@ -70,6 +70,18 @@ revision       setup    setup    hold    hold    cells    cells    routed    joi
 ``compact_m1`` +0.945   +0.946   +0.069  +0.069  49,865   49,865   51        9
 ============== ======== ======== ======= ======= ======== ======== ========= =========
 
+The next table gives the worst slack of the whole layout in each scene,
+setup over hold, in ns. No scene moves by more than 3 ps.
+
+============ ================= =================
+scene        ``compact``       ``compact_m1``
+============ ================= =================
+func slow    +0.945 / +0.263   +0.946 / +0.263
+func fast    +2.822 / +0.069   +2.824 / +0.069
+shift slow   +33.665 / +0.267  +33.662 / +0.270
+shift fast   +37.286 / +0.095  +37.284 / +0.095
+============ ================= =================
+
 The 51 routed nets are 28 new nets, the five old ``D`` nets and 18 spare
 tie nets. The nine joined nets are the four enables, the read strobe and
 four decode nets. The new nets hold 8,164 um of wire, 7,602 um of it in the
