@@ -77,6 +77,9 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                                                                               antenna nets (tries a to c)
 30  dc65c7f  compact_m1       +0.993  0     +0.081  0        0     831,659    compact_m1 signed off, release bars
              sign-off                                                         met
+31  7b701db  make signoff     +0.993  0     +0.081  0        0     831,659    seven layouts, seven sign-offs, every
+                                                                              own check and view check pass, exit 0:
+                                                                              release 1.4 is 7b701db
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -102,5 +105,6 @@ its clean-checkout sign-off. Run 26 reads the port budget references on the
 trees of run 27's clean checkout and gives no slack, and run 27 gives the
 compact revision's figures of the whole clean-checkout run.
 Runs 28 and 29 of ``compact_m1`` are read from the flow's own timer on the
-start and final layouts, with hold at 60 ps of uncertainty, and run 30 from
-the sign-off command's whole runs.
+start and final layouts, with hold at 60 ps of uncertainty, run 30 from
+the sign-off command's whole runs, and run 31 gives ``compact_m1``'s
+figures of the whole clean-checkout run.

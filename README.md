@@ -224,9 +224,15 @@ production revision's was killed at its router check (run 25). `make
 signoff` from a clean checkout of 2e84db9 rebuilt the six layouts with the
 recorded DEF checksums and passed all six sign-offs, every own check, proof
 and view check, and both top trials, in 142 minutes; a second clean run of
-2e84db9 did the same and ended with exit 0 in 160 minutes (run 27). Later commits
-change documents, run records and a report target (`make tree-reference`,
-run 26) only.
+2e84db9 did the same and ended with exit 0 in 160 minutes (run 27). Commits
+up to 5279c86 change documents, run records and a report target (`make
+tree-reference`, run 26) only. Release 1.4 is commit 7b701db and adds
+`compact_m1` (runs 28 to 31). `make signoff` from a clean checkout of
+7b701db rebuilt the seven layouts, the six released ones with their
+recorded DEF checksums, passed all seven sign-offs, every own check, proof
+and view check and the three top trials, and ended with exit 0 in 158
+minutes (run 31). Later commits change documents and run records only. CI
+on a clean checkout takes about 9 minutes (532 s, run 31).
 
 The sign-off configuration of the production revision includes the locked
 limits, which state 40 ps and 1.2 ns, and cannot restate or tighten them.
