@@ -18,10 +18,15 @@ set_thread_count $threads
 # Libraries
 # ----------------------------------------------------------------------------
 
-# Standard cells first, since the first library sets the units
+# Standard cells first, since the first library sets the units. The deep
+# derivative's event buffers are the 512-word macros.
+set sram_words 256
+if {[info exists ::env(SYNTH_SRAM_WORDS)]} {
+    set sram_words $::env(SYNTH_SRAM_WORDS)
+}
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${sram_words}x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${sram_words}x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Without the technology LEF the library's wire load model is taken, which
 # more than doubles the estimated wire delay on this process.

@@ -10,16 +10,19 @@ TOOL_THREADS  ?= 8
 
 PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_VIEWS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# Words of the event buffer SRAMs: 512 in the deep derivative
+SRAM_WORDS     ?= 256
 SLOW_LIBERTY   := $(PLATFORM_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(KIT_VIEWS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-                  $(KIT_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+                  $(KIT_VIEWS)/RM_IHPSG13_1P_$(SRAM_WORDS)x32_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(KIT_VIEWS)/RM_IHPSG13_1P_$(SRAM_WORDS)x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout
 # ----------------------------------------------------------------------------
 
 # $(call synthesize,OUTPUT_DIR,SDC,RTL_FILES,LOG)
-synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(TOOL_THREADS) $(3) > $(4) 2>&1
+synthesize = SYNTH_SRAM_WORDS=$(SRAM_WORDS) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(TOOL_THREADS) $(3) > $(4) 2>&1
 
 # $(call layout_stage,SCRIPT,LOG); the script reads FLOW_BUILD, FLOW_SDC,
 # FLOW_THREADS and, for the floorplan, FLOW_NETLIST
