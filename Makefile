@@ -15,6 +15,7 @@ include flow/fast.mk
 include flow/lanes_off.mk
 include flow/compact.mk
 include flow/lane_status.mk
+include flow/deep.mk
 
 .PHONY: all test ci signoff clean
 

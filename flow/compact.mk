@@ -43,8 +43,8 @@ endif
 # Cell area of each unit in each band, and the signals across each macro
 # row by channel: $(call band_scope,DEF,REPORT[,LIMITS])
 BAND_SCOPE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(SRAM_WORDS)x32_c2_bm_bist.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(SRAM_WORDS)x64_c2_bm_bist.lef
 band_scope = $(PYTHON_EXE) scripts/band_scope.py $(1) $(BAND_SCOPE_LEFS) $(3) > $(2) 2>&1; \
              status=$$?; cat $(2); exit $$status
 

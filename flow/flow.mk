@@ -18,17 +18,19 @@ FUNC_SDC        := constraints/func.sdc
 SIGNOFF_CONFIG  ?= signoff/warrigal_enc.toml
 
 # Revision whose settings the layout stages take: base, which the production
-# ECO starts from, fast, the 150 MHz grade, or compact, the compact outline,
-# whose own settings come on top
+# ECO starts from, fast, the 150 MHz grade, compact, the compact outline, or
+# deep, the 512-record derivative on compact's settings, whose own settings
+# come on top
 FLOW_REVISION   ?= base
-FLOW_SETTINGS   := flow/settings.tcl $(if $(filter-out base,$(FLOW_REVISION)),flow/settings_$(FLOW_REVISION).tcl)
+FLOW_SETTINGS   := flow/settings.tcl $(if $(filter deep,$(FLOW_REVISION)),flow/settings_compact.tcl) \
+                   $(if $(filter-out base,$(FLOW_REVISION)),flow/settings_$(FLOW_REVISION).tcl)
 
 FLOW_COMMON     := $(FLOW_SETTINGS) flow/common.tcl $(FUNC_SDC)
 FLOW_ENV        := FLOW_REVISION=$(FLOW_REVISION) FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC)
 
-# The compact revision holds its units to bands by placement regions, from
-# a list of each cell's band made on the power grid's layout
-BAND_GROUPS     := $(if $(filter compact,$(FLOW_REVISION)),$(FLOW_DIR)/band_groups.txt)
+# The compact and deep revisions hold their units to bands by placement
+# regions, from a list of each cell's band made on the power grid's layout
+BAND_GROUPS     := $(if $(filter compact deep,$(FLOW_REVISION)),$(FLOW_DIR)/band_groups.txt)
 
 .PHONY: synth floorplan place check-floorplan equivalence equivalence-final early FORCE
 

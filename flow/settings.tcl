@@ -7,7 +7,13 @@
 # ----------------------------------------------------------------------------
 
 set design_name   warrigal_enc
-set sram_masters  {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# The deep derivative's event buffers are the 512-word macros
+set sram_words    256
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "deep"} {
+    set sram_words 512
+}
+set sram_masters  [list RM_IHPSG13_1P_${sram_words}x32_c2_bm_bist RM_IHPSG13_1P_${sram_words}x64_c2_bm_bist]
 
 # The layout views that sign-off reads: the kit's layout platform where it
 # holds one, the kit's own release otherwise. SRAM timing comes from the
@@ -329,8 +335,8 @@ set empty_cell_pattern    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_cor
 # Revision
 # ----------------------------------------------------------------------------
 
-# The 150 MHz grade and the compact outline take their own settings on
-# top of these
+# The 150 MHz grade, the compact outline and the deep derivative take their
+# own settings on top of these
 set flow_revision base
 if {[info exists ::env(FLOW_REVISION)]} {
     set flow_revision $::env(FLOW_REVISION)

@@ -247,7 +247,9 @@ def main():
     parser.add_argument("--channel-limit", type=int, default=0,
                         help="fail when a vertical channel carries more signals")
     parser.add_argument("--band-limit", type=float, default=0.0,
-                        help="fail when a band above row B is denser, in percent")
+                        help="fail when a band of --limit-bands is denser, in percent")
+    parser.add_argument("--limit-bands", default="top,middle",
+                        help="bands that --band-limit holds, by name")
     parser.add_argument("--groups", help="write the band of each unit's cells to this file and stop")
     arguments = parser.parse_args()
 
@@ -425,7 +427,11 @@ def main():
         print(f"FAIL a channel carries {worst} signals, over {arguments.channel_limit}")
         failed = True
     if arguments.band_limit:
-        for band in ("top", "middle"):
+        limited = arguments.limit_bands.split(",")
+        for band in limited:
+            if band not in band_names:
+                sys.exit(f"FAIL no band named {band}")
+        for band in limited:
             density = 100 * totals[band] / capacity[band] if capacity[band] else 100.0
             if density > arguments.band_limit:
                 print(f"FAIL band {band} is {density:.1f}% dense, over {arguments.band_limit}%")

@@ -5,7 +5,8 @@
 # Run as a script of the layout tool, with CHECK_CLOCK_DEF
 # naming the layout, CHECK_CLOCK_OUT a folder for the parasitics and scene
 # results, CHECK_CLOCK_MODES pairs of mode and SDC file, and
-# CHECK_CLOCK_SLEW_LIMIT and CHECK_CLOCK_SKEW_LIMIT in ns. The run with
+# CHECK_CLOCK_SLEW_LIMIT and CHECK_CLOCK_SKEW_LIMIT in ns, and
+# CHECK_CLOCK_LEAD, where set, the window of the SRAM clock lead. The run with
 # CHECK_CLOCK_SCENE set times one mode at one corner and is started by the
 # run without it.
 
@@ -224,7 +225,51 @@ proc check_scene {mode sdc corner} {
         }
     }
 
+    # SRAM clock lead: the mean midway latency of each macro's read
+    # registers less the macro's, and the least of any one read register
+    set leads {}
+    if {[info exists ::env(CHECK_CLOCK_LEAD)]} {
+        source [file join [file dirname [info script]] .. flow read_registers.tcl]
+        dict for {lane groups} [lane_registers] {
+            foreach macro [dict get $groups macros] {
+                set macro_pin ""
+                foreach pin [get_pins -of_objects [sta::db_to_sta_inst $macro]] {
+                    if {[get_property $pin is_register_clock]} {
+                        set macro_pin $pin
+                    }
+                }
+                if {$macro_pin eq ""} {
+                    error "no clock pin on [$macro getName]"
+                }
+                set macro_latency [expr {([get_property $macro_pin arrival_max_rise] \
+                    + [get_property $macro_pin arrival_min_rise]) / 2.0}]
+                set values {}
+                foreach inst [dict get $groups read] {
+                    set driver [driving_macro_pin $inst]
+                    if {$driver eq "" || [$driver getInst] ne $macro} {
+                        continue
+                    }
+                    set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+                    lappend values [expr {([get_property $pin arrival_max_rise] \
+                        + [get_property $pin arrival_min_rise]) / 2.0 - $macro_latency}]
+                }
+                if {![llength $values]} {
+                    error "no read register for [$macro getName]"
+                }
+                set sum 0.0
+                foreach value $values {
+                    set sum [expr {$sum + $value}]
+                }
+                lappend leads [list lead [$macro getName] [expr {$sum / [llength $values]}] \
+                    [tcl::mathfunc::min {*}$values] [llength $values]]
+            }
+        }
+    }
+
     set file [open $::out_dir/${mode}_$corner.txt w]
+    foreach lead $leads {
+        puts $file $lead
+    }
     puts $file [list tree_slew {*}$worst_tree]
     puts $file [list sink_slew {*}$worst_sink]
     puts $file [list tree_fanout {*}$fanout]
@@ -256,6 +301,16 @@ if {[info exists ::env(CHECK_CLOCK_SCENE)]} {
 
 set slew_limit $::env(CHECK_CLOCK_SLEW_LIMIT)
 set skew_limit $::env(CHECK_CLOCK_SKEW_LIMIT)
+
+# Window of the SRAM clock lead in ns, held at the slow corner, where the
+# macros' read data comes latest; the fast corner's lead is reported only
+set lead_window {}
+if {[info exists ::env(CHECK_CLOCK_LEAD)]} {
+    set lead_window $::env(CHECK_CLOCK_LEAD)
+    if {[llength $lead_window] != 2} {
+        error "CHECK_CLOCK_LEAD must give the least and the largest lead"
+    }
+}
 
 if {[catch {
     file mkdir $out_dir
@@ -296,6 +351,7 @@ if {[catch {
             set lines [split [string trim [read $file]] \n]
             close $file
             set clocks 0
+            set lead_count 0
             foreach line $lines {
                 set values [lrange $line 1 end]
                 switch [lindex $line 0] {
@@ -332,6 +388,19 @@ if {[catch {
                             fail "$mode $corner: $count clock gates drive other than one buffer, first $gate"
                         }
                     }
+                    lead {
+                        lassign $values macro lead least count
+                        lassign $lead_window lead_min lead_max
+                        incr lead_count
+                        set verdict PASS
+                        if {$corner eq "slow" && ($lead < $lead_min || $lead > $lead_max)} {
+                            set verdict FAIL
+                            fail [format "%s %s: lead of %s %.3f ns outside %.2f to %.2f ns" \
+                                $mode $corner $macro $lead $lead_min $lead_max]
+                        }
+                        puts [format "%s  %-5s %-4s lead %.3f ns, least %.3f ns over %d read registers, %s" \
+                            $verdict $mode $corner $lead $least $count $macro]
+                    }
                     skew {
                         lassign $values clock skew late_pin early_pin count
                         incr clocks
@@ -346,6 +415,9 @@ if {[catch {
             }
             if {$clocks == 0} {
                 fail "$mode $corner: no clock reaches a register"
+            }
+            if {[llength $lead_window] && $lead_count != 8} {
+                fail "$mode $corner: SRAM clock lead read at $lead_count macros, expected 8"
             }
         }
     }

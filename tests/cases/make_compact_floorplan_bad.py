@@ -42,9 +42,11 @@ def main():
         sys.exit("the layout has no spare cells")
 
     if case == "die_height":
-        # The die 22 um higher than the 800 um limit allows
+        # The die 22 um higher than the limit allows, 800 um unless given
+        limit = float(sys.argv[4]) if len(sys.argv) > 4 else 800.0
+        height = round((limit + 22.0) * 1000)
         text, count = re.subn(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",
-                              lambda match: f"DIEAREA ( 0 0 ) ( {match.group(1)} 822000 )", text, count=1)
+                              lambda match: f"DIEAREA ( 0 0 ) ( {match.group(1)} {height} )", text, count=1)
     elif case == "pin_moved":
         # col0_data[0] one track to the right of its released place
         pattern = r"(- col0_data\[0\] \+ NET[^;]*?(?:PLACED|FIXED) \( )(\d+)( \d+ \))"
