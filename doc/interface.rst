@@ -105,8 +105,8 @@ The registers are 32 bits wide at byte addresses that are multiples of 4.
 Address bits [1:0] are ignored. Reads of addresses not listed for the
 revision return zero, and writes to them are ignored. A write to a
 read-only register is ignored. Every access gets the response ``OKAY``.
-The rows marked ``compact_m1`` apply to that revision only, and its
-``STATUS`` row takes the place of the one above it.
+The rows marked ``compact_m1`` apply to that revision and to ``deep``, and
+their ``STATUS`` row takes the place of the one above it.
 
 ============ ================= ====== ====================== =================================
 address      name              access reset                  content
@@ -117,13 +117,16 @@ address      name              access reset                  content
                                       ``fast``, 0x00000000
                                       in ``production_b``,
                                       ``fast_b``,
-                                      ``compact`` and
-                                      ``compact_m1``
+                                      ``compact``,
+                                      ``compact_m1`` and
+                                      ``deep``
 0x08         ``STATUS``        RO     0x00000000             [0] ``ALIGNED``
 0x08         ``STATUS``        RO     0x00000000             in ``compact_m1``: [0] ``ALIGNED``,
                                                              [4:1] ``LANE_ACTIVE``
-0x0C         ``REVISION``      RO     0x00000001             in ``compact_m1``: [7:0] metal
-                                                             revision, constant
+0x0C         ``REVISION``      RO     0x00000001 in          in ``compact_m1``: [7:0] metal
+                                      ``compact_m1``,        revision, [15:8] buffer
+                                      0x00000100 in          derivative (0 for 256 records,
+                                      ``deep``               1 for 512), constant
 0x10         ``EVT_SENT``      RC     0                      [15:0] events released
 0x14         ``FRAMES_SENT``   RC     0                      [15:0] frames transferred
 0x18         ``REQ_DROPPED``   RC     0                      [15:0] requests dropped
@@ -151,14 +154,15 @@ writing now (Warrigal-ENC specification, section 17.2). A read accepted at
 an ``axi_clk`` edge returns it as it was just before that edge. It changes
 at the lane's merged close (section 5), and until merging starts after a
 core reset it follows ``LANE_EN[k]`` one ``clk`` edge later. ``REVISION``
-reads 1 in ``compact_m1``, and address 0x0C reads zero in every other
-revision.
+reads 0x00000001 in ``compact_m1`` and 0x00000100 in ``deep``, and address
+0x0C reads zero in every other revision. Its buffer derivative field tells
+the header forms of section 6 apart.
 
 4. Start-up
 ===========
 
-In the ``production_b``, ``fast_b``, ``compact`` and ``compact_m1``
-revisions every lane is disabled after the AXI reset. A disabled lane
+In the ``production_b``, ``fast_b``, ``compact``, ``compact_m1`` and
+``deep`` revisions every lane is disabled after the AXI reset. A disabled lane
 accepts and discards its records, so each released event gives one empty
 header until software enables the lanes. Software enables them with the
 following steps, so that the first event after the restart carries data.
@@ -166,8 +170,10 @@ following steps, so that the first event after the restart carries data.
 1. Assert ``rst_n`` and ``s_axi_aresetn`` for at least their minimum lengths
    (Warrigal-ENC specification, section 2.2).
 2. Release ``s_axi_aresetn`` and keep ``rst_n`` asserted.
-3. Read ``REVISION`` (0x0C). It reads 1 in ``compact_m1`` and 0 in every
-   other revision, and ``LANE_ACTIVE`` is used only where it reads 1.
+3. Read ``REVISION`` (0x0C). It reads 0x00000001 in ``compact_m1``,
+   0x00000100 in ``deep`` and 0 in every other revision. ``LANE_ACTIVE`` is
+   used only where it is not 0, and bits [15:8] choose the header form of
+   section 6.
 4. Configure the matrix front ends.
 5. Write ``CONTROL`` with the wanted ``LANE_EN`` and ``FORCE_RAW``, and wait
    for the write response.
@@ -175,7 +181,7 @@ following steps, so that the first event after the restart carries data.
 
 The lanes sample ``LANE_EN`` in every cycle until merging starts after a core
 reset, so the first merged event takes the written value. In
-``compact_m1``, ``LANE_ACTIVE`` reads the written ``LANE_EN`` once the
+``compact_m1`` and ``deep``, ``LANE_ACTIVE`` reads the written ``LANE_EN`` once the
 internal core reset has released. The same steps serve the base, production
 and ``fast`` revisions, in which step 5 can be left out when every lane is
 to be enabled.
@@ -248,11 +254,11 @@ cycles. While the write side stalls, both port slots can accept the
 end-of-event records of the open event and the merge waits. With 16 closed
 events held, the wait ends only when the oldest entry is read out or
 discarded, and a full buffer behind a closed event holds the merge in the
-same way until buffer space is freed. In ``compact_m1`` the bit
+same way until buffer space is freed. In ``compact_m1`` and ``deep`` the bit
 ``LANE_ACTIVE[k]`` changes at the merged close, so a read shows which
 enable the next event of lane k has taken.
 
-In the ``production_b``, ``fast_b``, ``compact`` and ``compact_m1``
+In the ``production_b``, ``fast_b``, ``compact``, ``compact_m1`` and ``deep``
 revisions the AXI reset alone clears ``LANE_EN``, and the column ports keep
 working through it. Each lane keeps the enable of every event that it
 started before the reset, which can be up to 16 closed events and its open
@@ -264,3 +270,37 @@ because each lane started that event at its last close before the reset. A
 lane whose merge still waits with 16 closed events held and both
 end-of-event records of the previous event accepted has not started the
 event yet, so the event is disabled in it.
+
+6. Event header and buffer limits
+=================================
+
+The event header has one of two forms, which ``REVISION[15:8]`` tells
+apart. The next table gives both. Data frames have the same form in every
+revision (Warrigal-ENC specification, section 6.3).
+
+============ ======================== ======================== ==========================================
+field        bits, 256-record form    bits, 512-record form    content
+============ ======================== ======================== ==========================================
+tag          [5:0]                    [5:0]                    trigger tag of the event
+lane mask    [9:6]                    [9:6]                    lane-enabled flag of each lane's entry
+truncation   [13:10]                  [13:10]                  truncation flag of each lane's entry
+count k      [22+9k:14+9k]            [23+10k:14+10k]          records with hits in lane k
+zero         [63:50]                  [63:54]                  reads zero
+============ ======================== ======================== ==========================================
+
+The 256-record form is that of the base, production, ``fast``,
+``production_b``, ``fast_b``, ``compact`` and ``compact_m1`` revisions, and
+the 512-record form that of ``deep``. The next table gives the buffer
+limits of each form. N is 256 or 512.
+
+=============================================== =====================================================
+case                                            outcome
+=============================================== =====================================================
+event of exactly N records with hits            stored whole, count N, truncation flag clear
+event of more than N records with hits, alone   ports stay ready, records with hits past the N-th
+in the buffer                                   discarded up to its end-of-event and counted in
+                                                ``TRUNC_L<k>``, count N, truncation flag set
+N records held behind at least one closed event the lane's ports stall until a read frees space
+16 closed events held                           the lane's ports stall until an entry is released
+                                                or discarded
+=============================================== =====================================================

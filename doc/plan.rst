@@ -1354,3 +1354,205 @@ reach the scores of the released revisions. The final netlist is proved
 equal to the twice-patched RTL, and the same proof against the ``compact``
 RTL must fail at ``s_axi_rdata[4:0]`` alone. A layer-by-layer comparison of
 the GDS with that of ``compact`` must show no difference below Metal1.
+
+18. Deep derivative
+===================
+
+18.1 Targets
+------------
+
+A chip variant for the innermost layer sees more hits per trigger and a
+longer trigger latency, so its events run to about 500 records a lane and
+more of them wait in each buffer. The ``deep`` revision doubles every lane's
+event buffer to 512 records in the kit's 512-word SRAMs. It takes the
+function of ``compact_m1`` (sections 15 and 17) as RTL, the depth change on
+top, and is laid out afresh at the production margins, at the width and pin
+places of ``compact``, with spare cells as in section 16.4. The seven
+earlier revisions are unchanged. The next table gives the targets of
+``deep`` against ``compact_m1``.
+
+=============================== ========================================== =========================================
+item                            ``compact_m1``                             ``deep``
+=============================== ========================================== =========================================
+sign-off configuration          ``signoff/warrigal_enc_compact_m1.toml``   ``signoff/warrigal_enc_deep.toml``, with
+                                                                           the locked limits
+                                                                           ``signoff/warrigal_enc_deep.limits.toml``
+function                        released RTL with the lanes-off and        the same with the deep patches
+                                lane-status patches                        (``variants/deep``), applied in that
+                                                                           order
+event buffer SRAMs per lane     ``RM_IHPSG13_1P_256x32_c2_bm_bist``,       ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+                                ``RM_IHPSG13_1P_256x64_c2_bm_bist``        (416.64 x 191.34 um),
+                                                                           ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+                                                                           (784.48 x 191.34 um)
+records per lane                256                                        512
+``REVISION``                    0x00000001                                 0x00000100
+``clk``, ``axi_clk``, shift     7.5, 15.0, 50 ns                           the same
+hold, setup uncertainty         60 ps, 225 ps                              the same
+max transition, core nets       0.8 ns                                     0.8 ns
+clock-path transition, skew     0.6 ns, 0.6 ns                             the same, the SRAM clock pins left out
+                                                                           of the skew
+SRAM clock lead                 0.2 to 1.5 ns                              0.5 to 1.5 ns at the slow corner
+die                             2664.00 x 797.58 um                        2664.00 x 945.00 um, at most 950 um
+                                                                           high (2,517,480 um2, at most
+                                                                           2,530,800 um2)
+keep-out, pins, layers, grid    sections 16.1 and 16.3                     the same size, places and order
+rates, read-to-frame latency    100%, 100%, at most 8 cycles               the same
+=============================== ========================================== =========================================
+
+18.2 Function
+-------------
+
+The buffer holds 512 records a lane. Write and read pointers are 10 bits, 9
+address bits and a wrap bit. Each end-pointer table entry's end pointer and
+count of records with hits are 10 bits (0 to 512), and the table keeps its
+16 entries. The rules of section 4.2 keep their form at the new size:
+
+* When the buffer holds 512 records and the event being written is the only
+  one in it, the lane keeps its ports ready, discards further records with
+  hits up to the event's end-of-event, counts each in ``TRUNC_L<k>`` and
+  closes the entry with the truncation flag set. An event of exactly 512
+  records is stored whole.
+* When the buffer holds 512 records behind at least one closed event, or the
+  table holds 16 closed events, the ports stall.
+
+The stall tolerance of each lane doubles. With ``frame_ready`` low a lane
+takes 512 records of one event before it truncates, and 512 records behind
+a closed event before its ports stall. Record rate, link rate and the
+read-to-frame latency of at most 8 cycles are those of section 7.
+
+A count of 512 does not fit the 9-bit fields of section 6.2, so the header
+of ``deep`` carries four 10-bit counts. The next table gives it. Data frames
+keep their form.
+
+============ ========== ====================================================
+field        bits       content
+============ ========== ====================================================
+tag          [5:0]      trigger tag of the event
+lane mask    [9:6]      lane-enabled flag of each lane's entry, lane 0 in bit 6
+truncation   [13:10]    truncation flag of each lane's entry, lane 0 in bit 10
+count k      [23+10k:   records with hits in lane k (0 to 512)
+             14+10k]
+             [63:54]    zero
+============ ========== ====================================================
+
+``REVISION`` (0x0C) has two fields in every revision: bits [7:0] give the
+metal revision and bits [15:8] the buffer derivative, 0 for 256 records and
+1 for 512. ``deep`` reads 0x00000100, ``compact_m1`` 0x00000001 and the six
+earlier revisions 0. The link block and the data acquisition read
+``REVISION`` to choose the header form.
+
+18.3 Outline
+------------
+
+The 512-word SRAMs keep the widths of the 256-word ones, so the columns of
+both macro rows, the three vertical channels of 80.16 um and the pin places
+of ``compact`` carry over, and only the macro rows grow, each by 72.56 um.
+The bands of ``compact`` were sized from measured unit areas and ended at
+69.0%, 70.5% and 74.1% (section 16.7), and the standard-cell logic grows by
+about 1%, so every band keeps its height and the core grows by the two
+macro rows alone. That is 145.12 um, rounded up to 39 rows of 3.78 um, from
+205 to 244 rows: a core of 2643.84 x 922.32 um and a die of
+2664.00 x 945.00 um (2,517,480 um2, aspect ratio 2.82). The next table gives
+the arrangement from the bottom of the core, in um.
+
+=============================== ======================= =======================
+region                          place (y)               holds
+=============================== ======================= =======================
+bottom band                     11.34 to 250.82 under   as in section 16.2
+                                the lowered macros,
+                                to 318.86 under lane
+                                3's 512x64
+row B, MX (pins up)             260.82 to 452.16;       lanes 1 and 3
+                                lane 3's 512x64 at
+                                328.86 to 520.20
+middle channel                  452.16 to 669.06        as in section 16.2
+                                (216.90 high), 148.86
+                                high over lane 3's
+                                512x64
+row A, R0 (pins down)           669.06 to 860.40        lanes 0 and 2
+top band                        860.40 to 933.66        as in section 16.2
+                                (73.26 high)
+=============================== ======================= =======================
+
+The stack over the keep-out is 306.18 + 11.34 + 191.34 + 148.86 + 191.34 +
+73.26 = 922.32 um. Cells and SRAMs fill 63.7% of the core at the floorplan.
+The area gained over ``compact`` lies mostly in the channel strips beside
+the taller macros, where row B takes no cells and row A few, so the
+whole-core figure says little. The floorplan check reads the density of
+each band at placement and at the end and holds every band to at most
+76%. Each crossing of a macro row is about 73 um longer than in
+``compact``.
+
+18.4 SRAM read path and clock lead
+----------------------------------
+
+At the slow corner the 512-word macros give read data 6.27 to 6.73 ns after
+the clock over the library's load and slew indices, or up to 7.06 ns with
+the 5% late derate, against 5.02 to 5.46 ns for the 256-word macros. With
+about 0.3 ns of scan-flop setup and 225 ps of uncertainty, 7.59 ns of the
+7.5 ns period are spent before any wire or clock variation, so the read
+paths fail on a balanced tree. Each SRAM is therefore clocked ahead of its
+read registers, which stand on sites beside its data pins. About 0.17 ns of
+OCV on a clock insertion of about 1.7 ns and about 0.1 ns of wire and slew
+at the read register need a lead of at least about 0.36 ns at the worst
+index.
+
+The lead costs input setup at the macros. At the slow corner their input
+setup is at most about 0.97 ns on the enables and negative on address and
+data, and those inputs are registered at the macro, so they keep several ns
+at a lead of 1.5 ns. The lead adds to the input hold slack (address hold up
+to 1.38 ns at the slow corner and 0.64 ns at the fast). The window of the
+lead is therefore 0.5 to 1.5 ns at the slow corner, with 0.5 to 1.0 ns
+planned. The lead is the mean clock latency of a macro's read registers
+less the macro's own, each midway between early and late. The flow checks
+it once the tree is built and the clock-tree check again on the final
+layout, which also gives the least lead of any one read register.
+
+Should no lead in the window close the read paths, the read data would be
+captured one cycle later, as a multicycle path of two inside ``clk`` with a
+testbench assertion that no read follows a read in the next cycle and that
+the data holds until captured. That raises the read-to-frame latency from
+7 to 8 cycles and the read credit loop from 8 to 9 cycles, which needs a
+fifth place in each packer's queue. The layout results of section 18.7 say
+whether it was taken.
+
+18.5 Power and grid
+-------------------
+
+From the macros' typical tables a write of the 512-word pair takes 122.3 pJ
+against 96.9 pJ and a read 104.9 pJ against 75.6 pJ. At the full record
+rate the macros take about 46 mW of ``compact``'s 80.0 mW, so the workload
+power is estimated at about 95 mW. The grid of section 16.3 is kept in
+form, with the Metal4 stripes laid over the taller macros. The static drop
+of ``compact`` (0.16% and 0.17%) is expected to rise to about 0.23%, against
+3%.
+
+18.6 Verification
+-----------------
+
+The testbench of ``deep`` is the locked testbench with the lanes-off,
+lane-status and deep patches, applied in that order to copies, as are the
+model's. The deep patch changes the model's buffer size, pointer and count
+widths, header form and ``REVISION`` value. It removes or loosens no check,
+and a test whose sizes were set by the 256-record buffer takes the same
+sizes at 512. The added tests check the following:
+
+* ``REVISION`` reads 0x00000100.
+* An event of exactly 512 records is stored whole with a count of 512 in its
+  header, and one of 513 records is truncated with ``TRUNC_L<k>`` counting
+  the discarded records with hits.
+* Counts between 256 and 511 in all four lanes at once give every header
+  field exactly, with bits [63:54] zero.
+* 512 records behind a closed event stall the ports, and 16 closed events
+  still stall them.
+* With ``frame_ready`` held low, each lane takes 512 records of one event
+  before it truncates.
+* The workload runs at record and link rates of 100% with a read-to-frame
+  latency of at most 8 cycles.
+
+Each added test is also run on the ``compact_m1`` RTL and must fail there.
+The mutants and coverage of the thrice-patched RTL must reach the scores of
+the released revisions. The final netlist is proved equal to the
+thrice-patched RTL with scan held off and the spare cells unconnected. The
+own checks of ``compact`` run on ``deep`` with its die height of at most
+950 um, the density of every band and the SRAM clock lead window.

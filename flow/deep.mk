@@ -157,4 +157,54 @@ deep-check-floorplan-bad: compact-place deep-rtl-src
 	$(MAKE) --no-print-directory deep-bands-bad || status=1; \
 	exit $$status
 
+# ----------------------------------------------------------------------------
+# Function, views and sign-off
+# ----------------------------------------------------------------------------
+
+# Lane clock gates and four-state outputs on the thrice-patched RTL with the
+# thrice-patched bench
+DEEP_GATING_BENCH := $(addprefix $(DEEP_SRC)/,$(filter-out tb/warrigal_enc_tb.sv tb/warrigal_enc_gating_tb.sv,$(GATING_BENCH)) \
+                     tb/tb_lanes_off.sv tb/tb_lane_status.sv tb/tb_deep.sv tb/warrigal_enc_tb.sv tb/warrigal_enc_gating_tb.sv)
+
+.PHONY: deep-function deep-gating deep-xcheck-rtl deep-own-checks
+deep-function: deep-gating deep-xcheck-rtl
+
+deep-gating: deep-src deep-rtl-src
+	$(MAKE) --no-print-directory check-gating SRAM_WORDS=512 GATING_DIR=$(DEEP_DIR)/gating \
+	    GATING_RTL="$(DEEP_RTL)" GATING_BENCH="$(DEEP_GATING_BENCH)" GATING_RUNS="gating enables reset_gating"
+
+deep-xcheck-rtl: deep-rtl-src
+	$(MAKE) --no-print-directory check-xcheck-rtl SRAM_WORDS=512 CHECKS_DIR=$(DEEP_DIR)/checks RTL_FILES="$(DEEP_RTL)"
+
+# Spare-cell list, a view of the deep derivative
+views-deep: $(VIEWS_DIR)/deep/warrigal_enc_spares.txt
+
+$(VIEWS_DIR)/deep/warrigal_enc_spares.txt: $(DEEP_DIR)/flow/final.odb scripts/spare_list.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/spare_list.py $(DEEP_DIR)/flow/final.def $@
+
+# Scan flush, four-state netlist, hold cells, keep-out and TopMetal2 of the
+# final files; clock-tree slew, skew and SRAM clock lead in both modes at
+# both corners; floorplan, pins, chains, spares and band densities
+DEEP_CLOCK_LEAD := 0.5 1.5
+
+deep-own-checks: deep-layout
+	status=0; \
+	$(DEEP_MAKE) -k check-scan-flush check-xcheck-netlist check-hold-buffers check-keepout check-tm2-spacing \
+	    check-clock-tree CLOCK_LEAD="$(DEEP_CLOCK_LEAD)" || status=1; \
+	$(MAKE) --no-print-directory deep-check-floorplan deep-bands || status=1; \
+	exit $$status
+
+# The command on the deep layout, then the own checks that it does not make,
+# the proof of the final netlist against the thrice-patched RTL with scan
+# held off and the spare cells left as they are, and the lane gate rule;
+# the first failure sets the exit status
+.PHONY: deep-signoff
+deep-signoff: deep deep-src
+	status=0; \
+	$(SIGNOFF) run $(DEEP_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k deep-own-checks deep-function || status=1; \
+	$(DEEP_MAKE) equivalence-final || status=1; \
+	exit $$status
+
 .DEFAULT_GOAL := $(deep_default_goal)

@@ -211,9 +211,14 @@ foreach row {A B} {
         if {$x1 - $x0 <= 2.0 * $macro_halo} {
             continue
         }
-        # A channel beside a lowered macro reaches down with it
+        # A channel beside a lowered macro reaches down with it, and one
+        # between two lowered macros may end at their top
         if {$row eq "B" && $x0 < $keepout_x0 - $macro_halo} {
             set y0 [to_dbu $row_b_low]
+            set right_width [expr {$x1 == $macro_x(right,tot) ? $tot_width : $map_width}]
+            if {$lowered_channel_top && $x1 + $right_width <= $keepout_x0 - $macro_halo} {
+                set y1 [to_dbu [expr {$row_b_low + $macro_height}]]
+            }
         }
         set channel [odb::dbBlockage_create $block [to_dbu [expr {$x0 + $macro_halo}]] $y0 \
             [to_dbu [expr {$x1 - $macro_halo}]] $y1]

@@ -159,10 +159,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # Views of each revision in $(VIEWS_DIR)/REVISION, from that revision's
 # layout and mode constraints. The ECO revision's layout comes from eco.mk,
 # the 150 MHz grade's from fast.mk, the lanes-off revisions' from
-# lanes_off.mk, the compact revision's from compact.mk and compact_m1's from
-# lane_status.mk.
+# lanes_off.mk, the compact revision's from compact.mk, compact_m1's from
+# lane_status.mk and the deep derivative's from deep.mk.
 VIEWS_DIR      := $(BUILD_DIR)/views
-VIEW_REVISIONS := base eco fast production_b fast_b compact compact_m1
+VIEW_REVISIONS := base eco fast production_b fast_b compact compact_m1 deep
 VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES     := func shift
 STA_EXE        ?= sta
@@ -174,6 +174,7 @@ view_layout_production_b := $(BUILD_DIR)/production_b
 view_layout_fast_b   := $(BUILD_DIR)/fast_b
 view_layout_compact  := $(BUILD_DIR)/compact/flow
 view_layout_compact_m1 := $(BUILD_DIR)/compact_m1
+view_layout_deep     := $(BUILD_DIR)/deep/flow
 view_sdc_base_func   := $(FUNC_SDC)
 view_sdc_base_shift  := $(SHIFT_SDC)
 view_sdc_eco_func    := constraints/func_eco.sdc
@@ -188,6 +189,8 @@ view_sdc_compact_func       := constraints/func_eco.sdc
 view_sdc_compact_shift      := constraints/shift_eco.sdc
 view_sdc_compact_m1_func    := constraints/func_eco.sdc
 view_sdc_compact_m1_shift   := constraints/shift_eco.sdc
+view_sdc_deep_func          := constraints/func_eco.sdc
+view_sdc_deep_shift         := constraints/shift_eco.sdc
 
 # The ECO files source the base ones
 view_sdc_inputs_base := $(FUNC_SDC) $(SHIFT_SDC)
@@ -197,6 +200,7 @@ view_sdc_inputs_production_b := $(view_sdc_inputs_eco)
 view_sdc_inputs_fast_b       := $(view_sdc_inputs_fast)
 view_sdc_inputs_compact      := $(view_sdc_inputs_eco)
 view_sdc_inputs_compact_m1   := $(view_sdc_inputs_eco)
+view_sdc_inputs_deep         := $(view_sdc_inputs_eco)
 
 # Parasitics of each corner, as the finishing stage extracts them
 view_spef_slow_1p08V_125C := final_slow.spef
@@ -204,12 +208,19 @@ view_spef_typ_1p20V_25C   := final.spef
 view_spef_fast_1p32V_m40C := final_fast.spef
 
 # Libraries and parasitics with which a reader loads the hand-off SDC, at
-# the slow corner for setup and hold and at the fast corner for hold
+# the slow corner for setup and hold and at the fast corner for hold; the
+# deep derivative has libraries of its own for its 512-word SRAMs
 VIEW_CHECK_CORNERS             := slow fast
 view_check_liberty_slow        := $(SLOW_LIBERTY)
 view_check_liberty_fast        := $(PLATFORM_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                                   $(KIT_VIEWS)/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                                   $(KIT_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+view_check_liberty_slow_deep   := $(PLATFORM_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                  $(KIT_VIEWS)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                                  $(KIT_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+view_check_liberty_fast_deep   := $(PLATFORM_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                  $(KIT_VIEWS)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                                  $(KIT_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 view_check_spef_slow           := slow_1p08V_125C
 view_check_spef_fast           := fast_1p32V_m40C
 
@@ -221,10 +232,12 @@ view_hold_uncertainty_production_b := 0.060
 view_hold_uncertainty_fast_b   := 0.060
 view_hold_uncertainty_compact  := 0.060
 view_hold_uncertainty_compact_m1 := 0.060
+view_hold_uncertainty_deep     := 0.060
 
 # Layout settings that each revision's views and their checks read
 view_settings_compact := compact
 view_settings_compact_m1 := compact
+view_settings_deep    := deep
 VIEW_SETUP_UNCERTAINTY         := 0.225
 
 .PHONY: views check-views check-views-bad check-handoff-sdc-bad check-model-arcs-bad
@@ -310,7 +323,8 @@ endef
 # a fresh timer with only the views and the kit's libraries of one corner
 define handoff_sdc_check
 CHECK_SDC=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(4) CHECK_NETLIST=$(view_stem_$(3)).v \
-CHECK_SPEF=$(view_stem_$(3))_$(view_check_spef_$(4)).spef CHECK_LIBERTY="$(view_check_liberty_$(4))" \
+CHECK_SPEF=$(view_stem_$(3))_$(view_check_spef_$(4)).spef \
+CHECK_LIBERTY="$(or $(view_check_liberty_$(4)_$(3)),$(view_check_liberty_$(4)))" \
 CHECK_HOLD_UNCERTAINTY=$(view_hold_uncertainty_$(3)) CHECK_SETUP_UNCERTAINTY=$(VIEW_SETUP_UNCERTAINTY) \
     $(STA_EXE) -no_init -exit scripts/check_handoff_sdc.tcl > $(5) 2>&1; \
     result=$$?; echo "$(notdir $(1)) $(4):"; grep -E '^(FAIL|CHECK HANDOFF SDC)' $(5) | head -20; [ $$result -eq 0 ]
@@ -361,7 +375,8 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 	    if [ $$status -eq 0 ]; then echo "check-floorplan passed a bad input"; exit 1; fi
 
 # Clock-tree slew and skew on the final layout, at both corners in both
-# modes; CLOCK_SLEW_LIMIT and CLOCK_SKEW_LIMIT in ns
+# modes; CLOCK_SLEW_LIMIT and CLOCK_SKEW_LIMIT in ns, and CLOCK_LEAD, where
+# set, the window of the SRAM clock lead
 CLOCK_SLEW_LIMIT ?= 0.6
 CLOCK_SKEW_LIMIT ?= 0.6
 CLOCK_TREE_DEF   ?= $(FLOW_DIR)/final.def
@@ -370,6 +385,7 @@ check-clock-tree: $(FLOW_DIR)/final.odb
 	CHECK_CLOCK_DEF=$(CLOCK_TREE_DEF) CHECK_CLOCK_OUT=$(FLOW_DIR)/clock_tree \
 	CHECK_CLOCK_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" \
 	CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	$(if $(CLOCK_LEAD),CHECK_CLOCK_LEAD="$(CLOCK_LEAD)") \
 	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(FLOW_DIR)/check_clock_tree.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|CHECK CLOCK TREE)' $(FLOW_DIR)/check_clock_tree.log; exit $$status
 

@@ -13,7 +13,9 @@
 # levels each lie in one band between the macro rows, so that their wires
 # never go round a row. The nets of the upper levels span up to half the
 # core. Where reset_tree_branch is set, each of their loads farther than that
-# gets its own repeaters, and repair may add to them.
+# gets its own repeaters, and repair may add to them. Where
+# reset_tree_channels is set, the repeaters follow a path round the macros
+# rather than the straight line.
 
 source [file join [file dirname [info script]] channels.tcl]
 
@@ -22,6 +24,16 @@ set reset_macro_rows [macro_rows]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core       [$block getCoreArea]
+
+# Macro boxes, which branch paths go round where reset_tree_channels is set
+set macro_halo_dbu [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set reset_macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend reset_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Roots and sinks
@@ -181,9 +193,74 @@ proc pin_point {iterm} {
     list $x $y
 }
 
+# Macro boxes that a horizontal or vertical leg passes through
+proc leg_blocked {x0 y0 x1 y1} {
+    set low_x [expr {min($x0, $x1)}]
+    set high_x [expr {max($x0, $x1)}]
+    set low_y [expr {min($y0, $y1)}]
+    set high_y [expr {max($y0, $y1)}]
+    foreach box $::reset_macro_boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$low_x < $box_x1 && $box_x0 < $high_x && $low_y < $box_y1 && $box_y0 < $high_y} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Corners of the shortest path from a driver to a load that runs
+# horizontally, then vertically at one x, then horizontally again, and
+# passes no macro: the straight line where reset_tree_channels is off, or
+# where no such path is found
+proc branch_path {x0 y0 x1 y1} {
+    set straight [list $x0 $y0 $x1 $y1]
+    if {!$::reset_tree_channels} {
+        return $straight
+    }
+    set candidates [list $x0 $x1]
+    foreach box $::reset_macro_boxes {
+        lappend candidates [expr {[lindex $box 0] - $::macro_halo_dbu}] [expr {[lindex $box 2] + $::macro_halo_dbu}]
+    }
+    set best ""
+    foreach x $candidates {
+        if {[leg_blocked $x0 $y0 $x $y0] || [leg_blocked $x $y0 $x $y1] || [leg_blocked $x $y1 $x1 $y1]} {
+            continue
+        }
+        set length [expr {abs($x - $x0) + abs($x1 - $x)}]
+        if {$best eq "" || $length < [lindex $best 1]} {
+            set best [list $x $length]
+        }
+    }
+    if {$best eq ""} {
+        return $straight
+    }
+    set x [lindex $best 0]
+    list $x0 $y0 $x $y0 $x $y1 $x1 $y1
+}
+
+# Point at a share of a path's length
+proc path_point {path share} {
+    set total 0.0
+    set legs {}
+    for {set index 0} {$index + 3 < [llength $path]} {incr index 2} {
+        lassign [lrange $path $index [expr {$index + 3}]] xa ya xb yb
+        set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        lappend legs [list $xa $ya $xb $yb $length]
+        set total [expr {$total + $length}]
+    }
+    set wanted [expr {$share * $total}]
+    foreach leg $legs {
+        lassign $leg xa ya xb yb length
+        if {$wanted <= $length || $leg eq [lindex $legs end]} {
+            set part [expr {$length > 0 ? min(1.0, $wanted / $length) : 0.0}]
+            return [list [expr {round($xa + $part * ($xb - $xa))}] [expr {round($ya + $part * ($yb - $ya))}]]
+        }
+        set wanted [expr {$wanted - $length}]
+    }
+}
+
 # Every load of a net farther from its driver than the branch length gets
-# its own chain of repeaters on the straight line between them, evenly
-# spaced
+# its own chain of repeaters, evenly spaced along its path
 proc branch_repeaters {net master prefix} {
     set limit [expr {round($::reset_tree_branch * [$::block getDbUnitsPerMicron])}]
     set driver [driver_iterm $net]
@@ -196,7 +273,12 @@ proc branch_repeaters {net master prefix} {
             continue
         }
         lassign [pin_point $iterm] x y
-        set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set path [branch_path $driver_x $driver_y $x $y]
+        set length 0
+        for {set corner 0} {$corner + 3 < [llength $path]} {incr corner 2} {
+            lassign [lrange $path $corner [expr {$corner + 3}]] xa ya xb yb
+            incr length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        }
         set count [expr {($length + $limit - 1) / $limit - 1}]
         if {$count < 1} {
             continue
@@ -205,9 +287,13 @@ proc branch_repeaters {net master prefix} {
         set from $net
         for {set step 1} {$step <= $count} {incr step} {
             set share [expr {double($step) / ($count + 1)}]
-            lassign [new_buffer $master ${prefix}_$index \
-                [expr {round($driver_x + $share * ($x - $driver_x))}] \
-                [expr {round($driver_y + $share * ($y - $driver_y))}]] inst to
+            if {[llength $path] == 4} {
+                set point_x [expr {round($driver_x + $share * ($x - $driver_x))}]
+                set point_y [expr {round($driver_y + $share * ($y - $driver_y))}]
+            } else {
+                lassign [path_point $path $share] point_x point_y
+            }
+            lassign [new_buffer $master ${prefix}_$index $point_x $point_y] inst to
             [$inst findITerm A] connect $from
             lappend insts $inst
             lappend nets $to

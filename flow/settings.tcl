@@ -83,6 +83,10 @@ set min_middle_height     150.0
 # Lowering in um of the row B macros that do not stand over the keep-out
 set row_b_drop            0.0
 
+# The blockage of a row B channel between two lowered macros ends at their
+# top, not at the top of the macro over the keep-out
+set lowered_channel_top   0
+
 # Tracks: the cells' grid is 0.48 um in x and 0.42 um in y on Metal1 to
 # Metal5, which the kit's own track file misses.
 set track_layers          {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -188,6 +192,10 @@ set reset_tree_band_levels 2
 set reset_tree_fixed_levels 2
 set reset_tree_branch     0
 set reset_tree_repeater   sg13g2_buf_8
+
+# Branch repeaters on a path through the channels of the macro rows rather
+# than on the straight line
+set reset_tree_channels   0
 
 # ----------------------------------------------------------------------------
 # Timing scenes

@@ -18,6 +18,23 @@ set frozen_core_size      {2643.84 922.32}
 set target_utilization    0.635
 set die_height_limit      950.0
 
+# The left and centre channels of row B end at the top of the lowered
+# macros beside them. Ended at the top of lane 3's 512x64, as in compact,
+# they were 259.38 um high, and spare groups beyond their ends left a point
+# in the middle 154.3 um from the nearest group.
+set lowered_channel_top   1
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+
+# The root of the core reset tree runs from the test bypass below lane 1's
+# 512x64 to the top buffer in the middle channel. On the straight line its
+# first repeater fell into the macro and was legalized above it, and the
+# routed root net of 1,150 um gave 0.85 ns of slew, which repair may not
+# touch. The repeaters follow a path through a channel instead.
+set reset_tree_channels   1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -7,8 +7,8 @@ KIT_REF          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(SRAM_WORDS)x32_c2_bm_bist.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(SRAM_WORDS)x64_c2_bm_bist.v
 
 # ----------------------------------------------------------------------------
 # Inputs and limits
