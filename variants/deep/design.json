@@ -49,6 +49,7 @@
       "build/deep/src/tb/tb_workload.sv",
       "build/deep/src/tb/tb_lanes_off.sv",
       "build/deep/src/tb/tb_lane_status.sv",
+      "build/deep/src/tb/tb_deep.sv",
       "build/deep/src/tb/warrigal_enc_tb.sv"
     ],
     "inc": [],
@@ -58,13 +59,13 @@
       "+test=workload",
       "+test=empty",
       "+test=resets +then=reset_values,reset_traffic,first_access,active_reset,full_table,revision",
-      "+test=truncate",
+      "+test=truncate +max_cycles=75000",
       "+test=enables +then=lanes_off,enable_write,reset_gating,lane_active,status_bits,held_read",
-      "+test=requests",
-      "+test=restart",
+      "+test=requests +then=deep_stall",
+      "+test=restart +then=deep_revision,full_event",
       "+test=codes",
       "+test=merge",
-      "+test=axi",
+      "+test=axi +then=wide_counts,stopped_link",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
