@@ -122,6 +122,27 @@ deep-bands-bad: deep-rtl-src
 	grep -E '^(FAIL|BAND SCOPE)' $(DEEP_DIR)/flow/bands_bad.rpt
 
 # ----------------------------------------------------------------------------
+# Paths by class
+# ----------------------------------------------------------------------------
+
+# SRAM reads and inputs with the read-path slack of each macro, resets, the
+# merger's loop, ports, read registers, reset distribution, the SRAM clock
+# lead and hold cells, after the tree on placement estimates and on the
+# final extracted layout
+.PHONY: deep-report
+deep-report: deep-layout flow/fast_scope.tcl
+	@mkdir -p $(DEEP_DIR)/report_cts $(DEEP_DIR)/report
+	FLOW_SCOPE_STAGE=cts FLOW_REVISION=deep FLOW_BUILD=$(DEEP_DIR)/flow FLOW_SDC=$(DEEP_SDC) \
+	FLOW_SHIFT_SDC=$(DEEP_SHIFT_SDC) FLOW_SCOPE=$(DEEP_DIR)/report_cts \
+	    $(call layout_stage,flow/fast_scope.tcl,$(DEEP_DIR)/report_cts/scope.log) \
+	    || (rm -f $(DEEP_DIR)/report_cts/scope.rpt; tail -20 $(DEEP_DIR)/report_cts/scope.log; exit 1)
+	FLOW_REVISION=deep FLOW_BUILD=$(DEEP_DIR)/flow FLOW_SDC=$(DEEP_SDC) \
+	FLOW_SHIFT_SDC=$(DEEP_SHIFT_SDC) FLOW_SCOPE=$(DEEP_DIR)/report \
+	    $(call layout_stage,flow/fast_scope.tcl,$(DEEP_DIR)/report/scope.log) \
+	    || (rm -f $(DEEP_DIR)/report/scope.rpt; tail -20 $(DEEP_DIR)/report/scope.log; exit 1)
+	head -40 $(DEEP_DIR)/report/scope.rpt
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 

@@ -76,9 +76,32 @@ route_in_detail
 # margin keeps a rerouted net from landing just over its limit.
 extract_scenes $build_dir/detail_route
 set faults [open_faults]
+
+# Routed nets longer than channel_buffer_length that cross a macro row get a
+# buffer in their channel in the first round, whatever their slew here
+set long_nets {}
+if {$channel_buffer_length > 0} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[[$net getWire] getLength] > $channel_buffer_length * $dbu} {
+            lappend long_nets [$net getName]
+        }
+    }
+    puts "detailed route: [llength $long_nets] nets longer than $channel_buffer_length um"
+}
+
 set repair_round 0
-while {[tcl::mathop::+ {*}[dict values $faults]] > 0 && $repair_round < $repair_rounds} {
+while {([tcl::mathop::+ {*}[dict values $faults]] > 0 || [llength $long_nets]) && $repair_round < $repair_rounds} {
     global_route -start_incremental
+    foreach name $long_nets {
+        if {[llength [buffer_in_channel $name $channel_buffer channel]]} {
+            puts "detailed route: channel buffer on $name, [llength $long_nets] long nets"
+        }
+    }
+    set long_nets {}
 
     # From the second round, a net across a macro row that is still over its
     # limit gets a buffer in the channel that the router takes it through

@@ -313,6 +313,10 @@ set routed_setup_margin   0.0
 set channel_buffers       0
 set channel_buffer        sg13g2_buf_4
 
+# Routed length in um over which a net across a macro row gets a channel
+# buffer in the first round of repair; 0 leaves it to the slew
+set channel_buffer_length 0
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

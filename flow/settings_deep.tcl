@@ -43,3 +43,14 @@ set reset_tree_channels   1
 # slow corner, so each needs at least about 0.36 ns of lead over its read
 # registers. The input setup at the macros allows up to 1.5 ns.
 set sram_clock_lead       {0.5 1.5}
+
+# ----------------------------------------------------------------------------
+# Routing and repair
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction gave the longest channel nets about 21% more
+# resistance than the flow's (3,036 against 2,499 ohm on a 1,961 um net from
+# the top band round lane 2's 512x64), and read 0.916 ns of slew at three
+# pins that the flow read at 0.69 ns. Routed nets over 1,500 um that cross a
+# macro row therefore get a channel buffer whatever their slew here.
+set channel_buffer_length 1500
