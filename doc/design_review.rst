@@ -471,3 +471,67 @@ drives about 600 um and a 2x about 1 mm of Metal3 within 0.8 ns, so 10 to
 diffusion on the net, jumpers on Metal1 to Metal4 meet the antenna limit.
 The widest channel of row B goes from 283 to at most 287 of about 334
 tracks, and the keys of the frozen table pass the change as planned.
+
+10. Deep derivative
+===================
+
+The plan of the ``deep`` revision (specification, section 18) and its
+locked limits were read against the requirements, the specification, the
+RTL, the run records and the kit's SRAM data by one reader who had no part
+in them, for the budgets only. The next table gives the five findings
+(DP-1 to DP-5) and what the work itself found (D-1 to D-5), each with its
+cover.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix or reason for none                       covered by
+===== ======== ============================================ ============================================ ===============================
+DP-1  medium   Capturing the read data one cycle later      A fifth queue place and credit a lane if the run 32 (the lead closed the
+               lengthens the read credit loop from 8 to 9   fallback is taken. It was not taken: the     read paths, +0.766 ns worst);
+               cycles, so four credits give 89% of the      clock lead closed every read path. The       workload run's full-buffer
+               record rate and a buffer fed at full rate    workload run also measures the record rate   window (``test=workload``)
+               fills after about 9,200 cycles.              over back-to-back events of 480 records.
+DP-2  low      Clock to read data of the 512-word macros is Figures corrected. The window of the lead    ``make deep-own-checks``
+               6.27 to 6.73 ns (7.06 ns derated), so the    starts at 0.5 ns, and the lead is read per   (lead per macro, least per
+               lead must be at least about 0.36 ns, while   macro and per read register at both          register); ``make deep-report``
+               ``compact``'s window starts at 0.2 ns.       corners.                                     (read slack per macro); run 32
+DP-3  low      One energy figure for reads and writes does  About 95 mW estimated, IR drop about         sign-off ``power`` and ``ir``
+               not bound the power rise: a 512-word write   0.23%. The sign-off figures stand, with no    (run 33)
+               takes 26% more and a read 39% more.          limit.
+DP-4  low      The limits format has no key for clock-path  The own clock-tree check holds slew and      ``make deep-own-checks``;
+               slew and skew, and a lead of 0.5 to 1.0 ns   skew with the SRAM clock pins left out of    ``make deep-clock-lead-bad``
+               would fail a skew figure that counted the    the skew, and holds each macro's lead to its
+               macros.                                      window at the slow corner.
+DP-5  low      The whole-core density hides the bands,      The band check reads every band at placement ``make deep-bands-placed``,
+               which reach about 64%, 72% and 75%.          and at the end and holds it to 76%: 65.2%,   ``make deep-bands``,
+                                                            73.1% and 75.4% at the end.                  ``make deep-bands-bad``
+D-1   medium   With ``compact``'s channel blockage, row B's The blockage of a channel between two        ``make deep-check-floorplan``;
+               left and centre channels are 259 um high and lowered macros ends at their top (the        run 32, trial A
+               the spare groups beyond their ends leave a   setting ``lowered_channel_top``, off in the
+               point 154.3 um from the nearest group.       released revisions): 139.2 um.
+D-2   medium   A reset-tree repeater on the straight line   Branch repeaters follow a path round the     run 32, trial A; sign-off
+               fell into lane 1's 512x64 and was legalized  macros through a channel                     ``electrical``
+               above it, and the root net went round the    (``reset_tree_channels``, off in the
+               macro for 1,150 um at 0.85 ns, which repair  released revisions).
+               may not touch.
+D-3   medium   Sign-off's extraction gives the longest      Routed nets over 1,500 um across a macro row sign-off ``electrical`` (runs
+               channel nets about 21% more resistance than  get a channel buffer in the first repair     32 and 33)
+               the flow's: 0.916 ns at three pins that the  round (115 nets).
+               flow read at 0.69 ns.
+D-4   low      The widest channel of row B carries 361      Listed. It routed with no marker, and the    run 32, section 5
+               routed signals, not about 291: 3,128 um2 of  worst setup path runs through it with
+               lane 0's and 1's event buffer logic and      positive slack. Holding those cells to the
+               1,769 um2 of lane control ended below row B. middle channel was not tried.
+D-5   low      Mutant 11 of the sign-off draw inverts lane  Listed, thought equivalent. Every input of   sign-off ``mutants`` (run 33)
+               2's ``sram_512x32`` clock. The macro then    the macro comes from registers on the rising
+               samples half a cycle early, and since reads  edge, so no port can show the difference in
+               are two cycles apart the read register takes zero-delay simulation. Timing analysis would
+               the same data.                               time the read as a half-cycle path.
+===== ======== ============================================ ============================================ ===============================
+
+The review recomputed these budgets and found them to close: 39 added rows
+for a core of 2643.84 x 922.32 um and a die of 2,517,480 um2 under the goal
+of 2,530,800 um2, the stack over the keep-out, about 63.5% utilization at
+the floorplan, 10-bit pointers and counts in a 54-bit header, about 38,400
+cells against the ceiling of 66,000, the input setup and hold of the
+512-word macros at a lead of up to 1.5 ns, read-data hold at the fast
+corner and an IR drop of about 0.23%.

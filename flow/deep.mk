@@ -111,11 +111,11 @@ deep-bands-placed: deep-rtl-src
 deep-bands: deep-layout
 	$(call deep_band_check,$(DEEP_DIR)/flow/final.def,$(DEEP_DIR)/flow/bands_final.rpt)
 
-# Bad input: a thousand bottom-band cells put in the top band; the check
-# must fail
+# Bad input: 4,000 bottom-band cells put in the top band; the check must
+# fail
 deep-bands-bad: deep-rtl-src
 	$(DEEP_MAKE) $(DEEP_DIR)/flow/place.odb
-	$(PYTHON_EXE) tests/cases/make_band_bad.py $(DEEP_DIR)/flow/place.def $(DEEP_DIR)/flow/bands_bad.def 900
+	$(PYTHON_EXE) tests/cases/make_band_bad.py $(DEEP_DIR)/flow/place.def $(DEEP_DIR)/flow/bands_bad.def 900 4000
 	if $(PYTHON_EXE) scripts/band_scope.py $(DEEP_DIR)/flow/bands_bad.def $(DEEP_BAND_LEFS) \
 	    --band-limit $(DEEP_BAND_LIMIT) --limit-bands top,middle,bottom > $(DEEP_DIR)/flow/bands_bad.rpt 2>&1; then \
 	    echo "the band check passed a bad input"; exit 1; fi
@@ -155,10 +155,11 @@ deep-check-floorplan: compact-place deep-rtl-src
 	$(MAKE) --no-print-directory deep-bands-placed
 
 # Bad inputs: the die too high for 950 um, a column pin a track off
-# compact's place, a spare group without its mux, and three groups in five
-# removed. Each must fail with its own message.
+# compact's place, a spare group without its mux, three groups in five
+# removed, which leaves points out of reach, and four in five, which leaves
+# too little area. Each must fail with its own message.
 DEEP_BAD_CASES := die_height:die.height pin_moved:released.at.x group_short:spare.group.0.holds \
-                  groups_removed:from.the.nearest.spare.group groups_removed:of.cell.area
+                  groups_removed:from.the.nearest.spare.group groups_thinned:of.cell.area
 
 deep-check-floorplan-bad: compact-place deep-rtl-src
 	$(DEEP_MAKE) $(DEEP_DIR)/flow/place.odb
@@ -215,6 +216,19 @@ deep-own-checks: deep-layout
 	    check-clock-tree CLOCK_LEAD="$(DEEP_CLOCK_LEAD)" || status=1; \
 	$(MAKE) --no-print-directory deep-check-floorplan deep-bands || status=1; \
 	exit $$status
+
+# Bad input: the production constraints with 2 ns of wire delay into lane
+# 1's 512x32 clock pin, which puts it after its read registers; the
+# clock-tree check must fail on that lead
+.PHONY: deep-clock-lead-bad
+deep-clock-lead-bad: deep-layout
+	@if CHECK_CLOCK_DEF=$(DEEP_DIR)/flow/final.def CHECK_CLOCK_OUT=$(DEEP_DIR)/flow/clock_tree_bad \
+	    CHECK_CLOCK_MODES="func tests/cases/lead_latency_bad.sdc" CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	    CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CHECK_CLOCK_LEAD="$(DEEP_CLOCK_LEAD)" FLOW_REVISION=deep \
+	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(DEEP_DIR)/flow/check_clock_lead_bad.log 2>&1; then \
+	    echo "the clock-tree check passed a bad lead"; exit 1; fi
+	grep -E '^(FAIL|CHECK CLOCK TREE)' $(DEEP_DIR)/flow/check_clock_lead_bad.log
+	grep -qF 'lead of g_lane\[1\].u_lane.u_event_buffer.u_sram_map.u_macro' $(DEEP_DIR)/flow/check_clock_lead_bad.log
 
 # The command on the deep layout, then the own checks that it does not make,
 # the proof of the final netlist against the thrice-patched RTL with scan

@@ -61,6 +61,10 @@ def main():
         # any group
         doomed = {name for name, group in spares if int(group) % 5 < 3}
         text, count = remove_components(text, doomed)
+    elif case == "groups_thinned":
+        # Four groups in five removed: too little area
+        doomed = {name for name, group in spares if int(group) % 5 < 4}
+        text, count = remove_components(text, doomed)
     else:
         sys.exit(f"unknown case {case}")
     if not count:
