@@ -21,7 +21,7 @@ Warrigal-ENC specification, sections 2 and 10.
 2. Views
 ========
 
-Seven revisions of the block are delivered: the base revision for the
+Eight revisions of the block are delivered: the base revision for the
 engineering run, the production ECO revision, which differs from it in
 hold margin and transition limit only (Warrigal-ENC specification,
 section 13), the 150 MHz grade ``fast``, laid out afresh from the same
@@ -31,11 +31,13 @@ production revision and the 150 MHz grade with ``CONTROL.LANE_EN`` reset to
 afresh on a lower outline with spare cells (section 16 and section 11 of
 these notes), and ``compact_m1``, the compact layout with a lane status and
 a revision register added on its metal layers (section 17 and section 12 of
-these notes). ``make views`` writes the views of each revision into its
-own folder, ``build/views/base``, ``build/views/eco``, ``build/views/fast``,
+these notes), and ``deep``, the function of ``compact_m1`` with 512-record
+event buffers on a taller outline (section 18 and section 13 of these
+notes). ``make views`` writes the views of each revision into its own
+folder, ``build/views/base``, ``build/views/eco``, ``build/views/fast``,
 ``build/views/production_b``, ``build/views/fast_b``,
-``build/views/compact`` and ``build/views/compact_m1`` (``make views-base``
-and so on write one). The next
+``build/views/compact``, ``build/views/compact_m1`` and
+``build/views/deep`` (``make views-base`` and so on write one). The next
 table lists the views, which have the same names in every folder.
 
 ==================================== =======================================================
