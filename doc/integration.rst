@@ -539,3 +539,48 @@ keep-out, the pins and the supply straps are those of ``compact``
 (section 11.1), so the top reads the block as it reads the compact
 revision. The timing models and hand-off constraints are written from the
 ``compact_m1`` layout.
+
+13. Deep derivative
+===================
+
+The ``deep`` revision is the function of ``compact_m1`` with every lane's
+event buffer doubled to 512 records, in the kit's 512-word SRAMs, laid out
+afresh on a 945.00 um high outline (Warrigal-ENC specification, section
+18). Its event header carries 10-bit counts, so the link block and the data
+acquisition read ``REVISION`` (0x00000100 in ``deep``) to choose the header
+form, as the Warrigal-ENC interface specification, section 6, gives.
+``CONTROL`` reads 0 after the AXI reset and software enables the lanes as
+section 2 gives. Its views are written into ``build/views/deep`` by ``make
+views-deep``, with the names of section 2 and the spare-cell list
+``warrigal_enc_spares.txt``. Its mode constraints are the production ones,
+and its layout is ``build/deep/flow``.
+
+The next table gives what differs from ``compact``, from the sign-off runs
+of each (runs 24 and 33).
+
+============================= ============================ ============================
+item                          ``compact``                  ``deep``
+============================= ============================ ============================
+die                           2664.00 x 797.58 um          2664.00 x 945.00 um
+footprint (OVERLAP polygon)   0 0, 2256.96 0, 2256.96      0 0, 2256.96 0, 2256.96
+                              317.52, 2664 317.52, 2664    317.52, 2664 317.52, 2664
+                              797.58, 0 797.58             945, 0 945
+keep-out                      x 2256.96 to 2664.00,        the same
+                              y 0 to 317.52
+top and bottom pins           section 3.1                  the same places and layers
+left pins, y                  22.26 to 771.12              22.26 to 918.12, same order
+SRAMs                         256x32 and 256x64            512x32 and 512x64
+header counts                 9 bits, [49:14]              10 bits, [53:14]
+``REVISION`` (0x0C)           reads zero                   0x00000100
+spare cells                   1,116 in 93 groups           1,236 in 103 groups
+setup slack, slow             +0.99157 ns                  +0.306063 ns
+hold slack, fast              +0.080942 ns                 +0.031238 ns
+mean clock arrival, slow      1.63 ns                      1.64 ns
+============================= ============================ ============================
+
+The left-edge pins keep their order and their grouping by band: ``rdo_*``,
+``s_axi_*`` and scan chains 0 and 1 from y 22.26 to 249.90 um, ``rst_n``,
+``test_mode``, ``scan_en`` and chains 2 and 3 from 485.52 to 645.54 um, and
+chains 4 and 5 from 885.78 to 918.12 um. The abstract is open over the
+keep-out as section 7 gives, and the top trial of ``make signoff`` reads
+the ``deep`` abstract the same way (``build/top_trial_deep``).

@@ -44,6 +44,21 @@ warrigal_enc_compact_m1,setup_slack_ns,0.993063
 warrigal_enc_compact_m1,synth_cells,37829
 warrigal_enc_compact_m1,timed_endpoints,33988
 warrigal_enc_compact_m1,wire_length_um,3.14389e+06
+warrigal_enc_deep,bench_link_rate_pct,100
+warrigal_enc_deep,bench_read_to_frame_cycles,7
+warrigal_enc_deep,bench_record_rate_pct,100
+warrigal_enc_deep,cell_area_um2,851897
+warrigal_enc_deep,core_area_um2,2.43847e+06
+warrigal_enc_deep,die_area_um2,2.51748e+06
+warrigal_enc_deep,excepted_endpoints,0
+warrigal_enc_deep,exceptions,4
+warrigal_enc_deep,hold_slack_ns,0.031238
+warrigal_enc_deep,period_ns,7.5
+warrigal_enc_deep,power_mw,96.9664
+warrigal_enc_deep,setup_slack_ns,0.306063
+warrigal_enc_deep,synth_cells,38377
+warrigal_enc_deep,timed_endpoints,34636
+warrigal_enc_deep,wire_length_um,3.74106e+06
 warrigal_enc_eco,bench_link_rate_pct,100
 warrigal_enc_eco,bench_read_to_frame_cycles,7
 warrigal_enc_eco,bench_record_rate_pct,101
