@@ -1556,3 +1556,41 @@ the released revisions. The final netlist is proved equal to the
 thrice-patched RTL with scan held off and the spare cells unconnected. The
 own checks of ``compact`` run on ``deep`` with its die height of at most
 950 um, the density of every band and the SRAM clock lead window.
+
+18.7 Results
+------------
+
+The next table gives the figures of the ``deep`` layout (runs 32 and 33).
+The sign-off figures of the revision are given in the README with the run
+that made each.
+
+=============================== ===================================================
+item                            ``deep``
+=============================== ===================================================
+cells, synthesized              38,385 in synthesis, 38,377 as sign-off counts
+                                them (ceiling 66,000)
+utilization at the floorplan    63.66%
+band densities, placement       57.2%, 70.0%, 72.8% (top, middle, bottom)
+band densities, end             65.2%, 73.1%, 75.4%
+SRAM clock lead, slow corner    0.622 to 1.052 ns per macro, least 0.618 ns at one
+                                read register
+SRAM clock lead, fast corner    0.293 to 0.451 ns
+read-path slack                 +0.766 ns (slow), +4.937 ns (fast)
+SRAM input slack at the lead    +4.195 ns setup (slow), +0.032 ns hold (fast)
+widest macro-row channel        361 signals routed (row B, left)
+spare cells                     1,236 in 103 groups, 1.31% of cell area, every row
+                                point within 139.2 um
+=============================== ===================================================
+
+The lead closed every read path, so the fallback of section 18.4 was not
+taken and the read-to-frame latency stays at 7 cycles. Three settings of
+the layout differ from ``compact``. The blockage of a row B channel between
+two lowered macros ends at their top, because the taller channels left a
+point 154.3 um from the nearest spare group. The reset tree's branch
+repeaters follow a path through a channel, because a repeater on the
+straight line fell into a macro and its net went round it at 0.85 ns of
+slew. Routed nets over 1,500 um that cross a macro row get a buffer in
+their channel, because sign-off's extraction gave such nets about 21% more
+resistance than the flow's. Some event buffer and lane control logic of
+lanes 0 and 1 ended below row B, so the widest channel carries 361 signals
+against about 291 planned. It routed without a marker.

@@ -80,6 +80,13 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 31  7b701db  make signoff     +0.993  0     +0.081  0        0     831,659    seven layouts, seven sign-offs, every
                                                                               own check and view check pass, exit 0:
                                                                               release 1.4 is 7b701db
+32  ddddd41  deep, trial A    +0.100  0     +0.075  0        0     846,541    spare reach 154.3 um, reset root at
+                                                                              0.85 ns round lane 1's macro
+32  7ed13a4  deep, final      +0.237  0     +0.032  0        0     851,897    channels end at lowered macros, reset
+                                                                              branches round the macros, channel
+                                                                              buffers on nets over 1,500 um (C)
+33  133681b  deep, sign-off   +0.306  0     +0.031  0        0     851,897    deep signed off: lead 0.62 to 1.05 ns
+                                                                              closes the 512-word reads
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -108,3 +115,6 @@ Runs 28 and 29 of ``compact_m1`` are read from the flow's own timer on the
 start and final layouts, with hold at 60 ps of uncertainty, run 30 from
 the sign-off command's whole runs, and run 31 gives ``compact_m1``'s
 figures of the whole clean-checkout run.
+Run 32 of ``deep`` is read from the flow's own timer, trial A at its
+detailed route, which stopped on one limit violation, and run 33 from the
+sign-off command's whole run.

@@ -9,8 +9,9 @@ eight SRAM macros, as one hardened block named `warrigal_enc`, and a speed
 grade of the same block runs at 150 MHz. Two further revisions of the
 production revision and of the speed grade come out of the AXI reset with
 every lane disabled, a compact revision of that function fits a
-797.58 um high outline and carries spare cells, and a metal-only revision
-of the compact layout adds a lane status and a revision register.
+797.58 um high outline and carries spare cells, a metal-only revision
+of the compact layout adds a lane status and a revision register, and a
+deep derivative doubles every lane's event buffer to 512 records.
 
 ![Final layout](doc/layout.png)
 
@@ -20,14 +21,15 @@ to 900 pixels wide.
 
 ## Targets and results
 
-Seven revisions are delivered. The base revision goes to the engineering
+Eight revisions are delivered. The base revision goes to the engineering
 run. The production revision is made from the routed base by an ECO, to the
 hold uncertainty of 60 ps and the transition limit of 0.8 ns that the
 radiation qualification sets, and changes no function. The `fast` revision
 is the 150 MHz grade for a chip variant, laid out afresh from the same RTL
 at the production margins on the same outline. The revisions
-`production_b` and `fast_b`, the `compact` revision and its metal-only
-revision `compact_m1` follow in tables of their own below. The next table
+`production_b` and `fast_b`, the `compact` revision, its metal-only
+revision `compact_m1` and the `deep` derivative follow in tables of their
+own below. The next table
 holds the targets of the specification against the measured results of the
 first three. Base figures are
 from run 08 (layout of commit 23d9731), production figures from run 09
@@ -179,6 +181,46 @@ used) over the macros and the keep-out, drawn by
 | equivalence | with the twice-patched RTL | proved (exit 0); against the `compact` RTL it fails at `s_axi_rdata[0]`, and with the five moved pins put back it proves (exit 0) | `make compact_m1-equivalence`, `make compact_m1-equivalence-compact` |
 | views, top trial | as `compact` | view checks pass; trial 12 of 12 monitor cells, overflow 0, DRC 0 | `make check-views-compact_m1`, `make top-trial` |
 
+### Deep derivative
+
+The `deep` revision has the function of `compact_m1` with every lane's
+event buffer doubled to 512 records in the kit's 512-word SRAMs, for a chip
+variant whose events run to about 500 records a lane (specification,
+section 18). The header counts are 10 bits and `REVISION` reads 0x00000100,
+so software tells the header forms apart. It is laid out afresh at the
+production margins at `compact`'s width, pin places and bands, with the two
+macro rows 72.56 um taller each, and each SRAM is clocked 0.6 to 1.1 ns
+ahead of its read registers to meet the slower read. The next table holds
+its figures, from run 33 (layout of commit 7ed13a4) unless named.
+
+![Deep layout](doc/layout_deep.png)
+
+| target | limit | deep | source |
+|---|---|---|---|
+| function | `compact_m1` at 512 records | thrice-patched bench passes, 15 of 15 items; five added tests and the full-buffer window fail on the `compact_m1` RTL | sign-off bench; run 33 |
+| die | 2664.00 um wide, at most 950 um high, at most 2,530,800 um2 | 2664.00 x 945.00 um, 2,517,480 um2 | sign-off goals; `make deep-check-floorplan` |
+| cells | about 38,400, ceiling 66,000 | 38,377 synthesized, 51,287 placed | sign-off |
+| clock period, setup at 225 ps | 7.5 ns | +0.306063 ns | sign-off, slow corner |
+| hold | 60 ps | +0.031238 ns | sign-off, fast corner |
+| SRAM clock lead | 0.5 to 1.5 ns per macro, slow corner | 0.622 to 1.052 ns, least read register 0.618 ns | `make deep-own-checks` (run 32) |
+| SRAM read paths | met | +0.766 ns (slow), +4.937 ns (fast) | `make deep-report` (run 32) |
+| max transition, core nets | 0.8 ns | 0.7492 ns worst | sign-off |
+| clock-path transition, skew | 0.6 ns, 0.6 ns, SRAM pins out of skew | 0.280 ns; 0.289 ns (slow), 0.170 ns (fast) | `make deep-own-checks` |
+| hold cells | < 8% of cell area | 1.56% | `make deep-own-checks` |
+| band densities | about 75% at placement and end | 57.2%, 70.0%, 72.8%; 65.2%, 73.1%, 75.4% at the end | `make deep-bands-placed`, `make deep-bands` (run 32) |
+| widest macro-row channel | about 291 signals | 361 routed, listed in the review table | `make deep-bands` (run 32) |
+| utilization at the floorplan | about 63.5% | 63.66% | `make deep-check-floorplan` |
+| pins | `compact`'s places and order | 886 top and bottom pins at their x, 121 left in order | `make deep-check-floorplan` |
+| spare cells | within 150 um of every row point, about 1% | 103 groups, 1,236 cells, 139.2 um, 1.31% | `make deep-check-floorplan` |
+| keep-out, TopMetal2, scan | as `compact` | empty, 0 shapes, 6 chains flushed | `make deep-own-checks` |
+| static IR drop per rail | 3% | 0.230% VDD, 0.181% VSS | sign-off |
+| power, workload run | about 95 mW estimated | 96.97 mW | sign-off |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 7 cycles | thrice-patched bench `test=workload` |
+| coverage, mutants | 90% and 85%, 70% | 99.69%, 98.76%; 90.0%, 90.0% | sign-off |
+| equivalence | with the thrice-patched RTL | proved (exit 0) | `make deep-equivalence-final` |
+| views, top trial | as `compact` | view checks pass; trial 12 of 12 monitor cells, overflow 0, DRC 0 | `make check-views-deep`, `make top-trial` |
+
 ## Status
 
 All seven revisions are signed off. The whole sign-off runs 08 (base), 09
@@ -272,12 +314,13 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make production_b`, `make fast_b` | the lanes-off ECO on the production and fast layouts, to its GDS; `make REV-scope`, `REV-own-checks`, `REV-compare`, `REV-equivalence` and `REV-signoff` for each |
 | `make compact` | the compact revision from the patched RTL to GDS in `build/compact`; `make compact-TARGET` runs any other target for it, and `make compact-scope`, `compact-bands`, `compact-report`, `compact-check-floorplan` and `compact-signoff` are its own |
 | `make compact_m1` | the lane-status revision from the compact layout and the gate list to GDS in `build/compact_m1`; `make compact_m1-scope`, `compact_m1-own-checks`, `compact_m1-compare`, `compact_m1-equivalence`, `compact_m1-equivalence-compact`, `compact_m1-image` and `compact_m1-signoff`, and the bad inputs `compact_m1-edit-bad`, `compact_m1-splice-bad`, `compact_m1-compare-bad` and `compact_m1-check-floorplan-bad` |
+| `make deep` | the deep derivative from the thrice-patched RTL to GDS in `build/deep`; `make deep-TARGET` runs any other target for it, and `make deep-src`, `deep-test`, `deep-report`, `deep-bands`, `deep-check-floorplan`, `deep-own-checks`, `deep-function` and `deep-signoff` are its own, with the bad inputs `deep-check-floorplan-bad`, `deep-bands-bad` and `deep-clock-lead-bad` |
 | `make tree-reference` | a report of the register that each port budget takes as reference when the flow reads the constraints again after the tree (`fast-` and `compact-tree-reference` for those revisions) |
-| `make views` | hand-off views of the seven revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode, and the spare-cell list of the compact revision |
+| `make views` | hand-off views of the eight revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode, and the spare-cell lists of the compact and deep revisions |
 | `make check-views` | each hand-off SDC read in a fresh timer at the slow and fast corners, the timing models read for arcs from an input to an output, and each abstract read against its layout |
-| `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed (`TOP_TRIAL_REVISION=compact` or `compact_m1` for those abstracts) |
-| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, the lock, design and bench checks of `production_b` on its patched copies, and placement, the floorplan check and the early sign-off of the compact revision, the lock, design and bench checks of `compact_m1` on its patched copies, and the bad gate lists of its edit script |
-| `make signoff` | the seven revisions from the RTL to GDS, their sign-offs side by side (at most four at once), every own check, the view checks and the top trials of the base, compact and `compact_m1` abstracts |
+| `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed (`TOP_TRIAL_REVISION=compact`, `compact_m1` or `deep` for those abstracts) |
+| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, the lock, design and bench checks of `production_b` on its patched copies, and placement, the floorplan check and the early sign-off of the compact revision, the lock, design and bench checks of `compact_m1` on its patched copies, the bad gate lists of its edit script, and the lock, design and bench checks of `deep` on its thrice-patched copies with its placement, floorplan check, equivalence of the placed netlist and early sign-off |
+| `make signoff` | the eight revisions from the RTL to GDS, their sign-offs side by side (at most four at once), every own check, the view checks and the top trials of the base, compact, `compact_m1` and deep abstracts |
 
 ## Contents
 
@@ -286,10 +329,11 @@ the synthesis, layout, simulation and equivalence tools named in
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, own check benches |
 | `constraints/` | SDC of the modes `func` and `shift`, and of the production and fast revisions |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast and compact revisions' settings |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast, compact and deep revisions' settings |
 | `eco/` | RTL, model and test patches of the lanes-off revisions and of `compact_m1`, and its gate list (the production revision has none) |
+| `variants/` | RTL, model and test patches of the deep derivative, applied after those of `eco/` |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the seven revisions and the locked limits |
+| `signoff/` | sign-off configurations of the eight revisions and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records of the deciding runs |
 | `tests/cases/` | bad inputs that show each own check failing |
