@@ -146,8 +146,12 @@ middle channel  459,009 70.0%      73.1%
 bottom band     541,631 72.8%      75.4%
 =============== ======= ========== ==========
 
-The routed crossings of row A are 208, 109 and 301 signals in the left,
-centre and right channels, and of row B 361, 227 and 291. The widest
+At placement, where each crossing net is given the channel nearest to its
+pins, row A is crossed by 316, 130 and 420 signals in the left, centre and
+right channels, and row B by 405, 188 and 325 (``compact``: 358, 167 and
+350, and 316, 178 and 272). The global routes were not counted by channel.
+The routed crossings of row A are 208, 109 and 301 signals, and of row B
+361, 227 and 291. The widest
 channel carries 361 signals against about 291 in the plan and 283 in
 ``compact``. Of them, 77 are nets of lane 0's event buffer and 31 of lane
 1's, against 10 in ``compact``: 3,128 um2 of event buffer logic and
