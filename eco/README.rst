@@ -60,3 +60,23 @@ The layout is made by ``flow/lane_status_edit.tcl``,
 ``flow/lane_status_route.tcl``, ``flow/splice_branches.py`` and
 ``flow/lane_status_final.tcl`` from the routed compact layout.
 
+
+The ``deep`` derivative (Warrigal-ENC specification, section 18) is laid
+out afresh, not made by an ECO, but its function is kept in the same way
+as three patch sets in order. Its own patches stand in ``variants/deep/``,
+and ``make deep-src`` applies them to a copy of the twice-patched files in
+``build/deep/src`` (``make deep-rtl-src`` for the RTL alone, in
+``build/deep/rtl_src``). The next table lists them.
+
+============================= ================================================================
+file                          change
+============================= ================================================================
+``deep/rtl.patch``            wrappers ``sram_512x32`` and ``sram_512x64`` in place of the
+                              256-word ones, 10-bit pointers, end pointers and counts, 10-bit
+                              header counts at [23+10k:14+10k], ``REVISION`` 0x00000100
+``deep/model.patch``          512-record buffer, header form and ``REVISION`` in the
+                              reference model
+``deep/tb.patch``             the added tests in ``tb/tb_deep.sv``, the header print, and the
+                              tests sized by the buffer taken to 512 records
+``deep/design.json``          the design description of ``deep``
+============================= ================================================================
