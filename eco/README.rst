@@ -71,12 +71,12 @@ and ``make deep-src`` applies them to a copy of the twice-patched files in
 ============================= ================================================================
 file                          change
 ============================= ================================================================
-``deep/rtl.patch``            wrappers ``sram_512x32`` and ``sram_512x64`` in place of the
+``variants/deep/rtl.patch``   wrappers ``sram_512x32`` and ``sram_512x64`` in place of the
                               256-word ones, 10-bit pointers, end pointers and counts, 10-bit
                               header counts at [23+10k:14+10k], ``REVISION`` 0x00000100
-``deep/model.patch``          512-record buffer, header form and ``REVISION`` in the
+``variants/deep/model.patch`` 512-record buffer, header form and ``REVISION`` in the
                               reference model
-``deep/tb.patch``             the added tests in ``tb/tb_deep.sv``, the header print, and the
+``variants/deep/tb.patch``    the added tests in ``tb/tb_deep.sv``, the header print, and the
                               tests sized by the buffer taken to 512 records
-``deep/design.json``          the design description of ``deep``
+``variants/deep/design.json`` the design description of ``deep``
 ============================= ================================================================
