@@ -146,3 +146,12 @@ held at 0 and the spare cells left out (``Verdict: EQUIVALENT (exit 0)``).
 hand-off SDC check at both corners in both modes, the model arc check and
 the abstract check, and ``make top-trial TOP_TRIAL_REVISION=deep`` placed
 12 of 12 monitor cells with no overflow and no DRC marker.
+
+4. Release run
+==============
+
+The release run read the same layout with the release bars in its own
+folder and compared the figures with ``runs/signoff.csv``: ``PASS  record
+17 of 17 items passed`` and ``SIGNOFF PASS warrigal_enc_deep: 30 passed;
+not applicable: frozen, rebuilt, levels, faults``, in 14.5 minutes, with
+the same figures.
