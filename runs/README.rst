@@ -87,6 +87,9 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
                                                                               buffers on nets over 1,500 um (C)
 33  133681b  deep, sign-off   +0.306  0     +0.031  0        0     851,897    deep signed off: lead 0.62 to 1.05 ns
                                                                               closes the 512-word reads
+34  a11193c  make signoff     +0.306  0     +0.031  0        0     851,897    eight layouts, eight sign-offs, every
+                                                                              own check and view check pass, exit 0:
+                                                                              release 1.5 is a11193c
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -117,4 +120,5 @@ the sign-off command's whole runs, and run 31 gives ``compact_m1``'s
 figures of the whole clean-checkout run.
 Run 32 of ``deep`` is read from the flow's own timer, trial A at its
 detailed route, which stopped on one limit violation, and run 33 from the
-sign-off command's whole run.
+sign-off command's whole run. Run 34 gives ``deep``'s
+figures of the whole clean-checkout run.

@@ -223,10 +223,11 @@ its figures, from run 33 (layout of commit 7ed13a4) unless named.
 
 ## Status
 
-All seven revisions are signed off. The whole sign-off runs 08 (base), 09
-(production), 15 (fast), 19 (`production_b`, `fast_b`), 24 (`compact`) and
-30 (`compact_m1`) gave SIGNOFF PASS, and the release runs of runs 10, 16,
-19, 24 and 30 (`signoff run --release`) passed on each configuration. The own
+All eight revisions are signed off. The whole sign-off runs 08 (base), 09
+(production), 15 (fast), 19 (`production_b`, `fast_b`), 24 (`compact`), 30
+(`compact_m1`) and 33 (`deep`) gave SIGNOFF PASS, and the release runs of
+runs 10, 16, 19, 24, 30 and 33 (`signoff run --release`) passed on each
+configuration. The own
 checks that the command does not make pass on every layout: scan flush,
 four-state check, hold cell area, utilization and keep-out, TopMetal2
 spacing, clock-tree slew and skew at both corners in both modes, the lane
@@ -239,8 +240,11 @@ the spare cells and the band densities to its floorplan checks, and its
 final netlist is proved equal to the patched RTL. The `compact_m1` revision
 adds the layer and clock-wire comparisons with `compact`, the used spare
 cells to its floorplan check, and the proofs against the twice-patched and
-the `compact` RTL. The hand-off views of all seven revisions and their
-checks are built by `make views` and `make check-views`.
+the `compact` RTL. The `deep` derivative adds the density of every band and
+the SRAM clock lead window of each macro to its floorplan and clock-tree
+checks, and its final netlist is proved equal to the thrice-patched RTL.
+The hand-off views of all eight revisions and their checks are built by
+`make views` and `make check-views`.
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
 the views of both revisions and changes neither layout: the abstract gives
@@ -273,8 +277,15 @@ tree-reference`, run 26) only. Release 1.4 is commit 7b701db and adds
 7b701db rebuilt the seven layouts, the six released ones with their
 recorded DEF checksums, passed all seven sign-offs, every own check, proof
 and view check and the three top trials, and ended with exit 0 in 158
-minutes (run 31). Later commits change documents and run records only. CI
-on a clean checkout takes about 9 minutes (532 s, run 31).
+minutes (run 31). Release 1.5 is commit a11193c and adds the `deep`
+derivative (runs 32 to 34). `make signoff` from a clean checkout of a11193c
+rebuilt the eight layouts, the seven released ones with their recorded DEF
+checksums and `deep` with that of run 32, passed all eight sign-offs, every
+own check, proof and view check and the four top trials, and ended with
+exit 0 in 211 minutes (run 34). Later commits change documents and run
+records only. CI on a clean checkout takes about 13 minutes (791 s,
+run 34), with the `deep` bench, placement, floorplan check, placed proof
+and early sign-off in it.
 
 The sign-off configuration of the production revision includes the locked
 limits, which state 40 ps and 1.2 ns, and cannot restate or tighten them.
@@ -297,6 +308,13 @@ test tells that close from the merged one (only the patched bench's
 now reach the bottom-left corner within 284.2 um, not 150 um; the widest
 channel of row B carries 285 signals; and one refusal of the gate-list
 script can be reached only by a changed copy of the script.
+The review table's section 10 lists what the `deep` work found open: its
+widest channel of row B carries 361 routed signals against about 291
+planned, because some event buffer and lane control logic of lanes 0 and 1
+ended below row B; one mutant that inverts an SRAM clock survives, since
+no port shows it in zero-delay simulation; and the flow's extraction reads
+about 21% less resistance than sign-off's on the longest channel nets,
+which channel buffers on every routed net over 1,500 um cover.
 
 ## Building
 
