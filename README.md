@@ -308,6 +308,7 @@ test tells that close from the merged one (only the patched bench's
 now reach the bottom-left corner within 284.2 um, not 150 um; the widest
 channel of row B carries 285 signals; and one refusal of the gate-list
 script can be reached only by a changed copy of the script.
+
 The review table's section 10 lists what the `deep` work found open: its
 widest channel of row B carries 361 routed signals against about 291
 planned, because some event buffer and lane control logic of lanes 0 and 1
