@@ -73,6 +73,31 @@ report_json: 'report.json'
 endef
 comma := ,
 
+# Job for the low-power revision's placed netlist against the released RTL:
+# registers paired one to one, each clock gate read as the load enable of
+# the registers below it, scan_en held low. The checker takes only a
+# netlist as the candidate, so the gated RTL comes in through its own
+# placed netlist, which the flow's proof holds equal to it.
+define gated_rtl_job
+input_paths:
+  - ['in/released.v', 'in/released.v.boxes']
+  - ['in/netlist.v', 'in/released.v.boxes']
+verilog_design1_top: 'warrigal_enc'
+verilog_design2_top: 'warrigal_enc'
+liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBERTY),'$(lib)'))]
+registers: paired
+clock_gates: as_enables
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $(TOOL_THREADS)
+budget_wall_s: 1800
+report_json: 'report.json'
+endef
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
