@@ -16,6 +16,8 @@ include flow/lanes_off.mk
 include flow/compact.mk
 include flow/lane_status.mk
 include flow/deep.mk
+include flow/low_power.mk
+include flow/power.mk
 
 .PHONY: all test ci signoff clean
 

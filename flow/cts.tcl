@@ -149,6 +149,24 @@ if {$clock_leaf_rows} {
 
 # Each clock gate drives exactly one buffer: the gate cell has one weak
 # drive, and its own edge would break the clock slew limit at the ECO.
+# Where the tree split a gate's few sinks over two leaf buffers, one more
+# buffer at the gate drives both. The released trees need none.
+set gate_buffer_master [lindex $clock_buffers 1]
+set gate_buffers 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $clock_gate_master"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set net [get_nets -of_objects $output]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 1} {
+        set origin [[sta::sta_to_db_inst $gate] getOrigin]
+        set location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]]
+        insert_buffer -buffer_cell $gate_buffer_master -net [get_full_name $net] -location $location \
+            -buffer_name gate_buffer -net_name gate_buffer_net
+        incr gate_buffers
+    }
+}
+puts "clock gates given one buffer: $gate_buffers"
+
 set gate_faults 0
 foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $clock_gate_master"] {
     set output [get_pins -of_objects $gate -filter "direction == output"]

@@ -18,11 +18,13 @@ FUNC_SDC        := constraints/func.sdc
 SIGNOFF_CONFIG  ?= signoff/warrigal_enc.toml
 
 # Revision whose settings the layout stages take: base, which the production
-# ECO starts from, fast, the 150 MHz grade, compact, the compact outline, or
-# deep, the 512-record derivative on compact's settings, whose own settings
-# come on top
+# ECO starts from, fast, the 150 MHz grade, compact, the compact outline,
+# deep, the 512-record derivative on compact's settings, or low_power, the
+# gated revision on the 150 MHz grade's settings, whose own settings come on
+# top
 FLOW_REVISION   ?= base
 FLOW_SETTINGS   := flow/settings.tcl $(if $(filter deep,$(FLOW_REVISION)),flow/settings_compact.tcl) \
+                   $(if $(filter low_power,$(FLOW_REVISION)),flow/settings_fast.tcl) \
                    $(if $(filter-out base,$(FLOW_REVISION)),flow/settings_$(FLOW_REVISION).tcl)
 
 FLOW_COMMON     := $(FLOW_SETTINGS) flow/common.tcl $(FUNC_SDC)

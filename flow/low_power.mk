@@ -1,0 +1,93 @@
+# ============================================================================
+# low_power.mk  Low-power revision: register clock gates
+# ============================================================================
+
+# The including Makefile keeps its own default goal
+low_power_default_goal := $(.DEFAULT_GOAL)
+
+LOW_POWER_DIR    := $(BUILD_DIR)/low_power
+LOW_POWER_SRC    := $(LOW_POWER_DIR)/src
+LOW_POWER_PATCH  := variants/low_power/rtl.patch
+LOW_POWER_CONFIG := signoff/warrigal_enc_low_power.toml
+LOW_POWER_RTL    := $(addprefix $(LOW_POWER_SRC)/,$(RTL_FILES))
+
+.PHONY: low-power-src low-power-test
+
+# ----------------------------------------------------------------------------
+# Gated RTL: the released RTL with the clock-gate patch
+# ----------------------------------------------------------------------------
+
+# The bench and the model are the released ones, unchanged
+low-power-src: $(LOW_POWER_SRC)/.patched
+
+$(LOW_POWER_SRC)/.patched: $(RTL_FILES) $(LOW_POWER_PATCH)
+	rm -rf $(LOW_POWER_SRC)
+	mkdir -p $(LOW_POWER_SRC)
+	cp -r rtl $(LOW_POWER_SRC)/
+	patch -d $(LOW_POWER_SRC) -p1 --forward --no-backup-if-mismatch < $(LOW_POWER_PATCH)
+	touch $@
+
+$(LOW_POWER_RTL): $(LOW_POWER_SRC)/.patched ;
+
+# CI: lock, design rules and the released bench on the gated RTL
+low-power-test: low-power-src
+	$(SIGNOFF) run $(LOW_POWER_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_test_low_power
+
+# ----------------------------------------------------------------------------
+# Layout in its own build folder
+# ----------------------------------------------------------------------------
+
+# The low-power revision runs the rules of flow.mk, checks.mk and the
+# Makefile once more in its own folder, on the gated RTL, with the
+# production constraints and the settings of flow/settings_low_power.tcl on
+# top of the released ones. Any target TARGET of those files is
+# low-power-TARGET here, such as low-power-place.
+LOW_POWER_SDC       := constraints/func_eco.sdc
+LOW_POWER_SHIFT_SDC := constraints/shift_eco.sdc
+LOW_POWER_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(LOW_POWER_DIR) FLOW_REVISION=low_power \
+                       FUNC_SDC=$(LOW_POWER_SDC) SHIFT_SDC=$(LOW_POWER_SHIFT_SDC) RTL_FILES="$(LOW_POWER_RTL)" \
+                       CONFIG=$(LOW_POWER_CONFIG) SIGNOFF_CONFIG=$(LOW_POWER_CONFIG)
+
+.PHONY: low-power low-power-layout
+
+low-power: low-power-gds low-power-finish
+
+low-power-%: low-power-src
+	$(LOW_POWER_MAKE) $*
+
+# The layout files that the hand-off views read, made by the revision's own
+# make, which must not take this rule again
+ifeq ($(FLOW_REVISION),base)
+$(addprefix $(LOW_POWER_DIR)/flow/,final.odb final.v final.gds final_slow.spef final.spef final_fast.spef): low-power-layout ;
+
+low-power-layout: low-power-src
+	$(LOW_POWER_MAKE) finish gds
+endif
+
+# ----------------------------------------------------------------------------
+# Proof of the gated RTL against the released RTL
+# ----------------------------------------------------------------------------
+
+# Register by register, each new gate read as the load enable of its bank,
+# with scan held off. The gated RTL comes in as its placed netlist, whose
+# own proof against the gated RTL is low-power-equivalence.
+LOW_POWER_PROOF_DIR := $(LOW_POWER_DIR)/rtl_equivalence
+
+.PHONY: low-power-rtl-equivalence
+low-power-rtl-equivalence: low-power-src
+	$(LOW_POWER_MAKE) $(LOW_POWER_DIR)/flow/place.odb
+	rm -rf $(LOW_POWER_PROOF_DIR)
+	mkdir -p $(LOW_POWER_PROOF_DIR)/in
+	$(file >$(LOW_POWER_PROOF_DIR).yaml,$(gated_rtl_job))
+	cp $(LOW_POWER_PROOF_DIR).yaml $(LOW_POWER_PROOF_DIR)/job.yaml
+	cp -r $(LOW_POWER_DIR)/synth/stages $(LOW_POWER_PROOF_DIR)/in/stages
+	$(call equivalence_reference,$(LOW_POWER_PROOF_DIR)/in/released.v,$(RTL_FILES),$(LOW_POWER_PROOF_DIR)/released.log) \
+	    || (tail -20 $(LOW_POWER_PROOF_DIR)/released.log; exit 1)
+	FLOW_EQ_DATABASE=$(LOW_POWER_DIR)/flow/place.odb FLOW_EQ_NETLIST=$(LOW_POWER_PROOF_DIR)/in/netlist.v \
+	    $(call layout_stage,flow/equivalence_netlist.tcl,$(LOW_POWER_PROOF_DIR)/netlist.log) \
+	    || (tail -20 $(LOW_POWER_PROOF_DIR)/netlist.log; exit 1)
+	$(call equivalence_check,$(LOW_POWER_PROOF_DIR),$(abspath $(LOW_POWER_PROOF_DIR))/equivalence.log) \
+	    || (tail -30 $(abspath $(LOW_POWER_PROOF_DIR))/equivalence.log; exit 1)
+	tail -5 $(LOW_POWER_PROOF_DIR)/equivalence.log
+
+.DEFAULT_GOAL := $(low_power_default_goal)
