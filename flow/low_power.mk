@@ -90,4 +90,47 @@ low-power-rtl-equivalence: low-power-src
 	    || (tail -30 $(abspath $(LOW_POWER_PROOF_DIR))/equivalence.log; exit 1)
 	tail -5 $(LOW_POWER_PROOF_DIR)/equivalence.log
 
+# ----------------------------------------------------------------------------
+# Four-state check with every clock gate's pins
+# ----------------------------------------------------------------------------
+
+# Control outputs, and the enables and gated clock of all 108 gates, known
+# in every cycle after both resets, on the gated RTL and on the final
+# netlist
+LOW_POWER_GATES := 108
+
+# $(call low_power_xcheck,FOLDER,DESIGN_FILES)
+define low_power_xcheck
+@mkdir -p $(1)
+@printf '%s\n' $(KIT_MODELS) $(2) tb/xcheck_gate.sv tb/xcheck_tb.sv > $(1)/files.f
+@$(call check_simulation,$(1)/files.f,xcheck_tb,$(1)/simulation.log,FUNCTIONAL XCHECK_GATES=$(LOW_POWER_GATES)); \
+    $(call judge,$(1)/simulation.log,XCHECK)
+grep -E '^XCHECK clock gates checked' $(1)/simulation.log
+endef
+
+.PHONY: low-power-xcheck low-power-xcheck-bad
+low-power-xcheck: low-power-src $(LOW_POWER_DIR)/flow/final.v
+	$(call low_power_xcheck,$(LOW_POWER_DIR)/checks/xcheck_rtl,$(LOW_POWER_RTL))
+	$(call low_power_xcheck,$(LOW_POWER_DIR)/checks/xcheck_final,$(LOW_POWER_DIR)/flow/final.v)
+
+# Bad input: a FIFO entry gate's enable taken from a register that no reset
+# clears; the check must fail on that gate alone
+LOW_POWER_XCHECK_BAD := $(LOW_POWER_DIR)/checks/xcheck_bad
+
+low-power-xcheck-bad: low-power-src
+	rm -rf $(LOW_POWER_XCHECK_BAD)
+	mkdir -p $(LOW_POWER_XCHECK_BAD)
+	cp -r $(LOW_POWER_SRC)/rtl $(LOW_POWER_XCHECK_BAD)/
+	patch -s -d $(LOW_POWER_XCHECK_BAD) -p1 < tests/cases/gate_enable_unknown.patch
+	@if $(MAKE) --no-print-directory low-power-xcheck-run XCHECK_RUN_DIR=$(LOW_POWER_XCHECK_BAD)/run \
+	    XCHECK_RUN_FILES="$(addprefix $(LOW_POWER_XCHECK_BAD)/,$(RTL_FILES))"; then \
+	    echo "the four-state check passed an unknown gate enable"; exit 1; fi
+	grep -E '^XCHECK unknown enable of clock gate .*u_frame_fifo.g_entry' $(LOW_POWER_XCHECK_BAD)/run/simulation.log | head -2
+	@if grep -E '^XCHECK unknown control output' $(LOW_POWER_XCHECK_BAD)/run/simulation.log; then \
+	    echo "the bad input made control outputs unknown too"; exit 1; fi
+
+.PHONY: low-power-xcheck-run
+low-power-xcheck-run:
+	$(call low_power_xcheck,$(XCHECK_RUN_DIR),$(XCHECK_RUN_FILES))
+
 .DEFAULT_GOAL := $(low_power_default_goal)

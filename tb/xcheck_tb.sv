@@ -73,6 +73,16 @@ module xcheck_tb;
     .scan_out      (scan_out)
   );
 
+`ifdef XCHECK_GATES
+  // Every clock gate's enables and gated clock, by a checker bound to the
+  // gate cell, in the RTL and in the netlist alike
+  int            gates_bound = 0;
+  int            gate_errors = 0;
+  bit            gates_checked = 1'b0;
+
+  bind sg13g2_slgcp_1 xcheck_gate u_xcheck_gate (.CLK(CLK), .GATE(GATE), .SCE(SCE), .GCLK(GCLK));
+`endif
+
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
   // AXI phase, high in one cycle of two
@@ -117,6 +127,9 @@ module xcheck_tb;
 
     // Outputs after the synchronizers release
     repeat (6) @(posedge clk);
+`ifdef XCHECK_GATES
+    gates_checked = 1'b1;
+`endif
     for (int cycle = 0; cycle < 40; cycle++) begin
       @(negedge clk);
       if ($isunknown(control_outputs())) begin
@@ -125,6 +138,17 @@ module xcheck_tb;
       end
     end
 
+`ifdef XCHECK_GATES
+    if (gates_bound != `XCHECK_GATES) begin
+      $display("XCHECK clock gates found %0d, expected %0d", gates_bound, `XCHECK_GATES);
+      errors++;
+    end
+    if (gate_errors != 0) begin
+      $display("XCHECK unknown clock gate pins in %0d cases", gate_errors);
+      errors++;
+    end
+    $display("XCHECK clock gates checked: %0d", gates_bound);
+`endif
     if (errors == 0) begin
       $display("XCHECK: PASS (%0d control outputs known for 40 cycles)", $bits(control_outputs()));
     end else begin
