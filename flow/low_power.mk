@@ -133,4 +133,32 @@ low-power-xcheck-bad: low-power-src
 low-power-xcheck-run:
 	$(call low_power_xcheck,$(XCHECK_RUN_DIR),$(XCHECK_RUN_FILES))
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Slew, skew, SRAM clock lead and the clock pins of every gate, in both modes
+# at both corners, with the 150 MHz grade's lead window
+LOW_POWER_CLOCK_LEAD := 0.2 1.5
+
+.PHONY: low-power-clock-tree low-power-clock-tree-bad
+low-power-clock-tree: low-power-src
+	$(LOW_POWER_MAKE) check-clock-tree CLOCK_LEAD="$(LOW_POWER_CLOCK_LEAD)"
+
+# Bad input: the final layout with one readout queue gate's clock pin on a
+# net of its own; the check must name a gate off the walked tree
+LOW_POWER_CLOCK_BAD := $(LOW_POWER_DIR)/flow/clock_tree_bad
+
+low-power-clock-tree-bad: low-power-layout
+	@mkdir -p $(LOW_POWER_CLOCK_BAD)
+	CHECK_CLOCK_DEF=$(LOW_POWER_DIR)/flow/final.def CHECK_CLOCK_BAD_DEF=$(LOW_POWER_CLOCK_BAD)/bad.def \
+	    $(LAYOUT_CHECK) tests/cases/clock_gate_off_tree.tcl > $(LOW_POWER_CLOCK_BAD)/edit.log 2>&1 \
+	    || (tail -20 $(LOW_POWER_CLOCK_BAD)/edit.log; exit 1)
+	@if CHECK_CLOCK_DEF=$(LOW_POWER_CLOCK_BAD)/bad.def CHECK_CLOCK_OUT=$(LOW_POWER_CLOCK_BAD)/out \
+	    CHECK_CLOCK_MODES="func $(LOW_POWER_SDC)" CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	    CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CHECK_CLOCK_LEAD="$(LOW_POWER_CLOCK_LEAD)" FLOW_REVISION=low_power \
+	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(LOW_POWER_CLOCK_BAD)/check.log 2>&1; then \
+	    echo "the clock-tree check passed a gate off the tree"; exit 1; fi
+	grep -E '^FAIL .*clock gates (with|on)' $(LOW_POWER_CLOCK_BAD)/check.log
+
 .DEFAULT_GOAL := $(low_power_default_goal)

@@ -190,6 +190,25 @@ proc check_scene {mode sdc corner} {
         }
     }
 
+    # Every clock gate's clock pins lie on the walked tree, so that their
+    # slew is read
+    set gate_count 0
+    set gates_read 0
+    set tree_names {}
+    foreach pin $tree {
+        dict set tree_names [get_full_name $pin] 1
+    }
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $::clock_gate_master"] {
+        incr gate_count
+        set read 1
+        foreach pin [get_pins -of_objects $gate] {
+            if {[get_property $pin name] in {CLK GCLK} && ![dict exists $tree_names [get_full_name $pin]]} {
+                set read 0
+            }
+        }
+        incr gates_read $read
+    }
+
     # Each clock gate drives exactly one buffer
     set gate_faults {}
     foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $::clock_gate_master"] {
@@ -276,6 +295,7 @@ proc check_scene {mode sdc corner} {
     puts $file [list tree_pins [llength $tree] sinks [llength $sinks]]
     puts $file [list unclocked_registers $unclocked]
     puts $file [list gate_faults [llength $gate_faults] [lindex $gate_faults 0]]
+    puts $file [list gates_read $gates_read $gate_count]
     dict for {clock values} $latencies {
         set sorted [lsort -real -index 0 $values]
         lassign [lindex $sorted 0] first first_pin
@@ -386,6 +406,15 @@ if {[catch {
                         lassign $values count gate
                         if {$count > 0} {
                             fail "$mode $corner: $count clock gates drive other than one buffer, first $gate"
+                        }
+                    }
+                    gates_read {
+                        lassign $values read count
+                        set verdict [expr {$read == $count ? "PASS" : "FAIL"}]
+                        puts [format "%s  %-5s %-4s clock gates with both clock pins read: %d of %d" \
+                            $verdict $mode $corner $read $count]
+                        if {$verdict eq "FAIL"} {
+                            fail "$mode $corner: only $read of $count clock gates on the walked tree"
                         }
                     }
                     lead {
