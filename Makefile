@@ -17,6 +17,7 @@ include flow/compact.mk
 include flow/lane_status.mk
 include flow/deep.mk
 include flow/low_power.mk
+include flow/low_power_bench.mk
 include flow/power.mk
 
 .PHONY: all test ci signoff clean

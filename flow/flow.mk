@@ -162,9 +162,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # layout and mode constraints. The ECO revision's layout comes from eco.mk,
 # the 150 MHz grade's from fast.mk, the lanes-off revisions' from
 # lanes_off.mk, the compact revision's from compact.mk, compact_m1's from
-# lane_status.mk and the deep derivative's from deep.mk.
+# lane_status.mk, the deep derivative's from deep.mk and the low-power
+# revision's from low_power.mk.
 VIEWS_DIR      := $(BUILD_DIR)/views
-VIEW_REVISIONS := base eco fast production_b fast_b compact compact_m1 deep
+VIEW_REVISIONS := base eco fast production_b fast_b compact compact_m1 deep low_power
 VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES     := func shift
 STA_EXE        ?= sta
@@ -177,6 +178,7 @@ view_layout_fast_b   := $(BUILD_DIR)/fast_b
 view_layout_compact  := $(BUILD_DIR)/compact/flow
 view_layout_compact_m1 := $(BUILD_DIR)/compact_m1
 view_layout_deep     := $(BUILD_DIR)/deep/flow
+view_layout_low_power := $(BUILD_DIR)/low_power/flow
 view_sdc_base_func   := $(FUNC_SDC)
 view_sdc_base_shift  := $(SHIFT_SDC)
 view_sdc_eco_func    := constraints/func_eco.sdc
@@ -193,6 +195,8 @@ view_sdc_compact_m1_func    := constraints/func_eco.sdc
 view_sdc_compact_m1_shift   := constraints/shift_eco.sdc
 view_sdc_deep_func          := constraints/func_eco.sdc
 view_sdc_deep_shift         := constraints/shift_eco.sdc
+view_sdc_low_power_func     := constraints/func_eco.sdc
+view_sdc_low_power_shift    := constraints/shift_eco.sdc
 
 # The ECO files source the base ones
 view_sdc_inputs_base := $(FUNC_SDC) $(SHIFT_SDC)
@@ -203,6 +207,7 @@ view_sdc_inputs_fast_b       := $(view_sdc_inputs_fast)
 view_sdc_inputs_compact      := $(view_sdc_inputs_eco)
 view_sdc_inputs_compact_m1   := $(view_sdc_inputs_eco)
 view_sdc_inputs_deep         := $(view_sdc_inputs_eco)
+view_sdc_inputs_low_power    := $(view_sdc_inputs_eco)
 
 # Parasitics of each corner, as the finishing stage extracts them
 view_spef_slow_1p08V_125C := final_slow.spef
@@ -235,11 +240,13 @@ view_hold_uncertainty_fast_b   := 0.060
 view_hold_uncertainty_compact  := 0.060
 view_hold_uncertainty_compact_m1 := 0.060
 view_hold_uncertainty_deep     := 0.060
+view_hold_uncertainty_low_power := 0.060
 
 # Layout settings that each revision's views and their checks read
 view_settings_compact := compact
 view_settings_compact_m1 := compact
 view_settings_deep    := deep
+view_settings_low_power := low_power
 VIEW_SETUP_UNCERTAINTY         := 0.225
 
 .PHONY: views check-views check-views-bad check-handoff-sdc-bad check-model-arcs-bad

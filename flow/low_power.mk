@@ -161,4 +161,68 @@ low-power-clock-tree-bad: low-power-layout
 	    echo "the clock-tree check passed a gate off the tree"; exit 1; fi
 	grep -E '^FAIL .*clock gates (with|on)' $(LOW_POWER_CLOCK_BAD)/check.log
 
+# ----------------------------------------------------------------------------
+# Floorplan and paths by class
+# ----------------------------------------------------------------------------
+
+# Floorplan, chains and keep-out of the placement, with the top- and
+# bottom-edge pins held to the released layout's places and the left edge to
+# its order
+.PHONY: low-power-check-floorplan-released low-power-report
+low-power-check-floorplan-released: place low-power-src
+	$(LOW_POWER_MAKE) check-floorplan CHECK_RELEASED_DEF=$(abspath $(FLOW_DIR)/place.def)
+
+# SRAM reads and inputs, resets, the merger's loop, clock-gate enables,
+# ports, read registers and hold cells, after the tree on placement
+# estimates and on the final extracted layout
+low-power-report: low-power-layout flow/fast_scope.tcl
+	@mkdir -p $(LOW_POWER_DIR)/report_cts $(LOW_POWER_DIR)/report
+	FLOW_SCOPE_STAGE=cts FLOW_REVISION=low_power FLOW_BUILD=$(LOW_POWER_DIR)/flow FLOW_SDC=$(LOW_POWER_SDC) \
+	FLOW_SHIFT_SDC=$(LOW_POWER_SHIFT_SDC) FLOW_SCOPE=$(LOW_POWER_DIR)/report_cts \
+	    $(call layout_stage,flow/fast_scope.tcl,$(LOW_POWER_DIR)/report_cts/scope.log) \
+	    || (rm -f $(LOW_POWER_DIR)/report_cts/scope.rpt; tail -20 $(LOW_POWER_DIR)/report_cts/scope.log; exit 1)
+	FLOW_REVISION=low_power FLOW_BUILD=$(LOW_POWER_DIR)/flow FLOW_SDC=$(LOW_POWER_SDC) \
+	FLOW_SHIFT_SDC=$(LOW_POWER_SHIFT_SDC) FLOW_SCOPE=$(LOW_POWER_DIR)/report \
+	    $(call layout_stage,flow/fast_scope.tcl,$(LOW_POWER_DIR)/report/scope.log) \
+	    || (rm -f $(LOW_POWER_DIR)/report/scope.rpt; tail -20 $(LOW_POWER_DIR)/report/scope.log; exit 1)
+	head -40 $(LOW_POWER_DIR)/report/scope.rpt
+
+# ----------------------------------------------------------------------------
+# Own checks, function and sign-off
+# ----------------------------------------------------------------------------
+
+# Scan flush, hold cells, keep-out and TopMetal2 of the final files; the
+# four-state check with every gate; clock-tree slew, skew, SRAM lead and
+# gate pins; the floorplan against the released layout
+.PHONY: low-power-own-checks low-power-function low-power-gate-rule low-power-bad-inputs low-power-signoff
+low-power-own-checks: low-power-layout
+	status=0; \
+	$(LOW_POWER_MAKE) -k check-scan-flush check-hold-buffers check-keepout check-tm2-spacing || status=1; \
+	$(MAKE) --no-print-directory -k low-power-xcheck low-power-clock-tree low-power-check-floorplan-released \
+	    || status=1; \
+	exit $$status
+
+# Lane gate rule of section 7 on the gated RTL with the released bench, the
+# lockstep bench against the released RTL and the bench of the bank gates
+low-power-gate-rule: low-power-src
+	$(MAKE) --no-print-directory check-gating GATING_DIR=$(LOW_POWER_DIR)/gating GATING_RTL="$(LOW_POWER_RTL)"
+
+low-power-function: low-power-gate-rule low-power-lockstep low-power-gating
+
+# Every bad input of the revision's own checks and benches
+low-power-bad-inputs: low-power-xcheck-bad low-power-clock-tree-bad low-power-lockstep-bad low-power-gating-bad \
+    power-breakdown-bad
+
+# The command on the layout, then the own checks that it does not make, the
+# benches, and the proofs of the final netlist against the gated RTL and of
+# the placed netlist against the released RTL; the first failure sets the
+# exit status
+low-power-signoff: low-power low-power-src
+	status=0; \
+	$(SIGNOFF) run $(LOW_POWER_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k low-power-own-checks low-power-function || status=1; \
+	$(LOW_POWER_MAKE) equivalence-final || status=1; \
+	$(MAKE) --no-print-directory low-power-rtl-equivalence || status=1; \
+	exit $$status
+
 .DEFAULT_GOAL := $(low_power_default_goal)
