@@ -174,7 +174,8 @@ low-power-check-floorplan-released: place low-power-src
 
 # SRAM reads and inputs, resets, the merger's loop, clock-gate enables,
 # ports, read registers and hold cells, after the tree on placement
-# estimates and on the final extracted layout
+# estimates and on the final extracted layout; then each clock gate's
+# distance from its registers' centre and the buffers below it
 low-power-report: low-power-layout flow/fast_scope.tcl
 	@mkdir -p $(LOW_POWER_DIR)/report_cts $(LOW_POWER_DIR)/report
 	FLOW_SCOPE_STAGE=cts FLOW_REVISION=low_power FLOW_BUILD=$(LOW_POWER_DIR)/flow FLOW_SDC=$(LOW_POWER_SDC) \
@@ -186,6 +187,10 @@ low-power-report: low-power-layout flow/fast_scope.tcl
 	    $(call layout_stage,flow/fast_scope.tcl,$(LOW_POWER_DIR)/report/scope.log) \
 	    || (rm -f $(LOW_POWER_DIR)/report/scope.rpt; tail -20 $(LOW_POWER_DIR)/report/scope.log; exit 1)
 	head -40 $(LOW_POWER_DIR)/report/scope.rpt
+	FLOW_GATE_DEF=$(LOW_POWER_DIR)/flow/final.def FLOW_GATE_REPORT=$(LOW_POWER_DIR)/report/gate_banks.rpt \
+	    $(LAYOUT_CHECK) flow/gate_banks.tcl > $(LOW_POWER_DIR)/report/gate_banks.log 2>&1 \
+	    || (tail -20 $(LOW_POWER_DIR)/report/gate_banks.log; exit 1)
+	sed -n '/^class/,$$p' $(LOW_POWER_DIR)/report/gate_banks.rpt
 
 # ----------------------------------------------------------------------------
 # Own checks, function and sign-off
