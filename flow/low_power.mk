@@ -215,7 +215,7 @@ low-power-gate-rule: low-power-src
 low-power-function: low-power-gate-rule low-power-lockstep low-power-gating
 
 # Every bad input of the revision's own checks and benches
-low-power-bad-inputs: low-power-xcheck-bad low-power-clock-tree-bad low-power-lockstep-bad low-power-gating-bad \
+low-power-bad-inputs: low-power-xcheck-bad low-power-clock-tree-bad low-power-lockstep-bad low-power-mutant-bad low-power-gating-bad \
     power-breakdown-bad
 
 # The command on the layout, then the own checks that it does not make, the

@@ -9,7 +9,8 @@ LOW_POWER_BENCH_DIR := $(BUILD_DIR)/low_power_bench
 BENCH_RELEASED_RTL  := $(sort $(wildcard rtl/*.sv))
 BENCH_RTL_NAMES     := $(notdir $(BENCH_RELEASED_RTL))
 
-.PHONY: low-power-lockstep low-power-lockstep-bad low-power-gating low-power-gating-bad
+.PHONY: low-power-lockstep low-power-lockstep-bad low-power-mutant-bad low-power-gating \
+        low-power-gating-bad
 
 # ----------------------------------------------------------------------------
 # Patched and renamed RTL
@@ -114,6 +115,34 @@ low-power-lockstep-bad: $(BENCH_PATCHED_MADE) $(BENCH_RENAMED_RTL_DIR)/.renamed
 	fi
 	@grep 'suffix_modules: FAIL' $(LOCKSTEP_BAD)/suffix.log \
 	    || { echo "LOCKSTEP: the renaming script failed without its message"; exit 1; }
+
+# Mutants that the sign-off's draw left alive: place 2j+1 of each request
+# queue pair loading whenever the pair's gate is open, which only a queue of
+# 15 or 16 requests shows, and a table entry loading whenever its gate is
+# open, which a full table shows, since the next entry to close is then the
+# oldest one still held. The bench must fail on each with an output mismatch.
+MUTANT_BAD     := $(LOW_POWER_BENCH_DIR)/mutant_bad
+MUTANT_PATCHES := tests/cases/mutant_queue_pair.patch tests/cases/mutant_table_hold.patch
+
+low-power-mutant-bad: $(BENCH_PATCHED_MADE) $(BENCH_RENAMED_RTL_DIR)/.renamed
+	$(call require,$(BENCH_PATCHED_RTL) $(LOCKSTEP_BENCH) $(MUTANT_PATCHES),LOCKSTEP)
+	$(foreach patch,$(MUTANT_PATCHES),$(call mutant_run,$(patch)))
+
+# $(call mutant_run,PATCH): the lockstep bench on the gated RTL with one
+# mutant, which must fail it with an output mismatch
+define mutant_run
+@$(call faulty_copy,$(MUTANT_BAD)/$(basename $(notdir $(1))),$(1)) \
+    || { echo "LOCKSTEP: the mutant $(1) did not apply"; exit 2; }
+@printf '%s\n' $(KIT_MODELS) $(addprefix $(MUTANT_BAD)/$(basename $(notdir $(1)))/rtl/,$(BENCH_RTL_NAMES)) \
+    $(BENCH_RENAMED_RTL) $(LOCKSTEP_BENCH) +seed=1 > $(MUTANT_BAD)/$(basename $(notdir $(1)))/files.f
+@if $(call check_simulation,$(MUTANT_BAD)/$(basename $(notdir $(1)))/files.f,low_power_lockstep_tb,$(MUTANT_BAD)/$(basename $(notdir $(1)))/simulation.log); then \
+    echo "LOCKSTEP: the bench passed with the mutant $(1)"; exit 1; \
+fi
+@grep -E '^ERROR.*LOCKSTEP mismatch at cycle [0-9]+ on ' $(MUTANT_BAD)/$(basename $(notdir $(1)))/simulation.log \
+    || { echo "LOCKSTEP: the bench failed on the mutant $(1) without an output mismatch"; exit 1; }
+@echo "LOCKSTEP: the bench failed with the mutant $(1), as it must"
+
+endef
 
 # Each bank class with one gate enable held at 1. The bench must fail on
 # each with the class's own message, so this target fails when it passes.

@@ -22,6 +22,10 @@ package low_power_lockstep;
     int both_resets_count;
     int first_cycle_accesses;
     int first_cycle_columns;
+    int queue_fills;
+    int queue_refills;
+    int queue_late_lanes;
+    int queue_events;
 
     function new();
       super.new();
@@ -34,6 +38,10 @@ package low_power_lockstep;
       both_resets_count    = 0;
       first_cycle_accesses = 0;
       first_cycle_columns  = 0;
+      queue_fills          = 0;
+      queue_refills        = 0;
+      queue_late_lanes     = 0;
+      queue_events         = 0;
     endfunction
 
     // The workload's phases, then random traffic and resets in mid-traffic
@@ -48,6 +56,9 @@ package low_power_lockstep;
       drain(20000);
       check_counters();
       $display("NOTE lockstep workload traffic done at cycle %0d", state.edge_count);
+
+      full_queue_phase();
+      $display("NOTE lockstep request queue phase done at cycle %0d", state.edge_count);
 
       random_phase(random_events);
       $display("NOTE lockstep random traffic done at cycle %0d", state.edge_count);
@@ -122,6 +133,114 @@ package low_power_lockstep;
     task clear_one_counter();
       reg_write(8'(8'h10 + 4 * $urandom_range(7)), $urandom(), 4'($urandom()));
       clear_writes++;
+    endtask
+
+    // ========================================================================
+    // Request queue held full
+    // ========================================================================
+
+    // The ports of one lane start a while after the others in half of the
+    // events, so that the head is closed in three lanes only for that time
+    task send_queue_event();
+      logic [15:0] maps[$];
+      int          late;
+      late = ($urandom_range(1) == 0) ? $urandom_range(LANES - 1) : -1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (port / 2 == late)
+          continue;
+        maps.delete();
+        repeat ($urandom_range(3))
+          maps.push_back(random_map(6));
+        push_port(port, maps, $urandom_range(9) == 0);
+      end
+      if (late >= 0) begin
+        cycles($urandom_range(40, 10));
+        for (int port = 2 * late; port < 2 * late + 2; port++) begin
+          maps.delete();
+          repeat ($urandom_range(3))
+            maps.push_back(random_map(6));
+          push_port(port, maps, 1'b0);
+        end
+        queue_late_lanes++;
+      end
+      queue_events++;
+    endtask
+
+    // Requests are taken two edges after the bench drives them
+    task send_queue_request(logic [5:0] tag);
+      request(tag);
+      while (request_queue.size() > 0)
+        cycles(1);
+      cycles(3);
+    endtask
+
+    // Requests for events not yet sent fill the queue to 16. Each release
+    // then leaves 15, and the next request goes into the place just behind
+    // the oldest one. Sixteen refills write every place in that state, so
+    // each even place is written while the odd place of its pair holds the
+    // oldest request, wherever the queue stood at the start.
+    task full_queue_phase();
+      logic [5:0] head;
+      int         released;
+      int         waited;
+      auto_readout = 1'b0;
+      stall_pct    = $urandom_range(20);
+      set_gaps($urandom_range(20));
+      if (state.model.held_events() != 0 || state.model.requests.size() != 0)
+        state.fail($sformatf("request queue phase starts with %0d events held and %0d requests queued",
+                             state.model.held_events(), state.model.requests.size()));
+      head     = port_tag[0];
+      released = parser.events_done;
+
+      // Fill
+      for (int i = 0; i < REQUEST_QUEUE; i++)
+        send_queue_request(6'(head + i));
+      if (state.model.requests.size() != REQUEST_QUEUE)
+        state.fail($sformatf("%0d requests queued after the fill, expected %0d",
+                             state.model.requests.size(), REQUEST_QUEUE));
+      queue_fills++;
+
+      // One event out, one request in
+      for (int i = 0; i < REQUEST_QUEUE; i++) begin
+        send_queue_event();
+        waited = 0;
+        while (parser.events_done < released + i + 1 && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        if (parser.events_done < released + i + 1) begin
+          state.fail($sformatf("event %0d not released with the request queue full",
+                               6'(head + i)));
+          break;
+        end
+        if (state.model.requests.size() != REQUEST_QUEUE - 1)
+          state.fail($sformatf("%0d requests queued after the release of event %0d, expected %0d",
+                               state.model.requests.size(), 6'(head + i), REQUEST_QUEUE - 1));
+        send_queue_request(6'(head + REQUEST_QUEUE + i));
+        queue_refills++;
+      end
+
+      // The last 16 events behind the queued requests
+      repeat (REQUEST_QUEUE)
+        send_queue_event();
+      wait_sources(4000);
+      drain(6000);
+
+      // Every event released once, in tag order
+      if (parser.events_done != released + 2 * REQUEST_QUEUE)
+        state.fail($sformatf("%0d events sent out for %0d requests", parser.events_done - released,
+                             2 * REQUEST_QUEUE));
+      else
+        for (int i = 0; i < 2 * REQUEST_QUEUE; i++)
+          if (parser.finished[parser.finished.size() - 2 * REQUEST_QUEUE + i].tag != 6'(head + i))
+            state.fail($sformatf("event %0d of the request queue phase has tag %0d, expected %0d", i,
+                                 parser.finished[parser.finished.size() - 2 * REQUEST_QUEUE + i].tag,
+                                 6'(head + i)));
+      stall_pct = 0;
+      set_gaps(0);
+      state.model.closed_tags.delete();
+      auto_readout = 1'b1;
+      check_counters();
     endtask
 
     // ========================================================================
@@ -319,6 +438,9 @@ package low_power_lockstep;
                enable_writes, raw_writes, clear_writes, register_sweeps);
       $display("NOTE lockstep resets by the sequence: %0d core alone, %0d AXI alone, %0d both; %0d first cycles after them with a request, an AXI write and an AXI read, and %0d column transfers in them",
                core_resets, axi_resets, both_resets_count, first_cycle_accesses, first_cycle_columns);
+      $display("NOTE lockstep request queue: %0d fills to %0d, %0d refills from %0d, %0d events (%0d with one lane late)",
+               queue_fills, REQUEST_QUEUE, queue_refills, REQUEST_QUEUE - 1, queue_events,
+               queue_late_lanes);
     endfunction
   endclass
 
