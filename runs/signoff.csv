@@ -104,6 +104,21 @@ warrigal_enc_fast_b,setup_slack_ns,0.500775
 warrigal_enc_fast_b,synth_cells,38017
 warrigal_enc_fast_b,timed_endpoints,33988
 warrigal_enc_fast_b,wire_length_um,3.43158e+06
+warrigal_enc_low_power,bench_link_rate_pct,100
+warrigal_enc_low_power,bench_read_to_frame_cycles,7
+warrigal_enc_low_power,bench_record_rate_pct,101
+warrigal_enc_low_power,cell_area_um2,795360
+warrigal_enc_low_power,core_area_um2,2.29855e+06
+warrigal_enc_low_power,die_area_um2,2.3765e+06
+warrigal_enc_low_power,excepted_endpoints,0
+warrigal_enc_low_power,exceptions,4
+warrigal_enc_low_power,hold_slack_ns,0.04559
+warrigal_enc_low_power,period_ns,7.5
+warrigal_enc_low_power,power_mw,61.0703
+warrigal_enc_low_power,setup_slack_ns,0.8284
+warrigal_enc_low_power,synth_cells,34055
+warrigal_enc_low_power,timed_endpoints,34178
+warrigal_enc_low_power,wire_length_um,3.28929e+06
 warrigal_enc_production_b,bench_link_rate_pct,100
 warrigal_enc_production_b,bench_read_to_frame_cycles,7
 warrigal_enc_production_b,bench_record_rate_pct,101
