@@ -535,3 +535,88 @@ the floorplan, 10-bit pointers and counts in a 54-bit header, about 38,400
 cells against the ceiling of 66,000, the input setup and hold of the
 512-word macros at a lead of up to 1.5 ns, read-data hold at the fast
 corner and an IR drop of about 0.23%.
+
+11. Low-power revision
+======================
+
+The plan of the ``low_power`` revision (specification, section 19) and its
+locked limits were read against the requirements, the plan, the
+specification, the RTL, the run records and the kit's cell and SRAM data
+by one reader who had no part in them, for the budgets, the limits and the
+mode changes. The next table gives the five findings (LP-1 to LP-5) and
+what the work itself found (G-1 to G-7), each with its cover.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix or reason for none                       covered by
+===== ======== ============================================ ============================================ ===============================
+LP-1  medium   The budget was stated at the full record     The budget is on the whole workload run, as  sign-off ``power`` (runs 35 and
+               rate from a run average. The workload is     the locked limits fix it. Production's       37); ``make
+               about half idle, so a goal on the run could  breakdown and both revisions' full-rate and  power-windows-production``,
+               pass with the full-rate power above it.      idle windows are reported without a limit:   ``make
+                                                            the macros take 16.2 mW of production's run  power-windows-low_power``
+                                                            and the registers 41.8 mW.
+LP-2  medium   About 410 registers a lane load in every     They stay on the lane gate or the ungated    ``make low-power-lockstep``;
+               cycle, and gating them by a valid bit        clock, and 3,480 registers with a load       ``make
+               changes register contents that no output     condition are gated. The                     low-power-rtl-equivalence``
+               shows, so a register-by-register proof fails register-by-register proof ends undecided    (G-3)
+               and a held-open gate there is invisible.     for another reason (G-3), and the lockstep
+                                                            bench stands for it.
+LP-3  medium   The true enables of the end-pointer entries  Table entries, merger field registers,       ``make low-power-report`` (run
+               and the FIFO entries arrive too late for a   request queue pairs and FIFO entries are     36); sign-off ``slack``
+               gate that leads its registers by 0.3 to 0.6  gated on register supersets with the
+               ns.                                          released condition kept. The enables had
+                                                            +1.823 ns of setup at the first tree, so no
+                                                            bank was left ungated.
+LP-4  medium   Where the hold multiplexer is kept, a        The specification states each bank's open    ``make low-power-gating``,
+               held-open gate changes no output, so no      cycles from the model and ports, and the     ``make low-power-gating-bad``
+               bench or mutant sees it.                     gating bench fails outside them. It was seen
+                                                            failing on a gate held open in each of the
+                                                            seven bank classes.
+LP-5  low      Some banks are under 8 registers, and status Request places are gated in pairs, the       sign-off ``bench`` (counter
+               counters below the divider's gate would      discard flags, ``LANE_EN`` and ``FORCE_RAW`` tests); ``make
+               count every other edge.                      stay as released, and the counter gates are  low-power-lockstep``
+                                                            on ``clk``.
+G-1   high     The first patch kept only the close and the  The released load conditions were put back   run 36, trials A and B; ``make
+               write in front of the table and FIFO entries in front of the registers (trial B), so an   low-power-gating-bad``
+               and moved the entry index into the gate      open gate changes no register.
+               enable. A held-open table gate then wrote
+               every entry at a close and deadlocked the
+               lanes.
+G-2   low      The tree split the sinks of the divider's    One buffer at the gate drives the split      run 36; own clock-tree check
+               gate and of two request queue gates (12      leaves, so each gate drives exactly one      (108 gates, both clock pins
+               registers each) over two leaf buffers,       buffer. The released trees need none.        read)
+               against the rule of one buffer a gate.
+G-3   medium   The register-by-register proof against the   Listed. A mode with free registers found no  ``make
+               released RTL ends undecided. The tag         relation, and letting unread registers go    low-power-rtl-equivalence``
+               registers of lanes 1 to 3's tables reach no  unpaired needs a reset on every register.    (exit 2); ``make
+               output, because lane 0 gives the head tag,   The lockstep bench stands as simulation, and low-power-lockstep``
+               so 288 registers a side find no partner.     the final netlist is proved equal to the
+                                                            gated RTL.
+G-4   low      Mutant 98 writes a request into both places  The lockstep bench fills the queue to 15 and ``make low-power-mutant-bad``;
+               of a queue pair. Only a queue that has       16 requests in every alignment and fails on  sign-off ``mutants`` (run 37)
+               wrapped with 15 requests pending shows it,   the mutant. It stays alive in the sign-off's
+               which the locked bench never reaches.        draw, which runs the locked bench only.
+G-5   low      Mutants 104 and 105 hold a table entry's     The lockstep bench fails on the mutant       ``make low-power-mutant-bad``;
+               load condition at 1. With 16 closed events   within its workload phases. The locked bench sign-off ``mutants`` (run 37)
+               held, the next entry to close is the oldest  shows no difference from it in lanes 1 and
+               one, whose gate is then open, and it takes   3, so both stay alive in the sign-off's
+               the current item in every cycle.             draw.
+G-6   low      The superset gates keep one table entry a    Listed as a cost. The open shares are in the ``make low-power-gating``
+               lane clocked in every cycle, idle ones too,  gating bench's table.
+               and FIFO entry 0 in about half the cycles
+               with ``frame_valid`` high.
+G-7   low      Mutant 11 sets lane 3's ``LANE_EN`` to 1 in  Listed, thought equivalent. A slot gate      sign-off ``mutants`` (run 37);
+               the lane gate's condition that the packer's  opens only with a field inserted, a field    lane gate rule on mutated
+               slot gates take, and survives.               means a read still outstanding, and so       copies (run 37)
+                                                            ``lane_busy`` is high in every such cycle.
+                                                            Mutants 13 and 109, which hold the lane gate
+                                                            open, fail the lane gate rule.
+===== ======== ============================================ ============================================ ===============================
+
+
+The review recomputed these figures and found them to hold: 96.9 pJ a write
+and 75.6 pJ a read of a lane's SRAM pair, about 0.022 pJ a cycle in a
+closed ``sg13g2_slgcp_1`` and so the bank minimum of 8 registers, enable
+hold at 60 ps, the first cycle after each reset, scan shift with
+``scan_en`` as the new gates' test enable, lane enable changes, skew,
+clock-path slew and the port budgets.

@@ -21,7 +21,7 @@ Warrigal-ENC specification, sections 2 and 10.
 2. Views
 ========
 
-Eight revisions of the block are delivered: the base revision for the
+Nine revisions of the block are delivered: the base revision for the
 engineering run, the production ECO revision, which differs from it in
 hold margin and transition limit only (Warrigal-ENC specification,
 section 13), the 150 MHz grade ``fast``, laid out afresh from the same
@@ -31,13 +31,16 @@ production revision and the 150 MHz grade with ``CONTROL.LANE_EN`` reset to
 afresh on a lower outline with spare cells (section 16 and section 11 of
 these notes), and ``compact_m1``, the compact layout with a lane status and
 a revision register added on its metal layers (section 17 and section 12 of
-these notes), and ``deep``, the function of ``compact_m1`` with 512-record
+these notes), ``deep``, the function of ``compact_m1`` with 512-record
 event buffers on a taller outline (section 18 and section 13 of these
-notes). ``make views`` writes the views of each revision into its own
-folder, ``build/views/base``, ``build/views/eco``, ``build/views/fast``,
-``build/views/production_b``, ``build/views/fast_b``,
-``build/views/compact``, ``build/views/compact_m1`` and
-``build/views/deep`` (``make views-base`` and so on write one). The next
+notes), and ``low_power``, the production function with register clock
+gates, laid out afresh on the released outline (section 19 and section 14
+of these notes). ``make views`` writes the views of each revision into its
+own folder, ``build/views/base``, ``build/views/eco``,
+``build/views/fast``, ``build/views/production_b``,
+``build/views/fast_b``, ``build/views/compact``,
+``build/views/compact_m1``, ``build/views/deep`` and
+``build/views/low_power`` (``make views-base`` and so on write one). The next
 table lists the views, which have the same names in every folder.
 
 ==================================== =======================================================
@@ -60,17 +63,19 @@ the transition limit on core nets to 0.8 ns. The fast files are arranged as
 the base ones, with a 6.666 ns clock and the production margins. Each B
 revision takes the constraints of its start revision.
 
-============ =============================== ==============================================================
-revision     layout                          mode constraints
-============ =============================== ==============================================================
-base         ``build/flow/final.*``          ``constraints/func.sdc``, ``constraints/shift.sdc``
-ECO          ``build/eco/final.*``           ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
-fast         ``build/fast/flow/final.*``     ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
-production_b ``build/production_b/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
-fast_b       ``build/fast_b/final.*``        ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
-compact      ``build/compact/flow/final.*``  ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
-compact_m1   ``build/compact_m1/final.*``    ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
-============ =============================== ==============================================================
+============ ================================ ==============================================================
+revision     layout                           mode constraints
+============ ================================ ==============================================================
+base         ``build/flow/final.*``           ``constraints/func.sdc``, ``constraints/shift.sdc``
+ECO          ``build/eco/final.*``            ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+fast         ``build/fast/flow/final.*``      ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
+production_b ``build/production_b/final.*``   ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+fast_b       ``build/fast_b/final.*``         ``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``
+compact      ``build/compact/flow/final.*``   ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+compact_m1   ``build/compact_m1/final.*``     ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+deep         ``build/deep/flow/final.*``      ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+low_power    ``build/low_power/flow/final.*`` ``constraints/func_eco.sdc``, ``constraints/shift_eco.sdc``
+============ ================================ ==============================================================
 
 The base and production revisions have the same outline, pins, macros,
 flops and clock tree. The fast revision has the same outline, pins, pin
@@ -584,3 +589,54 @@ The left-edge pins keep their order and their grouping by band: ``rdo_*``,
 chains 4 and 5 from 885.78 to 918.12 um. The abstract is open over the
 keep-out as section 7 gives, and the top trial of ``make signoff`` reads
 the ``deep`` abstract the same way (``build/top_trial_deep``).
+
+14. Low-power revision
+======================
+
+The ``low_power`` revision has the production function, with register clock
+gates added to the RTL and the block laid out afresh on the released
+outline with the released pins (Warrigal-ENC specification, section 19).
+Software and the link see no difference: every port, register and reset
+value is that of the production revision (interface specification,
+section 1). Its views are written into ``build/views/low_power`` by
+``make views-low_power``, with the names of section 2. Its mode constraints
+are the production ones, and its layout is ``build/low_power/flow``.
+
+The next table gives what differs from the production revision, from the
+sign-off runs of each (runs 09 and 37).
+
+============================= ============================== ==================================
+item                          production                     ``low_power``
+============================= ============================== ==================================
+die, pins, keep-out           2664.00 x 892.08 um, section 3 the same places, layers and order
+function, registers           released RTL                   the same; 103 more clock gates
+setup slack, slow             +0.497 ns                      +0.8284 ns
+hold slack, fast              +0.045 ns                      +0.04559 ns
+worst net transition, slow    0.726 ns                       0.7047 ns
+mean clock arrival, slow      1.61 ns                        1.74 ns
+clock skew, slow and fast     0.346 ns, 0.217 ns             0.300 ns, 0.166 ns
+cells (fillers left out)      47,807                         45,206
+static IR drop, VDD and VSS   0.22%, 0.11%                   0.214%, 0.109%
+============================= ============================== ==================================
+
+The next table gives the power that the chip's budget counts, at the
+typical corner (1.2 V, 25 C) with the activity of the workload run on the
+final netlist, without glitches (runs 35 to 37). The full-rate window is the
+700 cycles over which the record rate is measured, and the idle window the
+32 cycles after the link phase with no transfer, in which the bench still
+drives random data on the column buses. The budget is 72.0 mW on the whole
+run.
+
+======================== ============ ==============
+power, typical corner    production   ``low_power``
+======================== ============ ==============
+whole workload run       80.71 mW     61.07 mW
+full-rate window         101.71 mW    82.17 mW
+idle window              70.37 mW     46.92 mW
+======================== ============ ==============
+
+In scan shift every new gate is open through ``scan_en``, and in capture
+cycles each gate follows its functional enable, so a test program sees the
+gated registers hold their value where the load condition is false. The
+lane gates and the divider stay open through ``test_mode`` as in the other
+revisions.

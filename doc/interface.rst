@@ -14,6 +14,12 @@ Every port is synchronous to ``clk`` or ``axi_clk``, as the table gives.
 specification, section 2.1), so an AXI bridge outside uses ``clk`` with the
 same ``axi_clk_en`` as its phase.
 
+The ``low_power`` revision has the production revision's ports, registers,
+reset values and behaviour in every cycle. Its register clock gates
+(Warrigal-ENC specification, section 19) change no value that a port or a
+register read shows, so everything in this document that holds for the
+production revision holds for it.
+
 =================== ====== ===== =========== =====================================
 port                dir    width clock       function
 =================== ====== ===== =========== =====================================
@@ -182,9 +188,9 @@ following steps, so that the first event after the restart carries data.
 The lanes sample ``LANE_EN`` in every cycle until merging starts after a core
 reset, so the first merged event takes the written value. In
 ``compact_m1`` and ``deep``, ``LANE_ACTIVE`` reads the written ``LANE_EN`` once the
-internal core reset has released. The same steps serve the base, production
-and ``fast`` revisions, in which step 5 can be left out when every lane is
-to be enabled.
+internal core reset has released. The same steps serve the base, production,
+``fast`` and ``low_power`` revisions, in which step 5 can be left out when
+every lane is to be enabled.
 
 5. Requests that meet
 =====================
@@ -289,8 +295,8 @@ zero         [63:50]                  [63:54]                  reads zero
 ============ ======================== ======================== ==========================================
 
 The 256-record form is that of the base, production, ``fast``,
-``production_b``, ``fast_b``, ``compact`` and ``compact_m1`` revisions, and
-the 512-record form that of ``deep``. The next table gives the buffer
+``production_b``, ``fast_b``, ``compact``, ``compact_m1`` and ``low_power``
+revisions, and the 512-record form that of ``deep``. The next table gives the buffer
 limits of each form. N is 256 or 512.
 
 =============================================== =====================================================

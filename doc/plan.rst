@@ -1594,3 +1594,246 @@ their channel, because sign-off's extraction gave such nets about 21% more
 resistance than the flow's. Some event buffer and lane control logic of
 lanes 0 and 1 ended below row B, so the widest channel carries 361 signals
 against about 291 planned. It routed without a marker.
+
+19. Low-power revision
+======================
+
+19.1 Targets
+------------
+
+The pixel chip's power budget leaves the encoder 72.0 mW on the workload
+run, against the production revision's 80.7 mW. The ``low_power`` revision
+keeps the production function and clocks the registers that hold their
+value through clock gates of their own. It is the released RTL with
+``FRAME_FIFO_DEPTH`` 2 and ``CONTROL`` reset to 0x0000000F, with one patch
+(``variants/low_power/rtl.patch``), laid out afresh at the production
+margins on the released outline, floorplan and pins. The eight earlier
+revisions are unchanged. The next table gives the targets against the
+production revision.
+
+=============================== ========================================== =========================================
+item                            production                                 ``low_power``
+=============================== ========================================== =========================================
+sign-off configuration          ``signoff/warrigal_enc_eco.toml``          ``signoff/warrigal_enc_low_power.toml``,
+                                                                           with the locked limits
+                                                                           ``signoff/warrigal_enc_low_power.limits.toml``
+function                        released RTL                               the same with ``variants/low_power``;
+                                                                           bench and model unchanged
+``clk``, ``axi_clk``, shift     7.5, 15.0, 50 ns                           the same
+hold, setup uncertainty         60 ps, 225 ps                              the same
+max transition, core nets       0.8 ns                                     0.8 ns
+clock-path transition, skew     0.6 ns, 0.6 ns                             the same
+die, keep-out, pins, layers     section 9, die 2664.00 x 892.08 um         the same (at most 2,376,600 um2)
+power, workload run             80.7 mW, no limit                          at most 72.0 mW, whole run, ``func``
+rates, read-to-frame latency    100%, 100%, at most 8 cycles               the same
+=============================== ========================================== =========================================
+
+19.2 Where the power goes
+-------------------------
+
+The sign-off reads the power at the typical corner (1.2 V, 25 C) on the
+final netlist, with the activity of the whole workload run (4,714 cycles).
+The workload is about half idle between its phases, so the run average
+lies between the full-rate and the idle figures. The next table gives the
+production revision's figures over the whole run and two windows of it
+(run 35). The full-rate window is the 700 cycles over which the bench
+measures the record rate (1,635.0 to 6,885.0 ns), and the idle window is
+the 32 cycles between the link phase's last frame and the first latency
+probe (10,042.5 to 10,282.5 ns), the longest stretch with no transfer.
+
+======================== ========= ================ ==========
+figure, mW               whole run full-rate window idle
+======================== ========= ================ ==========
+total                    80.71     101.71           70.37
+registers (sequential)   41.81     42.10            45.97
+clock tree               13.38     13.38            13.38
+macros                   16.16     36.62            3.51
+combinational            9.37      9.61             7.51
+======================== ========= ================ ==========
+
+The registers take the largest share in every window. A held register
+takes about 0.044 pJ a cycle, not the 0.025 pJ first estimated, because
+its hold multiplexer and internal nodes switch with the clock, and the lane
+gates stay open while the lanes are enabled. The macros take 16.2 mW of
+the run, less than the 23 mW estimated, and 36.6 mW at the full record
+rate. The registers with a load condition, with the cells that only feed
+them, take 20.1 mW of the run: 9.0 mW in the packer queues, 6.1 mW in the
+end-pointer tables, 2.9 mW in the merger's field registers and 2.1 mW in
+the FIFO, request queue, counters and AXI read data. Gated at their open
+shares they were estimated to save about 17 mW. The column buses carry
+random data in the bench's idle cycles, so the column-port slots and the
+macro write registers, which load in every cycle, keep switching when no
+record moves.
+
+19.3 Banks and gates
+--------------------
+
+A bank is a group of registers with one load condition in the released
+RTL. Each bank of at least 8 registers gets its own gate, an instance of
+``clock_gate`` (``sg13g2_slgcp_1``) on ``clk`` or on ``axi_clk``. The next
+table gives the 103 gates and 3,480 gated registers.
+
+============================= ====== ========= ===================================== ===========
+bank                          gates  registers enable                                clock
+============================= ====== ========= ===================================== ===========
+end-pointer table entry       64     1,088     entry is the next to close (superset) ``clk``
+packer queue slot             16     1,600     a field is inserted into the slot,    ``clk``
+                                               and the lane gate's condition
+merger field register         4      404       the lane's packer shows a field and   ``clk``
+                                               the event expects more of the lane
+                                               (superset)
+readout request queue pair    8      96        a request was sampled and the write   ``clk``
+                                               index is in the pair (superset)
+frame FIFO entry              2      132       ``frame_valid`` or a held frame, and  ``clk``
+                                               the write index (superset)
+status counter                8      128       the counter counts or its clear acts  ``clk``
+AXI read data                 1      32        an accepted read                      ``axi_clk``
+============================= ====== ========= ===================================== ===========
+
+Registers that load in every cycle have no condition to gate on and stay
+as released: the read registers, both encoder stages, the macro address
+and write-data registers, the column-port slots, the head registers of the
+end-pointer table, the merger's event queue, shifters and assembly
+register, and the frame port register. Banks under 8 registers stay as
+released too: the discard flags (1 bit an entry), ``LANE_EN`` and
+``FORCE_RAW`` (4 bits and 1 bit on different byte strobes) and the packer's
+head length. The request queue's places are 6 bits each and are gated in
+pairs. The status counters run on ``clk`` with the core reset, so their
+gates are on ``clk``. A packer slot gate takes the lane gate's condition
+(lane enabled, records or fields held, or ``test_mode``) into its enable
+and runs from ``clk``, so no register has two gates in series. The AXI read
+data gate is below the divider's gate, the only clock path with two gates.
+
+Where the true condition comes too late for a gate's enable, the gate opens
+on a superset of it taken from registers and the released load condition
+stays in front of the registers. A close into the table follows the column
+inputs and the stall, a take of the merger comes out of the fill-offset
+loop, a push into the request queue waits for the release decision, and a
+push into the FIFO follows the offset loop and ``frame_ready``. In the
+other banks the gate's enable is the load condition itself and the hold
+multiplexer is gone.
+
+The new gates take ``scan_en`` as their test enable, so every gate is open
+while the chains shift and the enables are exercised in capture cycles.
+The lane gates and the divider keep ``test_mode``. Every enable comes from
+registers with a reset or from inputs, and each SRAM's ``A_MEN``,
+``A_WEN`` and ``A_REN`` are registered from a store or a read issued in
+that cycle, so they are low in every cycle that neither writes nor reads
+the macro.
+
+19.4 Gate open cycles
+---------------------
+
+A gate is open in a cycle when its clock rises at the edge that ends the
+cycle. The next table gives the cycles in which each bank's gate may open,
+in terms of the model and the ports. The gating bench derives them from
+the model and port monitors, never from the design's enables, and fails
+on a gate that opens outside them.
+
+============================= =====================================================================
+bank                          may open
+============================= =====================================================================
+table entry i, lane L         when i is c mod 16 for a count c of the lane's closed events since
+                              the core reset, between the events whose two end-of-event records
+                              have left their port slots and those whose end-of-event records the
+                              ports have accepted; at most one entry a lane in a cycle, and entry
+                              0 only in an idle window after reset
+packer slot s, lane L         only in the cycle of an insert: slots open in the order 0, 1, 2, 3,
+                              0, ... from the core reset, at most one a cycle, as often as the lane
+                              has records with hits in released events (n mod 4 = s)
+merger field, lane L          from the release of an event whose lane L count is not zero to the
+                              transfer of its last frame (type 2)
+request queue pair            only in the cycle after one with ``rdo_valid`` high, at most one
+                              pair a cycle
+FIFO entry                    only in cycles with ``frame_valid`` high, at most one entry a cycle
+counter ``FRAMES_SENT``       exactly in the cycles of a frame transfer, and the cycle in which its
+                              clear acts (two ``clk`` edges after the write's transfer)
+other counters                as often as the model counts their events, and once for each clear
+                              that acts
+AXI read data                 exactly in the ``axi_clk`` cycles of an accepted read
+============================= =====================================================================
+
+With no traffic after a reset only table entry 0 of each lane is open.
+
+19.5 Enable timing
+------------------
+
+A gate stands upstream of its registers in the tree, so its clock arrives
+earlier by the subtree below it, and its latch needs 0.09 to 0.19 ns of
+setup at the slow corner. The flow places each gate among its bank's
+registers, and the tree builds a subtree below each gate from one buffer
+that the gate drives. Where the tree split a gate's sinks over two leaf
+buffers, the flow puts one buffer between (three gates in the first
+layout). At the first tree the gate enables had +1.823 ns of setup slack
+at the slow corner and +0.380 ns of hold slack at the fast corner, with
+60 ps of hold uncertainty, so no bank was left ungated.
+
+19.6 Verification
+-----------------
+
+The locked bench and model run unchanged on the gated RTL. A lockstep bench
+runs the released and the gated RTL side by side on the same inputs and
+compares every output in every cycle, from the first reset on, over the
+workload traffic, random traffic with column and link stalls, each reset
+alone in mid-traffic with a readout request and AXI accesses in the first
+cycle after it, lane enable and force-raw changes, and reads of every
+register. The gating bench of section 19.4 runs the workload with a phase
+of truncation, discards, dropped requests and link stalls, then an idle
+window of 4,000 cycles, and reports each bank's open share. The own checks
+of the production revision run on ``low_power``, the four-state check
+reading every gate's enables and gated clock after reset and the clock-tree
+check reading both clock pins of every gate.
+
+The equivalence checker compares registers one to one only where each has a
+partner, and the tag registers of lanes 1 to 3's end-pointer tables reach
+no output, because lane 0 gives the head tag. A proof of the gated netlist
+against the released RTL register by register, with each gate read as the
+load enable of its bank, therefore ends undecided, and the lockstep bench
+stands for it as simulation. The final netlist is proved equal to the
+gated RTL.
+
+19.7 Results
+------------
+
+The next table gives each bank class's open share, the mean over its gates
+of the cycles in which a gate opens, from the gating bench's workload run
+(6,280 cycles) and its idle window (4,000 cycles).
+
+==================== ============================ ==================
+bank                 open share, workload         open share, idle
+==================== ============================ ==================
+table entry          6.25%                        6.25%
+packer slot          6.45%                        0
+merger field         37.2%                        0
+request queue pair   0.28%                        0
+FIFO entry           26.8%                        0
+status counter       6.51%                        0
+AXI read data        0.89% of ``axi_clk`` cycles  0
+==================== ============================ ==================
+
+The next table gives the figures of the ``low_power`` layout (runs 36 and
+37). The sign-off figures of the revision are given in the README with the
+run that made each.
+
+============================== ======================================================================
+item                           ``low_power``
+============================== ======================================================================
+cells                          34,063 in synthesis (34,055 as sign-off counts them, 32,014 logic
+                               cells), 45,206 placed
+clock gates                    108: the 103 of section 19.3, the four lane gates and the divider's
+utilization at the floorplan   50.66%
+clock tree                     1,483 cells; skew 0.300 ns (slow), 0.166 ns (fast); tree slew 0.272 ns
+gate enables, first tree       +1.823 ns setup (slow), +0.380 ns hold (fast)
+gate enables, final            +1.969 ns setup (slow), +0.370 ns hold (fast)
+SRAM clock lead                0.389 to 1.057 ns (slow), 0.174 to 0.454 ns (fast)
+hold cells                     1.29% of cell area
+power, whole workload run      61.07 mW (production 80.71 mW)
+power, full-rate window        82.17 mW (production 101.71 mW)
+power, idle window             46.92 mW (production 70.37 mW)
+============================== ======================================================================
+
+The gated banks fell from 20.1 mW to 4.0 mW of the run and the clock tree
+from 13.3 mW to 9.3 mW, since no buffer below a closed gate switches. The
+registers that load in every cycle and the macros take what they took in
+production. Of the 19.6 mW saved, the registers gave 15.9 mW and the clock
+tree 3.8 mW.
