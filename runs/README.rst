@@ -90,6 +90,16 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 34  a11193c  make signoff     +0.306  0     +0.031  0        0     851,897    eight layouts, eight sign-offs, every
                                                                               own check and view check pass, exit 0:
                                                                               release 1.5 is a11193c
+35  3227f3f  production power n/a     n/a   n/a     n/a      n/a   807,452    80.71 mW: registers 41.8, macros 16.2,
+                                                                              clock tree 13.4; full-rate 101.7, idle
+                                                                              70.4; gate the load-condition banks
+36  99d4eed  low_power, final +0.464  0     +0.039  0        0     792,829    one buffer at a gate whose sinks the
+                                                                              tree split; 61.58 mW (A)
+36  94cd13b  low_power, final +0.729  0     +0.022  0        0     795,360    released load conditions kept under
+                                                                              superset gates; 61.07 mW (B)
+37  e9982e2  low_power,       +0.828  0     +0.046  0        0     795,360    low_power signed off: 61.07 mW against
+             sign-off,                                                        72.0 mW; release bars met
+             release
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -122,3 +132,6 @@ Run 32 of ``deep`` is read from the flow's own timer, trial A at its
 detailed route, which stopped on one limit violation, and run 33 from the
 sign-off command's whole run. Run 34 gives ``deep``'s
 figures of the whole clean-checkout run.
+Run 35 reads the production layout's power alone and gives no slack. Run
+36 of ``low_power`` is read from the flow's own timer, with hold at 60 ps
+of uncertainty, and run 37 from the sign-off command's whole run.

@@ -10,8 +10,10 @@ grade of the same block runs at 150 MHz. Two further revisions of the
 production revision and of the speed grade come out of the AXI reset with
 every lane disabled, a compact revision of that function fits a
 797.58 um high outline and carries spare cells, a metal-only revision
-of the compact layout adds a lane status and a revision register, and a
-deep derivative doubles every lane's event buffer to 512 records.
+of the compact layout adds a lane status and a revision register, a deep
+derivative doubles every lane's event buffer to 512 records, and a
+low-power revision of the production function clocks the registers that
+hold their value through clock gates of their own.
 
 ![Final layout](doc/layout.png)
 
@@ -21,15 +23,15 @@ to 900 pixels wide.
 
 ## Targets and results
 
-Eight revisions are delivered. The base revision goes to the engineering
+Nine revisions are delivered. The base revision goes to the engineering
 run. The production revision is made from the routed base by an ECO, to the
 hold uncertainty of 60 ps and the transition limit of 0.8 ns that the
 radiation qualification sets, and changes no function. The `fast` revision
 is the 150 MHz grade for a chip variant, laid out afresh from the same RTL
 at the production margins on the same outline. The revisions
 `production_b` and `fast_b`, the `compact` revision, its metal-only
-revision `compact_m1` and the `deep` derivative follow in tables of their
-own below. The next table
+revision `compact_m1`, the `deep` derivative and the `low_power` revision
+follow in tables of their own below. The next table
 holds the targets of the specification against the measured results of the
 first three. Base figures are
 from run 08 (layout of commit 23d9731), production figures from run 09
@@ -221,13 +223,50 @@ its figures, from run 33 (layout of commit 7ed13a4) unless named.
 | equivalence | with the thrice-patched RTL | proved (exit 0) | `make deep-equivalence-final` |
 | views, top trial | as `compact` | view checks pass; trial 12 of 12 monitor cells, overflow 0, DRC 0 | `make check-views-deep`, `make top-trial` |
 
+### Low-power revision
+
+The `low_power` revision is the production function, the released RTL with
+register clock gates added by one patch, laid out afresh on the released
+outline with the released pins at the production margins (specification,
+section 19). Its 3,480 registers with a load condition are clocked through
+103 gates of their own, which open only when their bank loads, or on a
+superset of that with the released load condition kept where the condition
+comes too late for a gate. The chip's budget leaves the encoder 72.0 mW on
+the workload run. The next table holds its figures, from run 37 (layout
+of commit 94cd13b) unless named.
+
+![Low-power layout](doc/layout_low_power.png)
+
+| target | limit | low_power | source |
+|---|---|---|---|
+| function | production's, outputs equal in every cycle | locked bench passes unchanged, 15 of 15 items; lockstep bench against the released RTL passes (seeds 1 to 3) | sign-off bench; `make low-power-lockstep` (run 37) |
+| power, whole workload run, typical corner | 72.0 mW | 61.07 mW (production 80.71 mW) | sign-off (run 37) |
+| power, full-rate and idle windows | reported without a limit | 82.17 mW and 46.92 mW (production 101.71 and 70.37 mW) | `make power-windows-low_power` (runs 35, 36) |
+| die | released outline, at most 2,376,600 um2 | 2664.00 x 892.08 um, 2,376,501 um2 | sign-off goals |
+| cells | about 35,000, ceiling 66,000 | 34,055 synthesized, 45,206 placed; 108 clock gates | sign-off |
+| clock period, setup at 225 ps | 7.5 ns | +0.8284 ns | sign-off, slow corner |
+| hold | 60 ps | +0.04559 ns | sign-off, fast corner |
+| clock-gate enables | met at both corners | +1.969 ns setup (slow), +0.370 ns hold (fast); +1.823 ns, +0.380 ns at the first tree | `make low-power-report` (run 36) |
+| max transition, core nets | 0.8 ns | 0.7047 ns worst | sign-off |
+| clock-path transition, skew | 0.6 ns, 0.6 ns | 0.272 ns; 0.300 ns (slow), 0.166 ns (fast); both clock pins of all 108 gates read | `make low-power-clock-tree` (run 36) |
+| hold cells | < 8% of cell area | 1.29% | `make low-power-own-checks` |
+| pins, keep-out, TopMetal2, scan | as released | 886 top and bottom pins at the released x, 121 left in order; keep-out empty; 0 shapes; 6 chains flushed | `make low-power-own-checks` |
+| four-state after reset | control outputs, gate enables and gated clocks known | 14 outputs and 108 gates known, RTL and final netlist | `make low-power-xcheck` |
+| static IR drop per rail | 3% | 0.214% VDD, 0.109% VSS | sign-off |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | bench `test=workload` |
+| coverage, mutants | 90% and 85%, 70% | 99.69%, 98.36%; 93.3%, 80.0% | sign-off |
+| gate open cycles | as the specification, section 19.4 | every bank within its cycles; open shares 0.28% to 37.2% | `make low-power-gating` |
+| equivalence | with the gated RTL; with the released RTL | proved (exit 0); against the released RTL undecided (exit 2), the lockstep bench stands | `make low-power-equivalence-final`, `make low-power-rtl-equivalence` |
+| views | as released | view checks pass | `make check-views-low_power` |
+
 ## Status
 
-All eight revisions are signed off. The whole sign-off runs 08 (base), 09
+All nine revisions are signed off. The whole sign-off runs 08 (base), 09
 (production), 15 (fast), 19 (`production_b`, `fast_b`), 24 (`compact`), 30
-(`compact_m1`) and 33 (`deep`) gave SIGNOFF PASS, and the release runs of
-runs 10, 16, 19, 24, 30 and 33 (`signoff run --release`) passed on each
-configuration. The own
+(`compact_m1`), 33 (`deep`) and 37 (`low_power`) gave SIGNOFF PASS, and the
+release runs of runs 10, 16, 19, 24, 30, 33 and 37 (`signoff run
+--release`) passed on each configuration. The own
 checks that the command does not make pass on every layout: scan flush,
 four-state check, hold cell area, utilization and keep-out, TopMetal2
 spacing, clock-tree slew and skew at both corners in both modes, the lane
@@ -243,7 +282,11 @@ cells to its floorplan check, and the proofs against the twice-patched and
 the `compact` RTL. The `deep` derivative adds the density of every band and
 the SRAM clock lead window of each macro to its floorplan and clock-tree
 checks, and its final netlist is proved equal to the thrice-patched RTL.
-The hand-off views of all eight revisions and their checks are built by
+The `low_power` revision adds every clock gate's enables and gated clock to
+its four-state check and both clock pins of every gate to its clock-tree
+check, the lockstep bench against the released RTL and the bench of the
+gates' open cycles, and its final netlist is proved equal to the gated RTL.
+The hand-off views of all nine revisions and their checks are built by
 `make views` and `make check-views`.
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
@@ -317,6 +360,21 @@ no port shows it in zero-delay simulation; and the flow's extraction reads
 about 21% less resistance than sign-off's on the longest channel nets,
 which channel buffers on every routed net over 1,500 um cover.
 
+The review table's section 11 lists what the `low_power` work found open.
+The equivalence checker's proof of the gated netlist against the released
+RTL, register by register with each gate read as its registers' load
+enable, ends undecided (exit 2), because the tag registers of lanes 1 to
+3's end-pointer tables reach no output and find no partner. The lockstep
+bench stands for it as simulation, and the final netlist is proved equal to
+the gated RTL. Six mutants of the gated RTL survive the sign-off's draw,
+which runs the locked bench only. The lockstep bench fails on three of them
+(a queue pair's odd place and a table entry loading whenever their gates
+open), the lane gate rule on the two that hold a lane gate open, and one
+is thought equivalent (lane 3's `LANE_EN` in the slot gates' copy of
+the lane gate condition), so the control score is 80.0% against
+production's 90.0%. The idle window of the power figures is 32 cycles, the
+longest quiet stretch of the workload run.
+
 ## Building
 
 The project needs the installed `signoff` command, which is its sign-off, and
@@ -334,12 +392,14 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make compact` | the compact revision from the patched RTL to GDS in `build/compact`; `make compact-TARGET` runs any other target for it, and `make compact-scope`, `compact-bands`, `compact-report`, `compact-check-floorplan` and `compact-signoff` are its own |
 | `make compact_m1` | the lane-status revision from the compact layout and the gate list to GDS in `build/compact_m1`; `make compact_m1-scope`, `compact_m1-own-checks`, `compact_m1-compare`, `compact_m1-equivalence`, `compact_m1-equivalence-compact`, `compact_m1-image` and `compact_m1-signoff`, and the bad inputs `compact_m1-edit-bad`, `compact_m1-splice-bad`, `compact_m1-compare-bad` and `compact_m1-check-floorplan-bad` |
 | `make deep` | the deep derivative from the thrice-patched RTL to GDS in `build/deep`; `make deep-TARGET` runs any other target for it, and `make deep-src`, `deep-test`, `deep-report`, `deep-bands`, `deep-check-floorplan`, `deep-own-checks`, `deep-function` and `deep-signoff` are its own, with the bad inputs `deep-check-floorplan-bad`, `deep-bands-bad` and `deep-clock-lead-bad` |
+| `make low-power` | the low-power revision from the gated RTL to GDS in `build/low_power`; `make low-power-TARGET` runs any other target for it, and `make low-power-src`, `low-power-test`, `low-power-report`, `low-power-own-checks`, `low-power-function` (lane gate rule, lockstep and gating benches), `low-power-rtl-equivalence` and `low-power-signoff` are its own, with the bad inputs of `low-power-bad-inputs` |
+| `make power-breakdown-production`, `make power-windows-production` | the production revision's power check with its breakdown by unit and bank, and over the full-rate and idle windows (`-low_power` for the low-power revision) |
 | `make tree-reference` | a report of the register that each port budget takes as reference when the flow reads the constraints again after the tree (`fast-` and `compact-tree-reference` for those revisions) |
-| `make views` | hand-off views of the eight revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode, and the spare-cell lists of the compact and deep revisions |
+| `make views` | hand-off views of the nine revisions: LEF abstract, Liberty of three corners, netlist, GDS, SPEF and the stand-alone SDC of each mode, and the spare-cell lists of the compact and deep revisions |
 | `make check-views` | each hand-off SDC read in a fresh timer at the slow and fast corners, the timing models read for arcs from an input to an output, and each abstract read against its layout |
 | `make top-trial` | a small chip top with the block's abstract and monitor cells in the keep-out, placed and routed (`TOP_TRIAL_REVISION=compact`, `compact_m1` or `deep` for those abstracts) |
-| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, the lock, design and bench checks of `production_b` on its patched copies, and placement, the floorplan check and the early sign-off of the compact revision, the lock, design and bench checks of `compact_m1` on its patched copies, the bad gate lists of its edit script, and the lock, design and bench checks of `deep` on its thrice-patched copies with its placement, floorplan check, equivalence of the placed netlist and early sign-off |
-| `make signoff` | the eight revisions from the RTL to GDS, their sign-offs side by side (at most four at once), every own check, the view checks and the top trials of the base, compact, `compact_m1` and deep abstracts |
+| `make ci` | what CI runs: the test command, the gate-rule check, placement, the floorplan check, equivalence of the placed netlist, and the early sign-off, then placement, the floorplan check and the early sign-off of the fast revision, the lock, design and bench checks of `production_b` on its patched copies, and placement, the floorplan check and the early sign-off of the compact revision, the lock, design and bench checks of `compact_m1` on its patched copies, the bad gate lists of its edit script, the lock, design and bench checks of `deep` on its thrice-patched copies with its placement, floorplan check, equivalence of the placed netlist and early sign-off, and the lock, design and bench checks of `low_power` on its gated RTL with the lockstep and gating benches, its placement, floorplan check against the released layout, equivalence of the placed netlist and early sign-off |
+| `make signoff` | the nine revisions from the RTL to GDS, their sign-offs side by side (at most four at once), every own check, the view checks and the top trials of the base, compact, `compact_m1` and deep abstracts |
 
 ## Contents
 
@@ -348,11 +408,11 @@ the synthesis, layout, simulation and equivalence tools named in
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, own check benches |
 | `constraints/` | SDC of the modes `func` and `shift`, and of the production and fast revisions |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast, compact and deep revisions' settings |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view stages, and the fast, compact, deep and low-power revisions' settings |
 | `eco/` | RTL, model and test patches of the lanes-off revisions and of `compact_m1`, and its gate list (the production revision has none) |
-| `variants/` | RTL, model and test patches of the deep derivative, applied after those of `eco/` |
+| `variants/` | RTL, model and test patches of the deep derivative, applied after those of `eco/`, and the clock-gate patch of the low-power revision, applied to the released RTL |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the eight revisions and the locked limits |
+| `signoff/` | sign-off configurations of the nine revisions, the power window configurations of the production and low-power revisions, and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records of the deciding runs |
 | `tests/cases/` | bad inputs that show each own check failing |
