@@ -111,6 +111,25 @@ combinational            9.37 mW          9.53 mW
 internal, switching      62.81, 17.89 mW  46.35, 14.71 mW
 ======================== ================ ================
 
+The next table splits the whole run by unit, summed over the lanes.
+
+==================== ============ ============
+unit                 production   low_power
+==================== ============ ============
+``event_buffer``     17.032 mW    11.952 mW
+SRAM macros          16.155 mW    16.123 mW
+clock tree buffers   13.344 mW    9.265 mW
+``lane_packer``      9.444 mW     1.516 mW
+``col_merge``        8.146 mW     8.090 mW
+``frame_merger``     7.131 mW     5.869 mW
+``hit_encoder``      5.252 mW     5.514 mW
+``frame_fifo``       1.424 mW     0.972 mW
+``readout_ctrl``     1.299 mW     0.816 mW
+``axi_regs``         0.921 mW     0.184 mW
+clock gates          0.034 mW     0.288 mW
+other                0.528 mW     0.482 mW
+==================== ============ ============
+
 The next table gives the banks and the clock tree.
 
 ======================== ============ ============
