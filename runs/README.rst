@@ -100,6 +100,9 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 37  e9982e2  low_power,       +0.828  0     +0.046  0        0     795,360    low_power signed off: 61.07 mW against
              sign-off,                                                        72.0 mW; release bars met
              release
+38  18c7199  make signoff     +0.828  0     +0.046  0        0     795,360    nine layouts at their checksums; six
+                                                                              sign-offs passed before the session
+                                                                              ended: release 1.6 is 18c7199
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -135,3 +138,5 @@ figures of the whole clean-checkout run.
 Run 35 reads the production layout's power alone and gives no slack. Run
 36 of ``low_power`` is read from the flow's own timer, with hold at 60 ps
 of uncertainty, and run 37 from the sign-off command's whole run.
+Run 38 gives ``low_power``'s figures of the clean-checkout run, which did
+not end within the session.

@@ -325,10 +325,14 @@ derivative (runs 32 to 34). `make signoff` from a clean checkout of a11193c
 rebuilt the eight layouts, the seven released ones with their recorded DEF
 checksums and `deep` with that of run 32, passed all eight sign-offs, every
 own check, proof and view check and the four top trials, and ended with
-exit 0 in 211 minutes (run 34). Later commits change documents and run
-records only. CI on a clean checkout takes about 13 minutes (791 s,
-run 34), with the `deep` bench, placement, floorplan check, placed proof
-and early sign-off in it.
+exit 0 in 211 minutes (run 34). Release 1.6 is commit 18c7199 and adds
+the `low_power` revision (runs 35 to 38). `make signoff` from a clean
+checkout of 18c7199 rebuilt the nine layouts, the eight released ones with
+their recorded DEF checksums and `low_power` with that of run 36, and passed the sign-offs of `compact`, `low_power`, `fast`, `deep`, `compact_m1` and `fast_b`, with every own check, bench and proof of `low_power`; the session ended before the base, production and `production_b` sign-offs, the view checks and the top trials of that run did, so its exit status is not known (run 38). Later commits change documents and run records only. CI on a
+clean checkout takes about 16 minutes (986 s, run 38, on d394d1a, which
+differs from 18c7199 in documents and run records only), with the `low_power` bench, lockstep and gating
+benches, placement, floorplan check, placed proof and early sign-off in
+it.
 
 The sign-off configuration of the production revision includes the locked
 limits, which state 40 ps and 1.2 ns, and cannot restate or tighten them.
