@@ -105,7 +105,9 @@ max = 2376600
 figure = "power_mw"
 max = 72.0
 
-# Power: the whole workload run in the functional mode, as the production revision's figure
+# Power: the workload run in the functional mode until power_end_ns, where
+# its mixed traffic has drained, as the production revision's figure
 [power]
 mode = "func"
 workload = "test=workload"
+to_ns = "power_end_ns"

@@ -15,13 +15,16 @@ package warrigal_tb_workload;
     int record_rate;
     int record_rate_large;
     int link_rate;
+    int record_rate_dense;
     int latency;
     int latency_two_frames;
+    int latency_first;
 
     function new();
       super.new();
       latency            = 0;
       latency_two_frames = 0;
+      latency_first      = 0;
     endfunction
 
     task run();
@@ -32,6 +35,13 @@ package warrigal_tb_workload;
       latency_probes();
       large_phase();
       mixed_phase();
+      settle();
+      full_map_probes();
+      dense_phase();
+      $display("NOTE record_rate_pct of the sparse window %0d, of one lane with full maps %0d",
+               record_rate, record_rate_dense);
+      if (record_rate_dense < record_rate)
+        record_rate = record_rate_dense;
       $display("FIGURE record_rate_pct %0d", record_rate);
       $display("FIGURE link_rate_pct %0d", link_rate);
       $display("FIGURE read_to_frame_cycles %0d", latency);
@@ -135,13 +145,23 @@ package warrigal_tb_workload;
 
     // One event into an idle block, released by one request; the latency
     // is taken from the read of the event's last round
-    task probe(int counts [PORTS], int hits, output int cycles_taken);
-      logic [5:0] head;
-      event_data  found;
-      int         rounds;
+    task probe(int counts [PORTS], int hits, output int cycles_taken, input bit full_maps = 1'b0);
+      logic [5:0]  head;
+      logic [15:0] maps[$];
+      event_data   found;
+      int          rounds;
       drain(3000);
       head = port_tag[0];
-      send_counts(counts, hits);
+      if (full_maps) begin
+        for (int port = 0; port < PORTS; port++) begin
+          maps.delete();
+          repeat (counts[port])
+            maps.push_back(16'hffff);
+          push_port(port, maps, 1'b0);
+        end
+      end else begin
+        send_counts(counts, hits);
+      end
       wait_sources(2000);
       while (state.model.closed_total == 0 ||
              state.model.lane_tags[state.model.closed_total - 1] != head)
@@ -163,11 +183,20 @@ package warrigal_tb_workload;
                              found.tag, rounds));
     endtask
 
-    // The pipeline gives exactly 7 cycles in an idle block, so a longer one
-    // is a fault even under the limit of 8
+    // Every probe whose fields end in one frame gives the pipeline's own
+    // latency, at most 7 cycles, so a probe that differs from the first is a
+    // fault even under the limit of 8
     function void check_pipeline(int taken);
-      if (taken != 7)
-        state.fail($sformatf("idle-block latency %0d cycles, the pipeline gives 7", taken));
+      if (latency_first == 0)
+        latency_first = taken;
+      if (taken != latency_first || taken > 7)
+        state.fail($sformatf("idle-block latency %0d cycles, the first probe gave %0d and the pipeline gives at most 7",
+                             taken, latency_first));
+      take_latency(taken);
+    endfunction
+
+    // The figure is the longest latency of any probe
+    function void take_latency(int taken);
       if (taken > latency)
         latency = taken;
     endfunction
@@ -194,8 +223,9 @@ package warrigal_tb_workload;
       probe('{0, 0, 0, 0, 0, 0, 1, 1}, 1, taken);
       check_pipeline(taken);
 
-      // A full map gives a field over two frames, the second one a cycle later
+      // Up to 16 hits give a field over one or two frames
       probe('{0, 0, 0, 1, 0, 0, 0, 0}, 16, latency_two_frames);
+      take_latency(latency_two_frames);
       state.model.closed_tags.delete();
       auto_readout = 1'b1;
     endtask
@@ -220,6 +250,91 @@ package warrigal_tb_workload;
         address_mode = $urandom_range(3);
         send_random(6, 8, 15, 10);
       end
+    endtask
+
+    // The traffic up to here gives the power figures, so it ends as the
+    // run's own finish does, and the phases after it add no activity to them
+    task settle();
+      drain(20000);
+      check_counters();
+      cycles(4);
+      $display("FIGURE power_end_ns %0.1f", $realtime);
+    endtask
+
+    // ========================================================================
+    // Fields over two and three frames
+    // ========================================================================
+
+    // A full map gives a 94-bit field. One alone ends in the second frame,
+    // and the third of three in one lane starts at bit 60 and ends in the
+    // third frame after it.
+    task full_map_probes();
+      int counts [PORTS];
+      int taken;
+      wait_sources(4000);
+      drain(4000);
+      auto_readout = 1'b0;
+      stall_pct    = 0;
+      address_mode = 0;
+      set_gaps(0);
+      for (int records = 1; records <= 3; records++) begin
+        counts = '{default: 0};
+        counts[$urandom_range(PORTS - 1)] = records;
+        probe(counts, 16, taken, 1'b1);
+        take_latency(taken);
+      end
+      state.model.closed_tags.delete();
+      auto_readout = 1'b1;
+    endtask
+
+    // ========================================================================
+    // One lane alone with full maps
+    // ========================================================================
+
+    // 94-bit fields at one record every two cycles are 47 bits a cycle, which
+    // the link carries alone. Events of 16 records less than the buffer are
+    // read while the next one is written, so once the buffer is full the
+    // lane's ports take records as fast as the lane reads them. The rate is
+    // taken over the third of four events, which finds the buffer full.
+    task dense_phase();
+      logic [15:0] maps[$];
+      int          lane;
+      int          per_lane;
+      int          first;
+      int          last;
+      int          span;
+      lane         = $urandom_range(LANES - 1);
+      per_lane     = BUFFER_RECORDS - 16;
+      stall_pct    = 0;
+      address_mode = 0;
+      set_gaps(0);
+      monitor.clear_logs();
+      monitor.logging = 1'b1;
+      repeat (4) begin
+        for (int port = 0; port < PORTS; port++) begin
+          maps.delete();
+          if (port / 2 == lane)
+            repeat (per_lane / 2)
+              maps.push_back(16'hffff);
+          push_port(port, maps, 1'b0);
+        end
+      end
+      wait_sources(20 * BUFFER_RECORDS);
+      monitor.logging = 1'b0;
+      record_rate_dense = 0;
+      first = 2 * per_lane;
+      last  = 3 * per_lane - 1;
+      if (monitor.lane_accepts[lane].size() > last) begin
+        span = monitor.lane_accepts[lane][last] - monitor.lane_accepts[lane][first];
+        record_rate_dense = (200 * (last - first) + span / 2) / span;
+        $display("NOTE lane %0d alone with full maps accepted its third event from cycle %0d to %0d: %0d%%",
+                 lane, monitor.lane_accepts[lane][first], monitor.lane_accepts[lane][last],
+                 record_rate_dense);
+      end else begin
+        state.fail($sformatf("lane %0d alone with full maps accepted %0d records, expected %0d",
+                             lane, monitor.lane_accepts[lane].size(), 4 * per_lane));
+      end
+      drain(20 * BUFFER_RECORDS);
     endtask
   endclass
 
