@@ -114,24 +114,23 @@ module frame_merger (
     // Field registers
     // ========================================================================
 
-    // A field register holds its field from bit 0 and is zero above it. The
-    // carried lane is the one whose field was cut at the end of the last
-    // frame. It is always the lane before the round start, and the rest of
-    // its field goes at bit 0 of the next frame.
+    // A field register holds its field from bit 0 and is zero above it. It
+    // is emptied when its field is visited, whole or cut at the frame end.
+    // The rest of a cut field moves to the carry register and goes at bit 0
+    // of the next frame, so its lane shows the next field in that frame too.
     logic [3:0][93:0]  field;
     logic [3:0][6:0]   length;
     logic [3:0]        loaded;
-    logic [3:0]        carried;
     logic [3:0][8:0]   load_left;
     logic [3:0]        more;
     logic [3:0]        cut;
-    logic [3:0]        consume;
+    logic [3:0]        visit_lane;
     logic [3:0]        take;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             more[k] = load_left[k] != '0;
-            take[k] = (~loaded[k] | consume[k]) & more[k] & field_valid[k];
+            take[k] = (~loaded[k] | visit_lane[k]) & more[k] & field_valid[k];
         end
     end
 
@@ -143,7 +142,7 @@ module frame_merger (
             load_left <= '0;
         end else begin
             for (int k = 0; k < 4; k++) begin
-                loaded[k] <= (loaded[k] & ~consume[k]) | take[k];
+                loaded[k] <= (loaded[k] & ~visit_lane[k]) | take[k];
                 if (head_change) begin
                     load_left[k] <= next_head_valid ? next_head_entry[14 + 9 * k +: 9] : 9'd0;
                 end else begin
@@ -167,10 +166,11 @@ module frame_merger (
     // ========================================================================
 
     // Positions count in round order from the round start. Each position has
-    // its own copy of the fill offset (zero for the carried lane at position
-    // 3) and the prefix sums of the field lengths before and through it, all
-    // worked out one cycle ahead, so only one add remains in the loop.
-    // Position 0 starts at the fill itself.
+    // its own copy of the fill offset and the prefix sums of the field lengths
+    // before and through it, all worked out one cycle ahead, so only one add
+    // remains in the loop. Position 0 starts at the fill itself. A rest in
+    // the carry register lies below the fill, which is 64 or more while the
+    // rest fills the whole frame.
     logic [6:0]        fill;
     logic [1:0]        start;
     logic              carry;
@@ -186,7 +186,9 @@ module frame_merger (
     logic [3:0]        visit;
     logic [3:0]        reach;
     logic [3:0]        cut_position;
-    logic [3:0]        consume_position;
+    logic              position_cut;
+    logic              carry_reach;
+    logic              carry_cut;
     logic              any_reach;
     logic              any_cut;
     logic [7:0]        reach_end;
@@ -202,23 +204,26 @@ module frame_merger (
             offset_end[i] = 9'(fill_position[i]) + 9'(prefix_end[i]);
         end
         for (int i = 0; i < 4; i++) begin
-            visit[i]            = run & eligible[i] & (offset[i][7:6] == 2'b00);
-            reach[i]            = visit[i] & (offset_end[i][8:6] != 3'b000);
-            cut_position[i]     = reach[i] & (offset_end[i] != 9'd64);
-            consume_position[i] = visit[i] & ~cut_position[i];
-            reach_end           = reach_end | ({8{reach[i]}} & offset_end[i][7:0]);
+            visit[i]        = run & eligible[i] & (offset[i][7:6] == 2'b00);
+            reach[i]        = visit[i] & (offset_end[i][8:6] != 3'b000);
+            cut_position[i] = reach[i] & (offset_end[i] != 9'd64);
+            reach_end       = reach_end | ({8{reach[i]}} & offset_end[i][7:0]);
         end
+        reach_end    = reach_end | ({8{carry_reach}} & 8'(fill));
         offset_total = fill[5:0] + prefix_total;
     end
 
-    assign any_reach      = |reach;
-    assign any_cut        = |cut_position;
+    assign carry_reach  = run & fill[6];
+    assign carry_cut    = carry_reach & (fill[5:0] != 6'd0);
+    assign position_cut = |cut_position;
+    assign any_reach    = (|reach) | carry_reach;
+    assign any_cut      = position_cut | carry_cut;
 
     // Position to lane
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            cut[k]     = cut_position[2'(k) - start];
-            consume[k] = consume_position[2'(k) - start];
+            cut[k]        = cut_position[2'(k) - start];
+            visit_lane[k] = visit[2'(k) - start];
         end
     end
 
@@ -230,11 +235,11 @@ module frame_merger (
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            lanes_done[k] = ~more[k] & (~loaded[k] | consume[k]);
+            lanes_done[k] = ~more[k] & (~loaded[k] | visit_lane[k]);
         end
     end
 
-    assign event_done = run & (&lanes_done);
+    assign event_done = run & (&lanes_done) & ~any_cut;
     assign data_push  = run & (any_reach | event_done);
 
     // A visited piece that reaches the frame end leaves the rest of its field
@@ -253,32 +258,27 @@ module frame_merger (
         end
     end
 
-    // Visited positions other than the carried one move the round start
-    logic [3:0]        visit_open;
+    // Visited positions move the round start
     logic [4:0]        step;
     logic [1:0]        start_step;
 
     always_comb begin
-        visit_open    = visit;
-        visit_open[3] = visit[3] & ~carry;
-        step[4]       = visit_open[3];
-        step[3]       = visit_open[2] & ~visit_open[3];
-        step[2]       = visit_open[1] & ~(|visit_open[3:2]);
-        step[1]       = visit_open[0] & ~(|visit_open[3:1]);
-        step[0]       = ~(|visit_open);
-        start_step    = {step[2] | step[3], step[1] | step[3]};
+        step[4]    = visit[3];
+        step[3]    = visit[2] & ~visit[3];
+        step[2]    = visit[1] & ~(|visit[3:2]);
+        step[1]    = visit[0] & ~(|visit[3:1]);
+        step[0]    = ~(|visit);
+        start_step = {step[2] | step[3], step[1] | step[3]};
     end
 
     // ========================================================================
     // Prefix sums for the next cycle
     // ========================================================================
 
-    // Each lane has two possible states after this edge: kept (not emptied in
+    // Each lane has two possible states after this edge: kept (not visited in
     // this cycle) and reloaded (emptied, then loaded from its packer if the
     // event has more fields for it). A state is a field with its length, a
-    // stop (the lane has more fields but none is ready) or nothing. The
-    // carried lane is taken as reloaded, because a carried lane that is not
-    // emptied stays carried and position 3 is then written over.
+    // stop (the lane has more fields but none is ready) or nothing.
     logic [3:0][6:0]   keep_length;
     logic [3:0]        keep_field;
     logic [3:0]        keep_stop;
@@ -291,7 +291,7 @@ module frame_merger (
             reload_field[k]  = more[k] & field_valid[k];
             reload_stop[k]   = more[k] & ~field_valid[k];
             reload_length[k] = reload_field[k] ? field_length[k] : 7'd0;
-            if (loaded[k] & ~carried[k]) begin
+            if (loaded[k]) begin
                 keep_field[k]  = 1'b1;
                 keep_stop[k]   = 1'b0;
                 keep_length[k] = length[k];
@@ -378,10 +378,8 @@ module frame_merger (
     // Offset registers
     // ========================================================================
 
-    // A cut lane becomes the carried lane, which is position 3 after the
-    // step. Prefix sums above the reach of a frame are clamped.
+    // Prefix sums above the reach of a frame are clamped
     logic              carry_next;
-    logic [3:0]        carried_next;
     logic [1:0]        start_next;
 
     assign carry_next = run ? any_cut : carry;
@@ -394,9 +392,6 @@ module frame_merger (
         end else begin
             start_next = start;
         end
-        for (int k = 0; k < 4; k++) begin
-            carried_next[k] = run ? cut[k] : carried[k];
-        end
     end
 
     always_ff @(posedge clk or negedge rst_core_n) begin
@@ -404,7 +399,6 @@ module frame_merger (
             fill          <= '0;
             start         <= '0;
             carry         <= 1'b0;
-            carried       <= '0;
             fill_position <= '0;
             prefix        <= '0;
             prefix_end    <= '0;
@@ -414,28 +408,15 @@ module frame_merger (
             fill    <= fill_next;
             start   <= start_next;
             carry   <= carry_next;
-            carried <= carried_next;
-            for (int i = 0; i < 3; i++) begin
+            for (int i = 0; i < 4; i++) begin
                 prefix_end[i] <= chosen_sum[i + 1][8] ? 8'hff : chosen_sum[i + 1][7:0];
                 eligible[i]   <= chosen_eligible[i];
             end
-            for (int i = 1; i < 3; i++) begin
+            for (int i = 1; i < 4; i++) begin
                 fill_position[i] <= fill_next;
                 prefix[i]        <= (chosen_sum[i][8:7] != 2'b00) ? 7'h7f : chosen_sum[i][6:0];
             end
-            if (carry_next) begin
-                fill_position[3] <= '0;
-                prefix[3]        <= '0;
-                prefix_end[3]    <= 8'(fill_next);
-                eligible[3]      <= 1'b1;
-                prefix_total     <= chosen_sum[3][5:0];
-            end else begin
-                fill_position[3] <= fill_next;
-                prefix[3]        <= (chosen_sum[3][8:7] != 2'b00) ? 7'h7f : chosen_sum[3][6:0];
-                prefix_end[3]    <= chosen_sum[4][8] ? 8'hff : chosen_sum[4][7:0];
-                eligible[3]      <= chosen_eligible[3];
-                prefix_total     <= chosen_sum[4][5:0];
-            end
+            prefix_total <= chosen_sum[4][5:0];
         end
     end
 
@@ -445,13 +426,11 @@ module frame_merger (
 
     // Every lane shifter adds its own copies of the fill offset and of the
     // lane's prefix, so the fill loop fans out over four small trees. The
-    // fill copies are equal by design and must be kept. The carried lane's
-    // shifter output is not used.
+    // fill copies are equal by design and must be kept.
     logic [3:0][5:0]   fill_copy;
     logic [3:0][5:0]   prefix_copy;
     logic [3:0][5:0]   shift;
     logic [3:0][63:0]  piece;
-    logic [3:0]        visit_lane;
 
     always_ff @(posedge clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -470,48 +449,49 @@ module frame_merger (
             logic [63:0] stage1;
             logic [63:0] stage2;
 
-            shift[k]      = fill_copy[k] + prefix_copy[k];
-            visit_lane[k] = visit[2'(k) - start] & ~carried[k];
-            stage1        = field[k][63:0] << shift[k][1:0];
-            stage2        = stage1 << {shift[k][3:2], 2'b00};
-            piece[k]      = stage2 << {shift[k][5:4], 4'b0000};
+            shift[k] = fill_copy[k] + prefix_copy[k];
+            stage1   = field[k][63:0] << shift[k][1:0];
+            stage2   = stage1 << {shift[k][3:2], 2'b00};
+            piece[k] = stage2 << {shift[k][5:4], 4'b0000};
         end
     end
 
-    // The carried lane keeps its whole field. Its rest starts at the bit
-    // after the frame end at which it was cut, or 64 bits further when it
-    // filled the next frame too, so one shared shifter serves all lanes.
+    // The carry register takes the whole field of a cut lane. Its rest starts
+    // at the bit after the frame end at which it was cut, or 64 bits further
+    // when it filled the next frame too.
     logic [6:0]        carry_shift;
-    logic              carry_again;
     logic [5:0]        cut_offset;
+    logic [93:0]       cut_field;
     logic [93:0]       carried_field;
     logic [93:0]       rest_stage0;
     logic [78:0]       rest_stage1;
     logic [66:0]       rest_stage2;
     logic [63:0]       carried_piece;
 
-    assign carry_again = carry & cut_position[3];
-
     always_comb begin
-        cut_offset    = '0;
-        carried_field = '0;
+        cut_offset = '0;
+        cut_field  = '0;
         for (int i = 0; i < 4; i++) begin
             cut_offset = cut_offset | ({6{cut_position[i]}} & offset[i][5:0]);
         end
         for (int k = 0; k < 4; k++) begin
-            carried_field = carried_field | ({94{carried[k]}} & field[k]);
+            cut_field = cut_field | ({94{cut[k]}} & field[k]);
         end
     end
 
     always_ff @(posedge clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             carry_shift <= '0;
-        end else if (run & any_cut) begin
-            if (carry_again) begin
-                carry_shift <= carry_shift + 7'd64;
-            end else begin
-                carry_shift <= 7'd64 - 7'(cut_offset);
-            end
+        end else if (carry_cut) begin
+            carry_shift <= carry_shift + 7'd64;
+        end else if (position_cut) begin
+            carry_shift <= 7'd64 - 7'(cut_offset);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (position_cut) begin
+            carried_field <= cut_field;
         end
     end
 

@@ -211,32 +211,22 @@ module hit_encoder (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: code choice
+    // Code choice
     // ------------------------------------------------------------------------
 
+    // The choice is a few gates, so it goes to the packer in the same cycle
+    // and the field is joined and queued one edge after stage 1.
     logic              use_tree;
-    logic [1:0]        code_nodes;
 
-    assign use_tree = stage_short & ~stage_force_raw;
-
-    always_ff @(posedge lane_clk or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            code_valid <= 1'b0;
-        end else begin
-            code_valid <= stage_valid;
-        end
-    end
-
-    always_ff @(posedge lane_clk) begin
-        code_addr  <= stage_addr;
-        code_raw   <= ~use_tree;
-        code_bits  <= use_tree ? {2'b00, stage_tree} : stage_map;
-        code_nodes <= stage_nodes;
-        tot_bits   <= stage_tot;
-        hit_count  <= stage_hits;
-    end
+    assign use_tree    = stage_short & ~stage_force_raw;
+    assign code_valid  = stage_valid;
+    assign code_addr   = stage_addr;
+    assign code_raw    = ~use_tree;
+    assign code_bits   = use_tree ? {2'b00, stage_tree} : stage_map;
+    assign tot_bits    = stage_tot;
+    assign hit_count   = stage_hits;
 
     // Raw code 16 bits, tree code 8 + 2 * (nodes - 4) bits
-    assign code_length = {code_raw, ~code_raw, code_nodes & {2{~code_raw}}, 1'b0};
+    assign code_length = {code_raw, ~code_raw, stage_nodes & {2{use_tree}}, 1'b0};
 
 endmodule
