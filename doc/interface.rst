@@ -150,8 +150,11 @@ RC is a counter that any write to its address clears, whatever ``wdata`` and
 
 ``CONTROL`` is reset by ``s_axi_aresetn``. ``STATUS`` and the counters
 belong to the core domain and read as zero while ``rst_n`` is asserted.
-``ALIGNED`` is set when merging starts after a core reset (Warrigal-ENC
-specification, section 2.3). A counter whose clear has been accepted on the
+``ALIGNED`` is set one ``clk`` edge before merging starts after a core
+reset (Warrigal-ENC specification, section 2.3). A counter steps at the
+``clk`` edge of its event, and a read accepted at an ``axi_clk`` edge
+returns it as it was just before that edge (section 8 of the same
+specification). A counter whose clear has been accepted on the
 AXI port but has not yet acted in the core reads as zero, which is its value
 once the clear acts.
 
@@ -303,10 +306,11 @@ limits of each form. N is 256 or 512.
 case                                            outcome
 =============================================== =====================================================
 event of exactly N records with hits            stored whole, count N, truncation flag clear
-event of more than N records with hits, alone   ports stay ready, records with hits past the N-th
-in the buffer                                   discarded up to its end-of-event and counted in
+event of more than N records with hits, the     ports stay ready, records with hits past the N-th
+only one with records in the buffer             discarded up to its end-of-event and counted in
                                                 ``TRUNC_L<k>``, count N, truncation flag set
-N records held behind at least one closed event the lane's ports stall until a read frees space
+N records held behind at least one closed       the lane's ports stall until a read frees space
+event that holds records
 16 closed events held                           the lane's ports stall until an entry is released
                                                 or discarded
 =============================================== =====================================================

@@ -82,7 +82,9 @@ the ``production_b``, ``fast_b``, ``compact`` and ``compact_m1`` revisions
 merged close (section 4.3).
 
 A transfer accepted before the internal reset asserts completes normally up
-to that edge. Any later result it would have given is lost.
+to that edge. Any later result it would have given is lost. A counter clear
+acts two ``clk`` edges after its write's transfer, and is lost only when the
+internal AXI reset asserts at the edge of that transfer.
 
 Minimum reset lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk``
 cycles (8 ``clk`` cycles) for ``s_axi_aresetn``. The synchronizer needs two
@@ -104,8 +106,12 @@ steps before any record is merged.
    (``N = T0 + max(d)``, where ``d`` is the difference of each tag from port
    0's tag taken as a signed 6-bit number). Every port whose tag is not
    ``N`` discards records up to and including its next end-of-event and then
-   holds its next record again. When all eight tags equal ``N``, merging
-   starts and ``STATUS.ALIGNED`` is set.
+   holds its next record again. When all eight tags equal ``N``,
+   ``STATUS.ALIGNED`` is set and merging starts.
+
+``ALIGNED`` is set at the third ``clk`` edge after the first edge at which
+every port shows a record of tag ``N``, and merging starts at the next edge,
+at which the ports' ready rises.
 
 Records discarded in these steps are not counted. Readout requests are
 ignored while the internal core reset is asserted. Requests that arrive
@@ -240,13 +246,13 @@ is held in the same form until it closes.
 The following rules keep the lane live at its limits.
 
 * When the buffer holds 256 records and the event being written is the only
-  one in it, the lane keeps its ports ready, discards further records with
-  hits up to the event's end-of-event, counts each in ``TRUNC_L<k>``, and
-  closes the entry with the truncation flag set. An event of exactly 256
-  records is stored whole and not truncated.
-* When the buffer holds 256 records behind at least one closed event, or the
-  table holds 16 closed events, the lane stops taking records and its ports
-  stall.
+  one with records in it, the lane keeps its ports ready, discards further
+  records with hits up to the event's end-of-event, counts each in
+  ``TRUNC_L<k>``, and closes the entry with the truncation flag set. An
+  event of exactly 256 records is stored whole and not truncated.
+* When the buffer holds 256 records behind at least one closed event that
+  holds records, or the table holds 16 closed events, the lane stops taking
+  records and its ports stall.
 
 4.3 Lane enable
 ---------------
@@ -328,8 +334,8 @@ distance         outcome
 ================ ===========================================================
 
 A release also needs room in the frame merger's event queue of four events,
-judged from its registered state. A slot frees at the edge at which the
-merger finishes an event. Four events cover the delay from a release to the
+judged from its registered state. Discards and drops need no room. A slot
+frees at the edge at which the merger finishes an event. Four events cover the delay from a release to the
 event's first field at the merger, so events of three frames keep the link
 busy back to back. A release gives the merger the tag, lane mask, truncation flags and four counts, and
 marks the head entry of each lane as released. A lane then reads the
@@ -478,6 +484,12 @@ Each counter is 16 bits wide, saturates at 65535 and is cleared by a write
 to its address. A clear and an increment in the same ``clk`` cycle leave the
 counter at zero. The counters are in the core domain and are cleared by
 ``rst_n``.
+
+A counter steps at the ``clk`` edge of its event: a frame's transfer, the
+release, discard or drop (at the earliest the edge after the request is
+sampled), and one edge after the write side discards a truncated record. A
+read accepted at an ``axi_clk`` edge returns each counter as it was just
+before that edge.
 
 ================= =============================================================
 counter           counts
@@ -1408,12 +1420,12 @@ count of records with hits are 10 bits (0 to 512), and the table keeps its
 16 entries. The rules of section 4.2 keep their form at the new size:
 
 * When the buffer holds 512 records and the event being written is the only
-  one in it, the lane keeps its ports ready, discards further records with
-  hits up to the event's end-of-event, counts each in ``TRUNC_L<k>`` and
-  closes the entry with the truncation flag set. An event of exactly 512
-  records is stored whole.
-* When the buffer holds 512 records behind at least one closed event, or the
-  table holds 16 closed events, the ports stall.
+  one with records in it, the lane keeps its ports ready, discards further
+  records with hits up to the event's end-of-event, counts each in
+  ``TRUNC_L<k>`` and closes the entry with the truncation flag set. An event
+  of exactly 512 records is stored whole.
+* When the buffer holds 512 records behind at least one closed event that
+  holds records, or the table holds 16 closed events, the ports stall.
 
 The stall tolerance of each lane doubles. With ``frame_ready`` low a lane
 takes 512 records of one event before it truncates, and 512 records behind
