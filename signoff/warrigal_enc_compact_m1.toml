@@ -100,3 +100,4 @@ reason = "registers are word aligned, so address bits 1 and 0 are ignored, and C
 
 [power]
 workload = "test=workload"
+to_ns    = "power_end_ns"

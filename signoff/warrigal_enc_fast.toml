@@ -90,3 +90,4 @@ reason = "registers are word aligned, so address bits 1 and 0 are ignored, and C
 # The workload runs the clock at the grade's period
 [power]
 workload = "test=workload +period_ns=6.666"
+to_ns    = "power_end_ns"

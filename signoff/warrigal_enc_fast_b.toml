@@ -99,3 +99,4 @@ reason = "registers are word aligned, so address bits 1 and 0 are ignored, and C
 
 [power]
 workload = "test=workload +period_ns=6.666"
+to_ns    = "power_end_ns"

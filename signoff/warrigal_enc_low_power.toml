@@ -2,86 +2,7 @@
 # warrigal_enc_low_power.toml  Sign-off configuration of the low-power revision
 # ============================================================================
 
-include = "signoff/warrigal_enc_low_power.limits.toml"
-design  = "variants/low_power/design.json"
+include = ["signoff/warrigal_enc_low_power.limits.toml", "signoff/warrigal_enc_low_power_common.toml"]
 
-# Stage whose layout is judged: final, or place for a look before routing.
-# The revision is built in build/low_power from the gated RTL.
-[vars]
-stage = "final"
-
-[files]
-synth = "build/low_power/synth/warrigal_enc.v"
-def   = "build/low_power/flow/$stage.def"
-gds   = "build/low_power/flow/$stage.gds"
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func_eco.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift_eco.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan and crossings
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["func"]
-reason = "both resets come from outside the block with no relation to clk, and each passes a two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["shift"]
-reason = "in test mode the synchronizers are bypassed, so the resets are driven by the tester like any other input"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["s_axi_bresp*", "s_axi_rresp*"]
-reason = "every AXI access gets the response OKAY, as the interface specification states"
-
-[[allow]]
-what   = "unread_input"
-names  = [
-    "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
-    "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[4]", "s_axi_wdata[5]",
-    "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[9]", "s_axi_wdata[10]",
-    "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
-    "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
-    "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]",
-    "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
-    "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
-    "s_axi_wdata[31]",
-]
-reason = "registers are word aligned, so address bits 1 and 0 are ignored, and CONTROL holds only LANE_EN in byte 0 and FORCE_RAW in byte 1"
-
-# The locked limits fix the power run (the whole workload in func) and set no
-# window, so this file names none
+# The locked limits fix the power run, the workload in func until
+# power_end_ns, so this file names no window
