@@ -31,6 +31,13 @@ layout_stage = FLOW_THREADS=$(TOOL_THREADS) $(LAYOUT) -exit $(1) > $(2) 2>&1
 # The own layout checks read DEF files in a session of the layout tool
 LAYOUT_CHECK = $(LAYOUT) -no_init -exit
 
+# Options of the detailed router that cure antennas by metal bridges alone
+# and add no cells
+ROUTE_BRIDGES_ONLY := -bridge_antennas
+
+# The same for a metal-only edit, whose route also leaves timing out
+ROUTE_METAL_ONLY := -bridge_antennas -no_timing
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
