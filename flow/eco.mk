@@ -11,11 +11,12 @@ ECO_SHIFT_SDC    := constraints/shift_eco.sdc
 ECO_CONFIG       := signoff/warrigal_enc_eco.toml
 ECO_COMMON       := $(LATE_COMMON) flow/eco_common.tcl flow/channels.tcl $(ECO_SDC) $(ECO_SHIFT_SDC)
 ECO_ENV          := FLOW_BUILD=$(FLOW_DIR) FLOW_ECO=$(ECO_DIR) FLOW_SDC=$(ECO_SDC) \
-                    FLOW_SHIFT_SDC=$(ECO_SHIFT_SDC)
+                    FLOW_SHIFT_SDC=$(ECO_SHIFT_SDC) FLOW_ROUTE_BRIDGES='$(ROUTE_BRIDGES_ONLY)'
 ECO_BUDGET_PCT   ?= 4
 
 .PHONY: eco eco-scope eco-signoff own-checks-eco check-eco-changes check-eco-changes-bad \
-        check-clock-tree-eco check-eco-limits check-eco-limits-bad equivalence-eco
+        check-eco-changes-bad-diode check-clock-tree-eco check-eco-limits check-eco-limits-bad \
+        equivalence-eco
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 eco-scope: $(ECO_DIR)/scope.rpt
@@ -76,6 +77,14 @@ check-eco-changes-bad: $(ECO_DIR)/final.odb
 	$(PYTHON_EXE) tests/cases/make_eco_changes_bad.py $(ECO_DIR)/final.def $(ECO_DIR)/changes_bad.def
 	@$(call eco_changes,$(ECO_DIR)/changes_bad.def,$(ECO_DIR)/eco_changes_bad.log); \
 	    if [ $$status -eq 0 ]; then echo "check-eco-changes passed a bad input"; exit 1; fi
+
+# Bad input: one antenna diode in place of a filler
+check-eco-changes-bad-diode: $(ECO_DIR)/final.odb
+	$(PYTHON_EXE) tests/cases/make_eco_diode_bad.py $(ECO_DIR)/final.def $(ECO_DIR)/changes_diode.def
+	@$(call eco_changes,$(ECO_DIR)/changes_diode.def,$(ECO_DIR)/eco_changes_diode.log); \
+	    if [ $$status -eq 0 ]; then echo "check-eco-changes passed a bad input"; exit 1; fi; \
+	    if ! grep -q '^FAIL  eco_antenna_bad was added as sg13g2_antennanp' $(ECO_DIR)/eco_changes_diode.log; then \
+	        echo "check-eco-changes failed, but not on the diode"; exit 1; fi
 
 # Clock-tree slew and skew against the production constraints
 check-clock-tree-eco: $(ECO_DIR)/final.odb

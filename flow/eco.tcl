@@ -35,9 +35,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Steps of a round
 # ----------------------------------------------------------------------------
 
+# Antennas are cured by bridges alone, because the router's own cure may add
+# cells. The options that say so come from the tool settings.
+set bridges_only $::env(FLOW_ROUTE_BRIDGES)
+
 proc route_in_detail {} {
     detailed_route -output_drc $::eco_dir/eco_drc.rpt \
-        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
+        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
+        {*}$::bridges_only -verbose 1
 }
 
 # Legalizes the cells that the round added or resized. Every other cell is
@@ -185,13 +190,11 @@ while {$round < $eco_rounds && ($round == 0 || [total $faults] > 0)} {
     global_route -end_incremental
     route_in_detail
 
-    # Antennas on the rerouted nets, a few rounds at most
+    # Antennas on the rerouted nets, by bridges, a few rounds at most
     set antenna_nets [check_antennas -report_file $eco_dir/eco_antennas.rpt]
     set antenna_round 0
     while {$antenna_nets > 0 && $antenna_round < $antenna_rounds} {
-        set antenna_cells [cell_record]
-        repair_antennas $antenna_diode -ratio_margin $antenna_margin
-        place_changed $antenna_cells
+        repair_antennas -jumper_only -ratio_margin $antenna_margin
         route_in_detail
         set antenna_nets [check_antennas -report_file $eco_dir/eco_antennas.rpt]
         incr antenna_round
@@ -276,6 +279,22 @@ foreach kind {added resized moved removed} {
 }
 close $file
 
+# Added cells of another kind than buffers and delay cells
+set foreign {}
+foreach name [dict get $changes added] {
+    set master [[[$block findInst $name] getMaster] getName]
+    set allowed 0
+    foreach pattern $eco_new_cells {
+        if {[string match $pattern $master]} {
+            set allowed 1
+        }
+    }
+    if {!$allowed} {
+        lappend foreign "$name ($master)"
+    }
+}
+puts "eco: added cells that are no buffer or delay cell: [llength $foreign] $foreign"
+
 write_figures final [dict create counted_cells [dict size $base_cells] change_budget $budget \
     cells_changed [change_count $changes] cells_added [llength [dict get $changes added]] \
     cells_resized [llength [dict get $changes resized]] cells_moved [llength [dict get $changes moved]] \
@@ -284,7 +303,8 @@ write_figures final [dict create counted_cells [dict size $base_cells] change_bu
     clock_slew_pins [dict get $faults clock_pins]]
 
 if {$markers || $antenna_nets || [total $faults] || [change_count $changes] > $budget
-    || [llength [dict get $changes removed]]} {
+    || [llength [dict get $changes removed]] || [llength $foreign]} {
     error "eco: $markers router markers, $antenna_nets antenna nets, open faults $faults,\
-        [change_count $changes] cells changed of $budget"
+        [change_count $changes] cells changed of $budget, [llength $foreign] added cells\
+        that are no buffer or delay cell"
 }

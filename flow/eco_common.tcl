@@ -345,7 +345,7 @@ proc hold_cell_share {} {
 
 # Library cells that no repair may pick: all but buffers, delay cells and
 # the other sizes of the combinational cells that the layout holds, and
-# always those that the base flow bars
+# always antenna diodes and those that the base flow bars
 proc eco_dont_use {} {
     set stems {}
     foreach inst [counted_insts] {
@@ -360,7 +360,7 @@ proc eco_dont_use {} {
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
             set name [$master getName]
-            if {[$master isBlock] || [$master isFiller] || $name eq $::antenna_diode} {
+            if {[$master isBlock] || [$master isFiller]} {
                 continue
             }
             set allowed 0
@@ -378,6 +378,12 @@ proc eco_dont_use {} {
                 if {[string match $pattern $name]} {
                     set allowed 0
                 }
+            }
+
+            # The base's diodes would otherwise pass as a size of a cell
+            # that the layout holds
+            if {[$master getType] eq "CORE_ANTENNACELL"} {
+                set allowed 0
             }
             if {!$allowed} {
                 lappend barred $name

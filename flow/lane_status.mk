@@ -74,7 +74,8 @@ COMPACT_M1_START := $(COMPACT_DIR)/flow
 COMPACT_M1_GATES := eco/lane_status/gates.txt
 COMPACT_M1_ENV    = FLOW_REVISION=compact FLOW_BUILD=$(COMPACT_M1_START) FLOW_ECO=$(COMPACT_M1_DIR) \
                     FLOW_SDC=$(COMPACT_SDC) FLOW_SHIFT_SDC=$(COMPACT_SHIFT_SDC) \
-                    LANE_STATUS_GATES=$(COMPACT_M1_GATES) LANE_STATUS_OUT=$(COMPACT_M1_DIR)
+                    LANE_STATUS_GATES=$(COMPACT_M1_GATES) LANE_STATUS_OUT=$(COMPACT_M1_DIR) \
+                    FLOW_ROUTE_METAL_ONLY='$(ROUTE_METAL_ONLY)'
 
 # $(call compact_m1_stage,SCRIPT,LOG_NAME)
 compact_m1_stage = $(COMPACT_M1_ENV) $(call layout_stage,$(1),$(COMPACT_M1_DIR)/$(2).log) \

@@ -90,17 +90,20 @@ puts "lane_status: $held nets held with $shapes shapes, [llength $reroute] nets 
 # Routing
 # ----------------------------------------------------------------------------
 
-# Antenna faults are cured by bridges alone, and no repeater may be added
+# Antenna faults are cured by bridges alone, and no repeater may be added.
+# The options that say so, and leave timing out of the route, come from the
+# tool settings.
+set route_options $::env(FLOW_ROUTE_METAL_ONLY)
 set cells_before [llength [$block getInsts]]
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $route_bottom \
-    -top_routing_layer $route_top -bridge_antennas -no_timing -verbose 1
+    -top_routing_layer $route_top {*}$route_options -verbose 1
 
 # The held shapes leave markers of their own, so the route does not close
 # and its cure of antennas at the end does not run. Long Metal3 runs into a
 # repeater's input then break the ratio, and bridges on Metal4 cure them.
 repair_antennas -jumper_only
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $route_bottom \
-    -top_routing_layer $route_top -bridge_antennas -no_timing -verbose 1
+    -top_routing_layer $route_top {*}$route_options -verbose 1
 set cells_after [llength [$block getInsts]]
 if {$cells_after != $cells_before} {
     error "lane_status: routing changed the cell count from $cells_before to $cells_after"

@@ -10,9 +10,8 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# Cells that the ECO may add, and the cells between which a swap keeps the
-# function of a buffer
-set new_patterns    [list sg13g2_buf_* sg13g2_dlygate* $antenna_diode]
+# Cells that the ECO may add, which are also the cells between which a swap
+# keeps the function of a buffer. Antenna diodes are not among them.
 set buffer_patterns {sg13g2_buf_* sg13g2_dlygate*}
 
 set failures {}
@@ -159,7 +158,7 @@ if {[catch {
         set master [lindex [dict get $eco $name] 0]
         if {[matches $name $named]} {
             puts "named    $name $master"
-        } elseif {![matches $master $new_patterns]} {
+        } elseif {![matches $master $buffer_patterns]} {
             fail "$name was added as $master, which is no buffer or delay cell"
         }
     }
