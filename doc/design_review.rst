@@ -73,9 +73,13 @@ The next table lists weaknesses found by reasoning that the design accepts.
 ============================================== ===============================================================
 limit                                          effect
 ============================================== ===============================================================
-One piece per lane in each merger cycle        When only one or two lanes remain in the rounds and their fields
+One field per lane in each merger cycle        When only one or two lanes remain in the rounds and their fields
                                                are short, a frame can take two or three cycles. The link rate
                                                of one frame per cycle holds while all four lanes take part.
+                                               A lane's record rate does not depend on its field lengths,
+                                               because a cut field moves to the carry register and empties its
+                                               lane. One lane alone with 94-bit fields keeps one record every
+                                               two cycles (``test=workload``, its lone-lane phase).
 Event boundary in the record rate              Events of 100 one-hit records per lane reach 99% of the record
                                                rate (``test=workload``), because each event close costs the
                                                write side one cycle.

@@ -291,10 +291,10 @@ section 15 covers the revisions whose lanes are disabled at reset.
 ----------------------
 
 ``hit_encoder`` computes both codes, the hit count and the compacted ToT in
-its first stage, and chooses the code in its second stage. Force-raw is
-sampled with each record in stage 1. ``lane_packer`` joins address, flag,
-code and ToT into one field with its length and holds up to four fields for
-the frame merger. The buffer reads a record only when the packer will have
+one stage. Force-raw is sampled with each record in that stage. The code
+choice is a few gates after the stage, and ``lane_packer`` joins address,
+flag, code and ToT into one field with its length in the same cycle and
+holds up to four fields for the frame merger. The buffer reads a record only when the packer will have
 room for it, so no stage between them stalls.
 
 Each lane's encoder, packer and buffer read register run on the lane's gated
@@ -398,24 +398,30 @@ every lane is read at the full record rate of each lane.
 ----------------
 
 ``frame_merger`` holds one field register for each lane, loaded from the
-lane's packer when it is empty or emptied in that cycle, and a frame
-assembly register with a 6-bit fill offset. In each cycle it visits the
-lanes in round order, starting at the lane whose field is next in the
-stream and taking each lane at most once. It stops at a lane whose field
-register is empty. The piece taken from each visited lane is the rest of its
-field, cut where the frame is full. The prefix sums of the piece lengths give
-each piece's offset in the frame, and all four field registers are shifted
-into place in one cycle. The frame is complete when it is full or the
-event's last field has been taken. The rounds of every event start at lane
-0. A lane loads only fields of the event at the head of the merger, and the
-first fields of an event are loaded while its header is sent, so events back
-to back keep one frame per cycle. A field that is cut at a frame end stays
-whole in its register, and its rest is placed at bit 0 of the next frame by
-one shifter that only registers drive. A complete frame goes to the frame port
-register when the FIFO is empty and the port register is empty or being
-transferred, and to the FIFO otherwise. The merger stops while the FIFO and
-port register hold ``FRAME_FIFO_DEPTH + 1`` frames, judged from the
-registered count, so a transfer in the same cycle does not make room.
+lane's packer when it is empty or emptied in that cycle, one carry register,
+and a frame assembly register with a 7-bit fill offset. In each cycle it
+visits the lanes in round order, starting at the lane whose field is next in
+the stream and taking each lane at most once. It stops at a lane whose field
+register is empty. The piece taken from each visited lane is its field, cut
+where the frame is full. The prefix sums of the field lengths give each
+piece's offset in the frame, and all four field registers are shifted into
+place in one cycle. The frame is complete when it is full or the event's
+last bits have been placed. The rounds of every event start at lane 0. A
+lane loads only fields of the event at the head of the merger, and the first
+fields of an event are loaded while its header is sent, so events back to
+back keep one frame per cycle.
+
+A field that is cut at a frame end moves whole to the carry register and its
+lane is emptied, so the lane's next field can join the next frame. The rest
+is placed at bit 0 of that frame by one shifter that only registers drive,
+ahead of the lanes. A rest of more than 64 bits fills the whole frame and
+stays for the one after.
+
+A complete frame goes to the frame port register when the FIFO is empty and
+the port register is empty or being transferred, and to the FIFO otherwise.
+The merger stops while the FIFO and port register hold
+``FRAME_FIFO_DEPTH + 1`` frames, judged from the registered count, so a
+transfer in the same cycle does not make room.
 
 With fields of 26 bits or more, four visits always fill a frame, so the
 merger gives one frame per cycle while all four lanes take part in the
@@ -446,7 +452,10 @@ cycles and reads one record every two cycles. The frame port gives one
 frame per cycle while ``frame_ready`` is high and the merger has data for
 the next frame within four lane visits (section 6.4). A lane delivers at
 most 47 bits per cycle, so sustained link use needs several lanes in the
-rounds.
+rounds. The merger takes at most one field of each lane in a cycle and
+empties the lane's register in the cycle in which the field is visited,
+whole or cut, so a lane keeps one record every two cycles whatever the
+length of its fields while the link has room.
 
 7.2 Pipeline
 ------------
@@ -462,15 +471,19 @@ edge   register loaded
 ====== =============================================================
 R      SRAM read (address and enables registered at the macro)
 R+1    read register at the macro pins
-R+2    encoder stage 1 (both codes, hit count, ToT compaction)
-R+3    encoder stage 2 (code choice)
-R+4    packer field queue (field join)
-R+5    merger field register
-R+6    frame port register (fill-offset shift)
-R+7    frame transferred
+R+2    encoder stage (both codes, hit count, ToT compaction)
+R+3    packer field queue (code choice, field join)
+R+4    merger field register
+R+5    frame port register (fill-offset shift)
+R+6    frame transferred
 ====== =============================================================
 
-The latency is 7 cycles against the limit of 8. The request-to-read delay is
+A frame that the record's field completes is transferred at ``R+6``. A
+field of 68 bits or more can reach a second and a third frame. The rest of
+a cut field fills the next frame first, and the frame port takes one frame
+a cycle, so those frames go at ``R+7`` and ``R+8``. The latency is
+therefore 6 cycles for a field that ends in the frame that it completes,
+and at most 8 cycles, the limit, for any field. The request-to-read delay is
 fixed at 3 cycles: a request sampled at edge ``t`` whose event closed in all
 lanes at edge ``t-1`` or earlier, with an empty request queue, room in the
 merger's event queue, an idle lane and quiet column ports, is read at edge
@@ -668,7 +681,9 @@ ps at the 60 ps uncertainty, and setup where a scene misses it. Only the
 cells that the round added or resized are legalized, with every other cell
 locked. The wiring of every net whose pins changed or moved is removed, and
 those nets are routed again by the incremental global router and the
-detailed router. Antenna faults on them get diodes, for up to three passes.
+detailed router. Antenna faults on them are cured by metal bridges alone,
+which the detailed router draws at the end of each route and the antenna
+repair adds for up to three more passes. No diode is placed.
 The layout is then extracted at both corners and timed again. A net that is
 still over the limit after routing and crosses a macro row gets a buffer at
 the channel nearest its pins in the next round, because the repair places
@@ -677,7 +692,8 @@ through a channel. The channels hold no rows, so the buffer is legalized at
 the channel's mouth. Only gaps of the planned channel width count, and the
 narrow gap between a macro and the core's side does not. The stage runs up
 to five rounds and fails if any limit, router marker or antenna fault is
-left, or if the change budget is exceeded. Fillers are placed last.
+left, if an added cell is no buffer or delay cell, or if the change budget
+is exceeded. Fillers are placed last.
 
 13.3 Change budget
 ------------------
@@ -694,9 +710,11 @@ A cell of the ECO layout is compared with the base's cell of the same name.
 It is added if the base has no such cell, resized if its master differs,
 and moved if its master is the same but its place or orientation differs.
 Each changed cell counts once, and a resized cell that also moved counts as
-resized. A removed cell, a flop or macro that changed, an added cell that
-is no buffer, delay cell or antenna diode, and a resized cell that changed
-its function all fail the check.
+resized. Added cells must be buffers or delay cells, because antennas are
+repaired by routing and the other repairs add only buffers and delay cells.
+A removed cell, a flop or macro that changed, any other added cell (an
+antenna diode included) and a resized cell that changed its function all
+fail the check.
 
 13.4 Verification
 -----------------
@@ -1523,9 +1541,9 @@ layout, which also gives the least lead of any one read register.
 Should no lead in the window close the read paths, the read data would be
 captured one cycle later, as a multicycle path of two inside ``clk`` with a
 testbench assertion that no read follows a read in the next cycle and that
-the data holds until captured. That raises the read-to-frame latency from
-7 to 8 cycles and the read credit loop from 8 to 9 cycles, which needs a
-fifth place in each packer's queue. The layout results of section 18.7 say
+the data holds until captured. That adds one cycle to the read-to-frame
+latency and to the read credit loop, which needs a fifth place in each
+packer's queue. The layout results of section 18.7 say
 whether it was taken.
 
 18.5 Power and grid
@@ -1595,7 +1613,7 @@ spare cells                     1,236 in 103 groups, 1.31% of cell area, every r
 =============================== ===================================================
 
 The lead closed every read path, so the fallback of section 18.4 was not
-taken and the read-to-frame latency stays at 7 cycles. Three settings of
+taken and the read-to-frame latency is that of section 7.2. Three settings of
 the layout differ from ``compact``. The blockage of a row B channel between
 two lowered macros ends at their top, because the taller channels left a
 point 154.3 um from the nearest spare group. The reset tree's branch
