@@ -82,7 +82,8 @@ $(eval $(call layout_rule,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_rule,pins,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call layout_rule,pdn,$(FLOW_DIR)/pins.odb))
 $(eval $(call layout_rule,place,flow/scan_stitch.tcl flow/read_regions.tcl flow/read_registers.tcl \
-    flow/spare_cells.tcl flow/band_regions.tcl $(BAND_GROUPS) $(FLOW_DIR)/pdn.odb))
+    flow/read_register_pins.tcl flow/spare_cells.tcl flow/band_regions.tcl flow/reset_tree.tcl \
+    flow/channels.tcl $(BAND_GROUPS) $(FLOW_DIR)/pdn.odb))
 
 $(FLOW_DIR)/band_groups.txt: $(FLOW_DIR)/pdn.odb scripts/band_scope.py
 	$(PYTHON_EXE) scripts/band_scope.py $(FLOW_DIR)/pdn.def $(BAND_SCOPE_LEFS) --groups $@ > $(FLOW_DIR)/band_groups.log 2>&1 \

@@ -305,9 +305,16 @@ proc branch_repeaters {net master prefix} {
     list $insts $nets
 }
 
+# A tie cell's net reaches the reset pins of registers without a reset and
+# the macros' tied inputs, and is no reset
+proc tied_net {net} {
+    set driver [driver_iterm $net]
+    expr {$driver ne "" && [dict exists $::tie_cells [[[$driver getInst] getMaster] getName]]}
+}
+
 set built 0
 dict for {root pins} $roots {
-    if {$pins < $reset_tree_min_sinks} {
+    if {$pins < $reset_tree_min_sinks || [tied_net $root]} {
         continue
     }
     lassign [reset_loads $root] sinks repeaters

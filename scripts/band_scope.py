@@ -208,7 +208,10 @@ def label_cells(components, nets, outputs):
 
     # Combinational cells take the unit of the cells that they feed, then of
     # the cells that feed them; nets of high fanout (clock, reset, scan
-    # enable) say nothing.
+    # enable) say nothing. The first encoder stage is the cut between the
+    # middle channel and the band below row B, so the logic that its
+    # registers drive (code choice, field join) waits for the unit that it
+    # feeds.
     for _ in range(60):
         changed = 0
         for name in components:
@@ -226,7 +229,7 @@ def label_cells(components, nets, outputs):
                     if len(loads[net]) > 16:
                         continue
                     driver = drivers[net]
-                    if driver in labels:
+                    if driver in labels and not labels[driver].endswith("encoder_stage1"):
                         votes[labels[driver]] += 1
             if votes:
                 labels[name] = votes.most_common(1)[0][0]
