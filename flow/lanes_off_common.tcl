@@ -400,11 +400,12 @@ proc write_changed_paths {file} {
 # Planned edits
 # ----------------------------------------------------------------------------
 
-# A reader moved onto a flop's own output across more than this would load
-# the one-times flop with the wire that an inverter used to drive. Such
-# readers get an inverter of their own at their side instead, fed from the
-# net that already reaches them.
-set flop_reach_um 300
+# A reader moved across more than this would load the net's driver, a
+# one-times flop or a small inverter, with a wire that it was not sized for
+# (a move of 225 um onto an inverter's net gave 1.0 ns of slew). Such readers
+# get an inverter of their own at their side instead, fed from the net that
+# already reaches them.
+set reader_reach_um 150
 
 # Every edit of the change, worked out on the unchanged netlist: reader
 # moves {pin from to distance}, reader inverters {name net pins point} and
@@ -413,12 +414,11 @@ proc planned_edits {} {
     set plan {}
     for {set bit 0} {$bit < 4} {incr bit} {
         set tree [bit_tree $bit]
-        set q [[dict get $tree q] getName]
         set moves {}
         set far {}
         foreach move [reader_moves $tree] {
             lassign $move iterm from to distance
-            if {$to eq $q && $distance > $::flop_reach_um} {
+            if {$distance > $::reader_reach_um} {
                 dict lappend far $from $iterm
             } else {
                 lappend moves $move

@@ -33,7 +33,11 @@ def main():
             sys.exit(f"splice: net {name} missing in one of the files")
         start, end = routed_blocks[name]
         text = routed[start:end]
-        if "ROUTED" not in text:
+
+        # A net whose loads all moved away keeps its driver alone and needs
+        # no wire
+        pins = re.findall(r"\( \S+ \S+ \)", text.split("+")[0])
+        if "ROUTED" not in text and len(pins) > 1:
             sys.exit(f"splice: net {name} has no routing in {routed_path}")
         spans.append((target_blocks[name], text))
     for (start, end), text in sorted(spans, reverse=True):
