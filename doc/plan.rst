@@ -568,7 +568,21 @@ Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV on cells
 and nets, and hold also at the fast corner. Setup uncertainty is 225 ps and
 hold uncertainty 40 ps (60 ps in the production revision). The maximum
 transition is 1.2 ns on core nets (0.8 ns in the production revision) and
-0.6 ns on clock paths. Clock skew is at most 0.6 ns.
+0.6 ns on clock paths. Clock skew is at most 0.6 ns. It is taken over every
+clock sink, the registers' clock pins and the SRAMs' clock pins, as the
+spread of their clock arrivals midway between early and late at each
+corner.
+
+The ``fast``, ``fast_b`` and ``low_power`` trees are built to a bound of
+0.3 ns over every sink, because routing adds about 0.15 ns, and the bound
+holds each SRAM's clock within a few hundred ps of its read registers. The
+base, production, ``production_b``, ``compact``, ``compact_m1`` and ``deep``
+trees are built without that bound. They clock the SRAMs up to about 1 ns
+before the registers, and miss the limit with the SRAM clock pins counted.
+In the base layout a bound of 0.3 ns hung one level's tree buffer across
+macro row B from its driver, and that clock net's wire went round the row
+to 0.77 ns of slew against the clock-path limit of 0.6 ns (run 40). The
+misses stand in the pending list with their figures.
 
 The port budgets count from the mean clock arrival at the registers.
 
@@ -780,10 +794,11 @@ and 225 ps of uncertainty, 6.0 to 6.3 ns of 6.666 ns are spent, and 0.4 to
 0.7 ns are left for the clock's variation and the wire to the read register.
 Every read register is therefore placed on a site beside its SRAM's data
 pins before global placement and held there until placement is legal. The
-clock tree clocks each SRAM ahead of its read registers, and the layout flow
-checks that this lead lies between 0.2 and 1.5 ns. The lower bound keeps the
-read paths out of the OCV margin, and the upper bound is well inside the
-input setup slack of the SRAMs, whose setup time on data and address is
+clock tree is built to the bound of section 10, which clocks each SRAM
+0.2 to 0.3 ns ahead of its read registers, and the layout flow checks that
+this lead lies between 0.2 and 1.5 ns. The lower bound keeps the read paths
+out of the OCV margin, and the upper bound is well inside the input setup
+slack of the SRAMs, whose setup time on data and address is
 negative (about -0.76 ns on ``A_DIN``), so that the inputs keep more than
 2 ns at a lead of 1.5 ns (run 13). The lead adds to the input hold slack.
 
@@ -1419,8 +1434,8 @@ records per lane                256                                        512
 ``clk``, ``axi_clk``, shift     7.5, 15.0, 50 ns                           the same
 hold, setup uncertainty         60 ps, 225 ps                              the same
 max transition, core nets       0.8 ns                                     0.8 ns
-clock-path transition, skew     0.6 ns, 0.6 ns                             the same, the SRAM clock pins left out
-                                                                           of the skew
+clock-path transition, skew     0.6 ns, 0.6 ns                             the same, missed with the SRAM clock
+                                                                           pins counted (section 10)
 SRAM clock lead                 0.2 to 1.5 ns                              0.5 to 1.5 ns at the slow corner
 die                             2664.00 x 797.58 um                        2664.00 x 945.00 um, at most 950 um
                                                                            high (2,517,480 um2, at most

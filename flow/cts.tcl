@@ -140,7 +140,11 @@ if {$clock_sink_slew ne ""} {
     }
     set_mode func
 }
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout
+set tree_options {}
+if {$clock_tree_skew ne ""} {
+    lappend tree_options -max_skew $clock_tree_skew
+}
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout {*}$tree_options
 
 # Leaf nets that reach across a macro row give up those sinks
 if {$clock_leaf_rows} {

@@ -92,7 +92,7 @@ check-clock-tree-eco: $(ECO_DIR)/final.odb
 	CHECK_CLOCK_MODES="func $(ECO_SDC) shift $(ECO_SHIFT_SDC)" \
 	CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(ECO_DIR)/check_clock_tree.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|CHECK CLOCK TREE)' $(ECO_DIR)/check_clock_tree.log; exit $$status
+	    status=$$?; grep -E '^(PASS|FAIL|NOTE|CHECK CLOCK TREE)' $(ECO_DIR)/check_clock_tree.log; exit $$status
 
 # Production margins as the timing session reads them from each mode's
 # constraints, and every signal net against 0.8 ns, at both corners. The

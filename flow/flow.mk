@@ -131,7 +131,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
 	    || (rm -f $$@; tail -20 $(FLOW_DIR)/$(2).log; exit 1)
 endef
 
-$(eval $(call late_rule,cts,cts,$(FLOW_DIR)/place.odb))
+$(eval $(call late_rule,cts,cts,$(FLOW_DIR)/place.odb flow/clock_leaf_rows.tcl))
 $(eval $(call late_rule,global_route,global_route,$(FLOW_DIR)/cts.odb))
 $(eval $(call late_rule,detail_route,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call late_rule,final,finish,$(FLOW_DIR)/detail_route.odb))
@@ -397,7 +397,21 @@ check-clock-tree: $(FLOW_DIR)/final.odb
 	CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	$(if $(CLOCK_LEAD),CHECK_CLOCK_LEAD="$(CLOCK_LEAD)") \
 	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(FLOW_DIR)/check_clock_tree.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|CHECK CLOCK TREE)' $(FLOW_DIR)/check_clock_tree.log; exit $$status
+	    status=$$?; grep -E '^(PASS|FAIL|NOTE|CHECK CLOCK TREE)' $(FLOW_DIR)/check_clock_tree.log; exit $$status
+
+# Bad input: the base constraints with 2 ns of wire delay into lane 1's
+# 256x32 clock pin; the check must fail on the skew over every sink, with
+# that pin as the latest
+.PHONY: check-clock-tree-bad
+check-clock-tree-bad: $(FLOW_DIR)/final.odb
+	@if CHECK_CLOCK_DEF=$(CLOCK_TREE_DEF) CHECK_CLOCK_OUT=$(FLOW_DIR)/clock_tree_bad \
+	    CHECK_CLOCK_MODES="func tests/cases/sram_clock_late.sdc" \
+	    CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(FLOW_DIR)/check_clock_tree_bad.log 2>&1; then \
+	    echo "the clock-tree check passed an SRAM clocked late"; exit 1; fi
+	grep -E '^(FAIL|NOTE|CHECK CLOCK TREE)' $(FLOW_DIR)/check_clock_tree_bad.log
+	grep -qE '^FAIL .*clk skew .* to g_lane\[1\]\.u_lane\.u_event_buffer\.u_sram_map\.u_macro/A_CLK$$' \
+	    $(FLOW_DIR)/check_clock_tree_bad.log
 
 # $(call prove_against_rtl,FOLDER,DATABASE): the netlist of DATABASE proved
 # equal to the RTL, with the synthesis stages as hints

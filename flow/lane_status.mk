@@ -111,7 +111,8 @@ $(COMPACT_M1_DIR)/final.odb: $(COMPACT_M1_DIR)/eco.md5
 	$(call compact_m1_stage,flow/lane_status_edit.tcl,edit)
 	$(call compact_m1_stage,flow/lane_status_route.tcl,route)
 	$(PYTHON_EXE) flow/splice_branches.py $(COMPACT_M1_DIR)/edit.def $(COMPACT_M1_DIR)/routed.def \
-	    $(COMPACT_M1_DIR)/reroute.txt $(COMPACT_M1_DIR)/branch.txt $(COMPACT_M1_DIR)/spliced.def \
+	    $(COMPACT_M1_DIR)/reroute.txt $(COMPACT_M1_DIR)/branch.txt $(COMPACT_M1_DIR)/released.txt \
+	    $(COMPACT_M1_DIR)/spliced.def \
 	    > $(COMPACT_M1_DIR)/splice.log 2>&1 || (cat $(COMPACT_M1_DIR)/splice.log; exit 1)
 	tail -1 $(COMPACT_M1_DIR)/splice.log
 	$(call compact_m1_stage,flow/lane_status_final.tcl,final) || (rm -f $@; exit 1)
@@ -169,7 +170,8 @@ compact_m1-splice-bad: $(COMPACT_M1_DIR)/final.odb
 	    $(PYTHON_EXE) tests/cases/make_splice_bad.py $$case $(COMPACT_M1_DIR)/edit.def $(COMPACT_M1_DIR)/routed.def \
 	        $(COMPACT_M1_DIR)/branch.txt $(COMPACT_M1_DIR)/reroute.txt $(COMPACT_M1_DIR)/routed_bad.def || exit 1; \
 	    if $(PYTHON_EXE) flow/splice_branches.py $(COMPACT_M1_DIR)/edit.def $(COMPACT_M1_DIR)/routed_bad.def \
-	        $(COMPACT_M1_DIR)/reroute.txt $(COMPACT_M1_DIR)/branch.txt $(COMPACT_M1_DIR)/spliced_bad.def > $$log 2>&1; then \
+	        $(COMPACT_M1_DIR)/reroute.txt $(COMPACT_M1_DIR)/branch.txt $(COMPACT_M1_DIR)/released.txt \
+	        $(COMPACT_M1_DIR)/spliced_bad.def > $$log 2>&1; then \
 	        echo "the splice took the bad input $$case"; status=1; \
 	    elif ! grep -E "^FAIL .*$$expected" $$log; then \
 	        echo "the splice refused $$case without the message $$expected"; status=1; \
@@ -199,7 +201,7 @@ compact_m1-own-checks: $(COMPACT_M1_DIR)/final.gds lanes-off-src
 	CHECK_CLOCK_MODES="func $(COMPACT_SDC) shift $(COMPACT_SHIFT_SDC)" \
 	CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) FLOW_REVISION=compact \
 	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(COMPACT_M1_DIR)/check_clock_tree.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|CHECK CLOCK TREE)' $(COMPACT_M1_DIR)/check_clock_tree.log; \
+	grep -E '^(PASS|FAIL|NOTE|CHECK CLOCK TREE)' $(COMPACT_M1_DIR)/check_clock_tree.log; \
 	$(MAKE) --no-print-directory compact_m1-check-floorplan || status=1; \
 	exit $$status
 

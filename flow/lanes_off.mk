@@ -187,7 +187,7 @@ $(addsuffix -own-checks,$(LANES_OFF_REVISIONS)): %-own-checks: $(BUILD_DIR)/%/fi
 	CHECK_CLOCK_MODES="func $($*_sdc) shift $($*_shift)" \
 	CHECK_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CHECK_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(BUILD_DIR)/$*/check_clock_tree.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|CHECK CLOCK TREE)' $(BUILD_DIR)/$*/check_clock_tree.log; \
+	grep -E '^(PASS|FAIL|NOTE|CHECK CLOCK TREE)' $(BUILD_DIR)/$*/check_clock_tree.log; \
 	$(PYTHON_EXE) scripts/strip_routing.py $(BUILD_DIR)/$*/final.def $(BUILD_DIR)/$*/placement.def \
 	    || status=1; \
 	CHECK_FLOORPLAN_DEF=$($*_floorplan) CHECK_PLACED_DEF=$(BUILD_DIR)/$*/placement.def \

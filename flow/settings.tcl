@@ -258,6 +258,14 @@ set clock_sink_slew       {}
 # once the tree is built; empty checks nothing
 set sram_clock_lead       {}
 
+# Skew in ns over every clock sink, SRAM clock pins included, to which the
+# tree is built; empty leaves it unbounded. The base tree is unbounded and
+# clocks the SRAMs up to about 0.9 ns ahead of their read registers, so it
+# misses 0.6 ns with the SRAM clock pins counted. Bounded to 0.3 ns, it hung
+# one level's buffer across row B from its driver, and that net's wire went
+# round the row to 0.77 ns of clock slew against 0.6 ns.
+set clock_tree_skew       {}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

@@ -101,6 +101,12 @@ set clock_leaf_rows       1
 # they need few, so the flow checks the lead as for the 150 MHz grade.
 set sram_clock_lead       {0.2 1.5}
 
+# That lead is kept, so the tree has no bound on the skew over every sink
+# and misses the 0.6 ns limit with the SRAM clock pins counted. A bound of
+# 0.3 ns met it but left the middle band 71.7% dense against 71%, and setup
+# fell from +0.95 to +0.29 ns.
+set clock_tree_skew       {}
+
 # With the ideal shift clock still loaded when the constraints were read
 # again after the tree, an AXI register became the reference of every
 # functional port, and 911 port paths missed hold by up to 1.29 ns

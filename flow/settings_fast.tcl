@@ -58,6 +58,14 @@ set clock_sink_slew       0.17
 # give between 0.2 and 1.5 ns at the slow corner.
 set sram_clock_lead       {0.2 1.5}
 
+# Skew bound over every clock sink, SRAM clock pins included, which still
+# leaves 0.2 to 0.3 ns of that lead. Routing adds about 0.15 ns to it. With
+# the ideal shift clock still loaded when the constraints were read again,
+# a bounded tree left port paths 1.2 ns short of hold, so the shift clock is
+# taken off first.
+set clock_tree_skew       0.3
+set tree_constraints_alone 1
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------

@@ -220,17 +220,19 @@ proc check_scene {mode sdc corner} {
         }
     }
 
-    # Skew between the registers of each clock: the spread of their clock
-    # latencies, each taken midway between early and late so that the OCV
-    # derates do not count as skew. Macros are left out, because the tree
-    # clocks them early on purpose, and so are the clock gates.
+    # Skew of each clock over every sink, registers and SRAM clock pins
+    # alike: the spread of their clock latencies, each taken midway between
+    # early and late so that the OCV derates do not count as skew. The SRAM
+    # pins count as the timer sees them at the pin, however early the tree
+    # clocks them. Clock gates are tree cells, not sinks, and are left out.
     set latencies {}
     set unclocked 0
     foreach pin [all_registers -clock_pins] {
         set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-        if {$master in $macros || $master eq $::clock_gate_master} {
+        if {$master eq $::clock_gate_master} {
             continue
         }
+        set kind [expr {$master in $macros ? "sram" : "register"}]
         set clocks [get_property $pin clocks]
         if {![llength $clocks]} {
             incr unclocked
@@ -240,7 +242,7 @@ proc check_scene {mode sdc corner} {
         set early [get_property $pin arrival_min_rise]
         foreach clock $clocks {
             dict lappend latencies [get_property $clock name] \
-                [list [expr {($late + $early) / 2.0}] [get_full_name $pin]]
+                [list [expr {($late + $early) / 2.0}] [get_full_name $pin] $kind]
         }
     }
 
@@ -300,7 +302,21 @@ proc check_scene {mode sdc corner} {
         set sorted [lsort -real -index 0 $values]
         lassign [lindex $sorted 0] first first_pin
         lassign [lindex $sorted end] last last_pin
-        puts $file [list skew $clock [expr {$last - $first}] $last_pin $first_pin [llength $values]]
+        set registers {}
+        set srams {}
+        foreach value $sorted {
+            if {[lindex $value 2] eq "sram"} {
+                lappend srams [lindex $value 0]
+            } else {
+                lappend registers [lindex $value 0]
+            }
+        }
+        puts $file [list skew $clock [expr {$last - $first}] $last_pin $first_pin [llength $values] [llength $srams]]
+        if {[llength $registers] && [llength $srams]} {
+            puts $file [list sink_latency $clock \
+                [lindex $registers 0] [lindex $registers end] [llength $registers] \
+                [lindex $srams 0] [lindex $srams end] [llength $srams]]
+        }
     }
     close $file
 }
@@ -431,14 +447,21 @@ if {[catch {
                             $verdict $mode $corner $lead $least $count $macro]
                     }
                     skew {
-                        lassign $values clock skew late_pin early_pin count
+                        lassign $values clock skew late_pin early_pin count sram_count
                         incr clocks
                         set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
-                        puts [format "%s  %-5s %-4s %-8s skew %.3f ns (limit %.3f) over %d registers, %s to %s" \
-                            $verdict $mode $corner $clock $skew $skew_limit $count $early_pin $late_pin]
+                        puts [format "%s  %-5s %-4s %-8s skew %.3f ns (limit %.3f) over %d sinks, %d of them SRAMs, %s to %s" \
+                            $verdict $mode $corner $clock $skew $skew_limit $count $sram_count $early_pin $late_pin]
                         if {$verdict eq "FAIL"} {
-                            fail "$mode $corner: $clock skew $skew ns"
+                            fail [format "%s %s: %s skew %.3f ns over every sink, %s to %s" \
+                                $mode $corner $clock $skew $early_pin $late_pin]
                         }
+                    }
+                    sink_latency {
+                        lassign $values clock register_min register_max register_count sram_min sram_max sram_count
+                        puts [format "NOTE  %-5s %-4s %-8s registers %.3f to %.3f ns (skew %.3f over %d), SRAM clock pins %.3f to %.3f ns (%d)" \
+                            $mode $corner $clock $register_min $register_max [expr {$register_max - $register_min}] \
+                            $register_count $sram_min $sram_max $sram_count]
                     }
                 }
             }
