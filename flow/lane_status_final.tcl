@@ -25,6 +25,7 @@ source $wire_rc_file
 set_clock_wire_rc
 restore_cut_resistance
 set_mode func
+set eco_macro_rows [macro_rows]
 
 # ----------------------------------------------------------------------------
 # Checks

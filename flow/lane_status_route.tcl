@@ -44,10 +44,75 @@ global_route -verbose -allow_congestion -congestion_iterations 0
 # Held nets as special wiring
 # ----------------------------------------------------------------------------
 
-set held 0
-set shapes 0
+# A net whose wire passes over a used spare cell on Metal1 or Metal2 would
+# leave its pins no access, so it keeps ordinary wiring that the router may
+# move, where all of it lies on the layers that the change may alter. Clock
+# nets are held whatever they pass.
+set dbu [$block getDbUnitsPerMicron]
+set spare_margin [expr {round(1.0 * $dbu)}]
+set spare_boxes {}
+foreach name $routed {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]]} {
+            set box [$inst getBBox]
+            dict set spare_boxes [$inst getName] [list [expr {[$box xMin] - $spare_margin}] \
+                [expr {[$box yMin] - $spare_margin}] [expr {[$box xMax] + $spare_margin}] \
+                [expr {[$box yMax] + $spare_margin}]]
+        }
+    }
+}
+
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
+proc over_spare {wire} {
+    set over 0
+    $::walker begin $wire
+    while {[$::walker next $::shape]} {
+        if {[$::shape isVia]} {
+            set via [$::shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$::shape getVia]
+            }
+            if {[[$via getTopLayer] getName] ni {Metal2 Metal3 Metal4}} {
+                return 0
+            }
+            continue
+        }
+        set layer [[$::shape getTechLayer] getName]
+        if {$layer ni {Metal1 Metal2 Metal3 Metal4}} {
+            return 0
+        }
+        if {$over || $layer ni {Metal1 Metal2}} {
+            continue
+        }
+        dict for {name box} $::spare_boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$::shape xMin] < $x1 && $x0 < [$::shape xMax] && [$::shape yMin] < $y1 && $y0 < [$::shape yMax]} {
+                set over 1
+            }
+        }
+    }
+    return $over
+}
+
+set released {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $routed || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [over_spare $wire]} {
+        lappend released [$net getName]
+    }
+}
+set routed [concat $routed $released]
+set file [open $out_dir/released.txt w]
+puts $file [join $released \n]
+close $file
+
+set held 0
+set shapes 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getName] in $routed} {
         continue
@@ -84,7 +149,8 @@ foreach net [$block getNets] {
     incr held
 }
 puts "lane_status: $held nets held with $shapes shapes, [llength $reroute] nets routed whole,\
-    [llength $branch] nets joined to their wiring"
+    [llength $branch] nets joined to their wiring, [llength $released] nets over used spare cells\
+    left to the router"
 
 # ----------------------------------------------------------------------------
 # Routing

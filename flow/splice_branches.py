@@ -92,18 +92,19 @@ def is_held(element):
 
 
 def main():
-    target_path, routed_path, reroute_path, branch_path, out_path = sys.argv[1:6]
+    target_path, routed_path, reroute_path, branch_path, released_path, out_path = sys.argv[1:7]
     target = open(target_path).read()
     routed = open(routed_path).read()
     reroute = open(reroute_path).read().split()
     branch = open(branch_path).read().split()
+    released = open(released_path).read().split()
 
     target_blocks = net_blocks(target)
     routed_blocks = net_blocks(routed)
 
     spans = []
     failed = []
-    for name in reroute + branch:
+    for name in reroute + branch + released:
         if name not in target_blocks or name not in routed_blocks:
             sys.exit(f"splice: net {name} missing in one of the files")
         text = routed[slice(*routed_blocks[name])]
@@ -111,7 +112,7 @@ def main():
         if not elements:
             sys.exit(f"splice: net {name} has no routing in {routed_path}")
         start = []
-        if name in branch:
+        if name in branch or name in released:
             start = wiring(target[slice(*target_blocks[name])])[1]
         new = [element for element in elements if element not in start]
         kept = [element for element in start if element in elements]
@@ -122,16 +123,21 @@ def main():
 
         # The router may split a start wire where the branch joins it, or
         # cover a patch with a new wire. Start metal that the new wiring
-        # does not cover would be a moved wire.
+        # does not cover would be a moved wire. A net that was left to the
+        # router, because it passed over a used spare cell, may move on the
+        # layers that the change may alter, and on no other.
         split = [element for element in lost if covered(element, elements)]
         for element in lost:
-            if element not in split:
-                failed.append(f"{name}: start wiring moved: {element}")
+            if element in split:
+                continue
+            if name in released and not is_held(element):
+                continue
+            failed.append(f"{name}: start wiring moved: {element}")
 
         lines = [f"{header.rstrip()}\n      + ROUTED {elements[0]}"]
         lines += [f"      NEW {element}" for element in elements[1:]]
         spans.append((target_blocks[name], " \n".join(lines) + " ;\n"))
-        kind = "joined" if name in branch else "routed"
+        kind = "joined" if name in branch else "moved" if name in released else "routed"
         print(f"splice: {kind:6} {name}: {len(kept)} start elements kept, {len(split)} split or "
               f"covered, {len(new)} new")
 
@@ -144,7 +150,8 @@ def main():
     for (start, end), text in sorted(spans, reverse=True):
         target = target[:start] + text + target[end:]
     open(out_path, "w").write(target)
-    print(f"splice: {len(reroute)} routed and {len(branch)} joined nets spliced into {out_path}")
+    print(f"splice: {len(reroute)} routed, {len(branch)} joined and {len(released)} moved nets "
+          f"spliced into {out_path}")
 
 
 if __name__ == "__main__":
