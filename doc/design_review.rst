@@ -624,3 +624,53 @@ closed ``sg13g2_slgcp_1`` and so the bank minimum of 8 registers, enable
 hold at 60 ps, the first cycle after each reset, scan shift with
 ``scan_en`` as the new gates' test enable, lane enable changes, skew,
 clock-path slew and the port budgets.
+
+12. Read-to-frame latency and lane rate
+=======================================
+
+The RTL change of the encoder's code choice and the merger's carry register
+(specification, sections 6.4, 7.1 and 7.2) was read against the
+requirements and the specification by one reader who had no part in it.
+The reader worked the cases through the RTL and ran the sign-off bench and
+a bench of the frame merger alone, which compares every frame bit for bit
+with the stream of rounds over about 90,000 random events (held loads, a
+full FIFO, counts of 0 to 12, fields of 25 to 94 bits) and was first seen
+failing on a copy with a wrong carry shift. The next table gives the
+findings.
+
+===== ======== ============================================ ============================================ ===============================
+id    severity failing case                                 fix or reason for none                       covered by
+===== ======== ============================================ ============================================ ===============================
+RF-1  medium   Section 7.2 gave 8 cycles for any field with Section 7.2 counts with no field of another  specification, section 7.2
+               no other event in the merger. Records of     lane or event ahead of the record, and
+               94, 26 and 94 bits in lanes 0 to 2, read at  states what fields ahead add. The link
+               one edge, fill four frames, so the last one  block's bound is the requirements' "without
+               goes at R+9, the least that one frame a      contention".
+               cycle allows.
+RF-2  low      The 94-bit carry register takes its data     Not taken: the path arrives with about 3 ns  sign-off ``slack`` of every
+               select and load enable from the late cut     to spare at 7.5 ns and closed at 6.666 ns.   revision (run 40)
+               decision, where the released merger loaded   Loading from the last visited position, with
+               four flags. Synthesized alone with ideal     an enable from registers, gives the same
+               wires, it has -0.11 ns at 4.0 ns (the flags  function.
+               +0.71 ns), and the fill loop -0.28 ns
+               against -0.13 ns; the merger grows by about
+               5%.
+RF-3  low      The path from the encoder stage to the       The compact layouts close it (flow setup     sign-off ``slack`` of
+               packer queue crosses row B in the compact    +0.58 ns at the final stage, run 40); the    ``compact`` and ``deep``
+               floorplan and now takes the code choice,     scope report's class names it.
+               the ToT placement and the join in the same
+               cycle.
+RF-4  low      The locked deep RTL patch is applied with a  Kept, as the patch is locked and its         ``make deep-test``; the deep
+               fuzz of 3, which ignores its three context   changed lines are unique in their files.     proof against the
+               lines, so a later change could place a hunk  The result was compared with a patch made    thrice-patched RTL
+               wrongly without a refusal.                   by hand on the changed merger.
+===== ======== ============================================ ============================================ ===============================
+
+Cases worked through and found to hold: a rest over 64 bits cut again, a
+carry with three or more lane fields in one frame, a stop right after a
+cut, an event end right after a carry with rests under, at and over 64
+bits, events back to back, a full FIFO with a carry pending, a frame end
+reached exactly, every lane cut in turn, the prefix-sum candidates after a
+cut, the lane rates of one lane of 94-bit fields and of mixed lanes against
+a model of the read credits (2.000 to 2.005 cycles a read), and the read
+credit loop of six cycles with four credits.

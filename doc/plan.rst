@@ -462,8 +462,8 @@ length of its fields while the link has room.
 
 The read-to-frame latency is counted from the SRAM read of the record that
 completes a frame, or that ends its lane's part of the event, to the
-transfer of that frame, with ``frame_ready`` high and no other event in the
-merger. The next table gives the clock edges from the edge ``R`` at which the
+transfer of that frame, with ``frame_ready`` high and no field of another
+lane or event ahead of it in the merger. The next table gives the clock edges from the edge ``R`` at which the
 macro samples the read address.
 
 ====== =============================================================
@@ -483,7 +483,10 @@ field of 68 bits or more can reach a second and a third frame. The rest of
 a cut field fills the next frame first, and the frame port takes one frame
 a cycle, so those frames go at ``R+7`` and ``R+8``. The latency is
 therefore 6 cycles for a field that ends in the frame that it completes,
-and at most 8 cycles, the limit, for any field. The request-to-read delay is
+and at most 8 cycles, the limit, for any field. Fields of other lanes that
+are ahead of a record in the stream delay its frame by one cycle for each
+frame that they fill. Three records of 94, 26 and 94 bits in lanes 0 to 2,
+read at one edge, fill four frames, and the last goes at ``R+9``. The request-to-read delay is
 fixed at 3 cycles: a request sampled at edge ``t`` whose event closed in all
 lanes at edge ``t-1`` or earlier, with an empty request queue, room in the
 merger's event queue, an idle lane and quiet column ports, is read at edge
@@ -1055,8 +1058,8 @@ The next table gives the arrangement from the bottom of the core, in um.
 =============================== ======================= =======================
 region                          place (y)               holds
 =============================== ======================= =======================
-bottom band                     11.34 to 250.82 under   second encoder stage,
-                                the lowered macros,     packers, frame merger,
+bottom band                     11.34 to 250.82 under   code choice, packers,
+                                the lowered macros,     frame merger,
                                 to 318.86 under lane    frame FIFO, readout
                                 3's 256x64              control, AXI registers
 row B, MX (pins up)             260.82 to 379.60;       lanes 1 and 3

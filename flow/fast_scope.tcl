@@ -1056,12 +1056,12 @@ foreach scene [scene_names] {
 }
 
 # ----------------------------------------------------------------------------
-# First encoder stage to the second
+# Encoder stage to the packers
 # ----------------------------------------------------------------------------
 
 # In the compact floorplan these paths cross row B, from the middle channel
-# to the bottom band
-section "Encoder stage 1 to stage 2"
+# to the bottom band, through the code choice and the field join
+section "Encoder stage to the packers"
 set stage_cells [get_cells -quiet {g_lane*.u_lane.u_hit_encoder.stage_*}]
 if {![llength $stage_cells]} {
     error "scope: no first-stage registers of the encoders"
