@@ -373,6 +373,7 @@ check-views-bad: check-handoff-sdc-bad check-model-arcs-bad check-abstract-bad
 check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/place.def \
 	$(if $(CHECK_RELEASED_DEF),CHECK_RELEASED_DEF=$(CHECK_RELEASED_DEF)) FLOW_REVISION=$(FLOW_REVISION) \
+	$(if $(CHECK_TARGET_UTILIZATION),CHECK_TARGET_UTILIZATION=$(CHECK_TARGET_UTILIZATION)) \
 	    $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CHECK FLOORPLAN)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 

@@ -167,10 +167,15 @@ low-power-clock-tree-bad: low-power-layout
 
 # Floorplan, chains and keep-out of the placement, with the top- and
 # bottom-edge pins held to the released layout's places and the left edge to
-# its order
+# its order. The gated netlist lacks the hold multiplexers of the banks that
+# lose them, and fills 49.98% of the released core (run 40), so its
+# utilization is held to 50% within the same 2 points.
+LOW_POWER_UTILIZATION := 0.50
+
 .PHONY: low-power-check-floorplan-released low-power-report
 low-power-check-floorplan-released: place low-power-src
-	$(LOW_POWER_MAKE) check-floorplan CHECK_RELEASED_DEF=$(abspath $(FLOW_DIR)/place.def)
+	$(LOW_POWER_MAKE) check-floorplan CHECK_RELEASED_DEF=$(abspath $(FLOW_DIR)/place.def) \
+	    CHECK_TARGET_UTILIZATION=$(LOW_POWER_UTILIZATION)
 
 # SRAM reads and inputs, resets, the merger's loop, clock-gate enables,
 # ports, read registers and hold cells, after the tree on placement
