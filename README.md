@@ -116,30 +116,30 @@ production margins. The three row B macros that do not stand over the
 keep-out sit 18 rows lower than the fourth, to give the middle channel
 room, and 93 groups of spare gates let a later change be made on the metal
 layers alone. The next table holds its figures, from
-run 24 (layout of commit 944eb9d) unless named.
+run 40 (layout of commit ec287cb) unless named.
 
 ![Compact layout](doc/layout_compact.png)
 
 | target | limit | compact | source |
 |---|---|---|---|
 | die | 2664.00 um wide, at most 800 um high, at most 2,131,200 um2 | 2664.00 x 797.58 um, 2,124,753 um2 | sign-off goals; `make compact-check-floorplan` |
-| clock period, setup at 225 ps | 7.5 ns | +0.99157 ns | sign-off, slow corner |
-| hold | 60 ps | +0.080942 ns | sign-off, fast corner |
-| max transition, core nets | 0.8 ns | 0.7226 ns worst | sign-off |
-| clock-path transition, skew | 0.6 ns, 0.6 ns | 0.284 ns; 0.370 ns (slow), 0.216 ns (fast) | `make compact-check-clock-tree` |
-| hold cells | < 8% of cell area | 2.05% | `make compact-check-hold-buffers` |
-| bands above row B | about 70% at the end | 69.0% top, 70.5% middle | `make compact-bands` (run 23) |
-| widest macro-row channel | about 230 signals | 283 routed | `make compact-bands` (run 23), listed in the review table |
-| utilization at the floorplan | the compact revision's own | 58.42% | `make compact-check-floorplan` |
+| clock period, setup at 225 ps | 7.5 ns | +0.6689 ns | sign-off, slow corner |
+| hold | 60 ps | +0.02836 ns | sign-off, fast corner |
+| max transition, core nets | 0.8 ns | 0.7129 ns worst | sign-off |
+| clock-path transition, skew | 0.6 ns, 0.6 ns over every sink | 0.266 ns; 1.333 ns (slow, missed: SRAM clock pins 0.568 to 1.184 ns, registers 1.541 to 1.901 ns), 0.592 ns (fast) | `make compact-check-clock-tree`, listed in `signoff/pending` |
+| hold cells | < 8% of cell area | 1.98% | `make compact-check-hold-buffers` |
+| bands above row B | about 70% at the end | 69.0% top, 70.1% middle (bottom 70.7%) | `make compact-bands` |
+| widest macro-row channel | about 230 signals | 295 routed | `make compact-bands`, listed in the review table |
+| utilization at the floorplan | the compact revision's own, 58.3% | 57.63% | `make compact-check-floorplan` |
 | pins | released places and order | 886 top and bottom pins at their x, 121 left in order | `make compact-check-floorplan` |
-| spare cells | within 150 um of every row point, about 1% | 93 groups, 1,116 cells, 148.4 um, 1.16% | `make compact-check-floorplan` |
+| spare cells | within 150 um of every row point, about 1% | 93 groups, 1,116 cells, 148.4 um, 1.24% | `make compact-check-floorplan` |
 | keep-out | no cells, no Metal1-4 | empty | `make compact-check-keepout` |
 | scan | 6 chains | 6 chains of 1,184, flushed | `make compact-check-scan-flush` |
-| static IR drop per rail | 3% | 0.16% VDD, 0.17% VSS | sign-off |
-| power, workload run | none | 80.0 mW | sign-off |
+| static IR drop per rail | 3% | 0.238% VDD, 0.186% VSS | sign-off |
+| power, workload run until `power_end_ns` | none | 79.8 mW | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | patched bench `test=workload` |
-| coverage, mutants | 90% and 85%, 70% | 99.69%, 98.76%; 93.3%, 90.0% | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | patched bench `test=workload` |
+| coverage, mutants | 90% and 85%, 70% | 99.67%, 98.71%; 93.3%, 90.0% | sign-off |
 | equivalence | with the patched RTL | proved (exit 0) | `make compact-equivalence-final` |
 
 ### Lane status on the compact layout
@@ -149,9 +149,9 @@ read-only registers added on its metal layers alone: `STATUS[4:1]`
 (`LANE_ACTIVE`), the enable that each lane applies to the event that it is
 writing, and `REVISION` at 0x0C, which reads 1 (specification, section 17).
 It shares every mask below Metal1 with `compact`, and the other six
-revisions stay as released. Twelve spare gates beside the AXI registers
+revisions stay as released. Thirteen spare gates beside the AXI registers
 make the read terms, each qualified by the read strobe so that a held
-response keeps its data, and 16 spare buffers repeat the four enables
+response keeps its data, and 24 spare buffers repeat the four enables
 from the top band through the macro rows' channels. The picture shows the
 new wiring (red: enable chains, green: read terms, yellow: spare cells
 used) over the macros and the keep-out, drawn by
@@ -181,7 +181,7 @@ used) over the macros and the keep-out, drawn by
 | record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | twice-patched bench `test=workload` |
 | coverage, mutants | 90% and 85%, 70% | 99.69%, 98.76%; 93.3%, 90.0% | sign-off |
 | equivalence | with the twice-patched RTL | proved (exit 0); against the `compact` RTL it fails at `s_axi_rdata[0]`, and with the five moved pins put back it proves (exit 0) | `make compact_m1-equivalence`, `make compact_m1-equivalence-compact` |
-| views, top trial | as `compact` | view checks pass; trial 12 of 12 monitor cells, overflow 0, DRC 0 | `make check-views-compact_m1`, `make top-trial` |
+| views, top trial | as `compact` | passed on the layout of run 30; not run on the layout of run 40 | `make check-views-compact_m1`, `make top-trial` |
 
 ### Deep derivative
 
@@ -191,9 +191,9 @@ variant whose events run to about 500 records a lane (specification,
 section 18). The header counts are 10 bits and `REVISION` reads 0x00000100,
 so software tells the header forms apart. It is laid out afresh at the
 production margins at `compact`'s width, pin places and bands, with the two
-macro rows 72.56 um taller each, and each SRAM is clocked 0.6 to 1.1 ns
-ahead of its read registers to meet the slower read. The next table holds
-its figures, from run 33 (layout of commit 7ed13a4) unless named.
+macro rows 72.56 um taller each, and each SRAM is clocked about 0.5 to
+1.2 ns ahead of its read registers to meet the slower read. The next table
+holds its figures, from run 40 (layout of commit ec287cb) unless named.
 
 ![Deep layout](doc/layout_deep.png)
 
@@ -201,27 +201,27 @@ its figures, from run 33 (layout of commit 7ed13a4) unless named.
 |---|---|---|---|
 | function | `compact_m1` at 512 records | thrice-patched bench passes, 15 of 15 items; five added tests and the full-buffer window fail on the `compact_m1` RTL | sign-off bench; run 33 |
 | die | 2664.00 um wide, at most 950 um high, at most 2,530,800 um2 | 2664.00 x 945.00 um, 2,517,480 um2 | sign-off goals; `make deep-check-floorplan` |
-| cells | about 38,400, ceiling 66,000 | 38,377 synthesized, 51,287 placed | sign-off |
-| clock period, setup at 225 ps | 7.5 ns | +0.306063 ns | sign-off, slow corner |
-| hold | 60 ps | +0.031238 ns | sign-off, fast corner |
-| SRAM clock lead | 0.5 to 1.5 ns per macro, slow corner | 0.622 to 1.052 ns, least read register 0.618 ns | `make deep-own-checks` (run 32) |
-| SRAM read paths | met | +0.766 ns (slow), +4.937 ns (fast) | `make deep-report` (run 32) |
-| max transition, core nets | 0.8 ns | 0.7492 ns worst | sign-off |
-| clock-path transition, skew | 0.6 ns, 0.6 ns, SRAM pins out of skew | 0.280 ns; 0.289 ns (slow), 0.170 ns (fast) | `make deep-own-checks` |
-| hold cells | < 8% of cell area | 1.56% | `make deep-own-checks` |
-| band densities | about 75% at placement and end | 57.2%, 70.0%, 72.8%; 65.2%, 73.1%, 75.4% at the end | `make deep-bands-placed`, `make deep-bands` (run 32) |
-| widest macro-row channel | about 291 signals | 361 routed, listed in the review table | `make deep-bands` (run 32) |
-| utilization at the floorplan | about 63.5% | 63.66% | `make deep-check-floorplan` |
+| cells | about 38,400, ceiling 66,000 | 38,407 synthesized, 49,428 placed | sign-off |
+| clock period, setup at 225 ps | 7.5 ns | +0.4293 ns | sign-off, slow corner |
+| hold | 60 ps | +0.005516 ns | sign-off, fast corner |
+| SRAM clock lead | 0.5 to 1.5 ns per macro, slow corner | 0.531 to 1.185 ns, least read register 0.456 ns | `make deep-own-checks` |
+| SRAM read paths | met | +0.766 ns (slow), +4.937 ns (fast) on the layout of run 32; not run on the layout of run 40, whose whole setup is +0.4293 ns | `make deep-report` (run 32) |
+| max transition, core nets | 0.8 ns | 0.7141 ns worst | sign-off |
+| clock-path transition, skew | 0.6 ns, 0.6 ns over every sink | 0.229 ns; 1.292 ns (slow, missed: SRAM clock pins 0.566 to 1.102 ns, registers 1.523 to 1.858 ns), 0.560 ns (fast) | `make deep-own-checks`, listed in `signoff/pending` |
+| hold cells | < 8% of cell area | 1.50% | `make deep-own-checks` |
+| band densities | about 75% at the end | 64.6% top, 71.4% middle, 71.1% bottom | `make deep-bands` |
+| widest macro-row channel | about 291 signals | 342 routed, listed in the review table | `make deep-bands` |
+| utilization at the floorplan | about 63.5% | 63.21% | `make deep-check-floorplan` |
 | pins | `compact`'s places and order | 886 top and bottom pins at their x, 121 left in order | `make deep-check-floorplan` |
-| spare cells | within 150 um of every row point, about 1% | 103 groups, 1,236 cells, 139.2 um, 1.31% | `make deep-check-floorplan` |
+| spare cells | within 150 um of every row point, about 1% | 103 groups, 1,236 cells, 139.2 um, 1.35% | `make deep-check-floorplan` |
 | keep-out, TopMetal2, scan | as `compact` | empty, 0 shapes, 6 chains flushed | `make deep-own-checks` |
-| static IR drop per rail | 3% | 0.230% VDD, 0.181% VSS | sign-off |
-| power, workload run | about 95 mW estimated | 96.97 mW | sign-off |
+| static IR drop per rail | 3% | 0.155% VDD, 0.113% VSS | sign-off |
+| power, workload run until `power_end_ns` | about 95 mW estimated | 95.34 mW | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 7 cycles | thrice-patched bench `test=workload` |
-| coverage, mutants | 90% and 85%, 70% | 99.69%, 98.76%; 90.0%, 90.0% | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | thrice-patched bench `test=workload` |
+| coverage, mutants | 90% and 85%, 70% | 99.67%, 98.71%; 90.0%, 90.0% | sign-off |
 | equivalence | with the thrice-patched RTL | proved (exit 0) | `make deep-equivalence-final` |
-| views, top trial | as `compact` | view checks pass; trial 12 of 12 monitor cells, overflow 0, DRC 0 | `make check-views-deep`, `make top-trial` |
+| views, top trial | as `compact` | passed on the layout of run 33; not run on the layout of run 40 | `make check-views-deep`, `make top-trial` |
 
 ### Low-power revision
 
@@ -232,62 +232,59 @@ section 19). Its 3,480 registers with a load condition are clocked through
 103 gates of their own, which open only when their bank loads, or on a
 superset of that with the released load condition kept where the condition
 comes too late for a gate. The chip's budget leaves the encoder 72.0 mW on
-the workload run. The next table holds its figures, from run 37 (layout
-of commit 94cd13b) unless named.
+the workload run. The next table holds its figures, from run 40 (layout
+of commit ec287cb) unless named.
 
 ![Low-power layout](doc/layout_low_power.png)
 
 | target | limit | low_power | source |
 |---|---|---|---|
-| function | production's, outputs equal in every cycle | locked bench passes unchanged, 15 of 15 items; lockstep bench against the released RTL passes (seeds 1 to 3) | sign-off bench; `make low-power-lockstep` (run 37) |
-| power, whole workload run, typical corner | 72.0 mW | 61.07 mW (production 80.71 mW) | sign-off (run 37) |
-| power, full-rate and idle windows | reported without a limit | 82.17 mW and 46.92 mW (production 101.71 and 70.37 mW) | `make power-windows-low_power` (runs 35, 36) |
+| function | production's, outputs equal in every cycle | locked bench passes unchanged, 15 of 15 items; lockstep bench against the production RTL passes (seeds 1 to 3) | sign-off bench; `make low-power-lockstep` |
+| power, workload run until `power_end_ns`, typical corner | 72.0 mW | 60.45 mW | sign-off |
+| power, full-rate and idle windows | reported without a limit | 82.17 mW and 46.92 mW on the layout of run 36 (production 101.71 and 70.37 mW, run 35); not run on the layout of run 40 | `make power-windows-low_power` |
 | die | released outline, at most 2,376,600 um2 | 2664.00 x 892.08 um, 2,376,501 um2 | sign-off goals |
-| cells | about 35,000, ceiling 66,000 | 34,055 synthesized, 45,206 placed; 108 clock gates | sign-off |
-| clock period, setup at 225 ps | 7.5 ns | +0.8284 ns | sign-off, slow corner |
-| hold | 60 ps | +0.04559 ns | sign-off, fast corner |
-| clock-gate enables | met at both corners | +1.969 ns setup (slow), +0.370 ns hold (fast); +1.823 ns, +0.380 ns at the first tree | `make low-power-report` (run 36) |
-| max transition, core nets | 0.8 ns | 0.7047 ns worst | sign-off |
-| clock-path transition, skew | 0.6 ns, 0.6 ns | 0.272 ns; 0.300 ns (slow), 0.166 ns (fast); both clock pins of all 108 gates read | `make low-power-clock-tree` (run 36) |
-| hold cells | < 8% of cell area | 1.29% | `make low-power-own-checks` |
+| cells | about 35,000, ceiling 66,000 | 33,662 synthesized, 44,553 placed; 108 clock gates | sign-off |
+| clock period, setup at 225 ps | 7.5 ns | +1.0685 ns | sign-off, slow corner |
+| hold | 60 ps | +0.007298 ns | sign-off, fast corner |
+| clock-gate enables | met at both corners | +1.969 ns setup (slow), +0.370 ns hold (fast) on the layout of run 36; not run on the layout of run 40, whose whole setup and hold are met | `make low-power-report` (run 36) |
+| max transition, core nets | 0.8 ns | 0.7014 ns worst | sign-off |
+| clock-path transition, skew | 0.6 ns, 0.6 ns over every sink | 0.225 ns; 0.459 ns (slow), 0.221 ns (fast); both clock pins of all 108 gates read | `make low-power-clock-tree` |
+| hold cells | < 8% of cell area | 2.32% | `make low-power-own-checks` |
 | pins, keep-out, TopMetal2, scan | as released | 886 top and bottom pins at the released x, 121 left in order; keep-out empty; 0 shapes; 6 chains flushed | `make low-power-own-checks` |
 | four-state after reset | control outputs, gate enables and gated clocks known | 14 outputs and 108 gates known, RTL and final netlist | `make low-power-xcheck` |
-| static IR drop per rail | 3% | 0.214% VDD, 0.109% VSS | sign-off |
+| static IR drop per rail | 3% | 0.203% VDD, 0.197% VSS | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | bench `test=workload` |
-| coverage, mutants | 90% and 85%, 70% | 99.69%, 98.36%; 93.3%, 80.0% | sign-off |
-| gate open cycles | as the specification, section 19.4 | every bank within its cycles; open shares 0.28% to 37.2% | `make low-power-gating` |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | bench `test=workload` |
+| coverage, mutants | 90% and 85%, 70% | 99.68%, 98.72%; 93.3%, 80.0% | sign-off |
+| gate open cycles | as the specification, section 19.4 | every bank within its cycles; open shares 0.29% to 37.5% (seed 1) | `make low-power-gating` |
 | equivalence | with the gated RTL; with the released RTL | proved (exit 0); against the released RTL undecided (exit 2), the lockstep bench stands | `make low-power-equivalence-final`, `make low-power-rtl-equivalence` |
-| views | as released | view checks pass | `make check-views-low_power` |
+| views | as released | passed on the layout of run 37; not run on the layout of run 40 | `make check-views-low_power` |
 
 ## Status
 
-All nine revisions are signed off. The whole sign-off runs 08 (base), 09
-(production), 15 (fast), 19 (`production_b`, `fast_b`), 24 (`compact`), 30
-(`compact_m1`), 33 (`deep`) and 37 (`low_power`) gave SIGNOFF PASS, and the
-release runs of runs 10, 16, 19, 24, 30, 33 and 37 (`signoff run
---release`) passed on each configuration. The own
-checks that the command does not make pass on every layout: scan flush,
-four-state check, hold cell area, utilization and keep-out, TopMetal2
-spacing, clock-tree slew and skew at both corners in both modes, the lane
-clock-gate rule, the floorplan check, and the proof of each final netlist
-against the RTL, with the change count and the production limits for the
-production revision. The B revisions add the layer and clock-wire
-comparisons with their start layouts and the proof against the patched
-RTL. The compact revision adds the die height, the released pin places,
-the spare cells and the band densities to its floorplan checks, and its
-final netlist is proved equal to the patched RTL. The `compact_m1` revision
-adds the layer and clock-wire comparisons with `compact`, the used spare
-cells to its floorplan check, and the proofs against the twice-patched and
-the `compact` RTL. The `deep` derivative adds the density of every band and
-the SRAM clock lead window of each macro to its floorplan and clock-tree
-checks, and its final netlist is proved equal to the thrice-patched RTL.
-The `low_power` revision adds every clock gate's enables and gated clock to
-its four-state check and both clock pins of every gate to its clock-tree
-check, the lockstep bench against the released RTL and the bench of the
-gates' open cycles, and its final netlist is proved equal to the gated RTL.
-The hand-off views of all nine revisions and their checks are built by
-`make views` and `make check-views`.
+Every revision was laid out again from the RTL of run 39, which meets the
+read-to-frame latency of 8 cycles for fields over three frames and one
+record per lane every two cycles whatever the field lengths, or made again
+by its ECO or metal change on the new start layout (run 40). STATUS_SIGNOFF
+
+The clock-tree check takes the SRAM clock pins into the skew. The `fast`,
+`fast_b` and `low_power` trees are built to a bound of 0.3 ns over every
+sink and meet 0.6 ns. The base, production, `production_b`, `compact`,
+`compact_m1` and `deep` trees keep the SRAMs clocked up to about 1 ns ahead
+of their registers and miss it at the slow corner (1.114 ns in the base,
+1.333 ns in `compact`, 1.292 ns in `deep`); these misses stand in
+`signoff/pending` with their figures, and those revisions are not signed
+off until they are met. Bounded to 0.3 ns, the base tree hung one tree
+buffer across row B and its clock net went round the row to 0.77 ns of
+slew (run 40). The production ECO now adds buffers and delay cells only and
+cures antennas by routing, and its change check refuses an antenna diode.
+Every ECO and metal-change script still serves the new layouts, so none
+stands outside the build.
+
+The hand-off view checks, the top trials and the power windows were not
+run on the layouts of run 40, and no whole `make signoff` of a clean
+checkout has been run on them; the sign-offs of run 40 ran in the working
+build, four or five at once.
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
 the views of both revisions and changes neither layout: the abstract gives
@@ -328,7 +325,7 @@ own check, proof and view check and the four top trials, and ended with
 exit 0 in 211 minutes (run 34). Release 1.6 is commit 18c7199 and adds
 the `low_power` revision (runs 35 to 38). `make signoff` from a clean
 checkout of 18c7199 rebuilt the nine layouts, the eight released ones with
-their recorded DEF checksums and `low_power` with that of run 36, and passed the sign-offs of `compact`, `low_power`, `fast`, `deep`, `compact_m1` and `fast_b`, with every own check, bench and proof of `low_power`; the session ended before the base, production and `production_b` sign-offs, the view checks and the top trials of that run did, so its exit status is not known (run 38). Later commits change documents and run records only. CI on a
+their recorded DEF checksums and `low_power` with that of run 36, and passed the sign-offs of `compact`, `low_power`, `fast`, `deep`, `compact_m1` and `fast_b`, with every own check, bench and proof of `low_power`; the session ended before the base, production and `production_b` sign-offs, the view checks and the top trials of that run did, so its exit status is not known (run 38). Commits up to aea25c6 change documents and run records only, and the commits from b9a35d7 on change the RTL and every layout (runs 39 and 40). CI on a
 clean checkout takes about 16 minutes (986 s, run 38, on d394d1a, which
 differs from 18c7199 in documents and run records only), with the `low_power` bench, lockstep and gating
 benches, placement, floorplan check, placed proof and early sign-off in
@@ -357,8 +354,8 @@ channel of row B carries 285 signals; and one refusal of the gate-list
 script can be reached only by a changed copy of the script.
 
 The review table's section 10 lists what the `deep` work found open: its
-widest channel of row B carries 361 routed signals against about 291
-planned, because some event buffer and lane control logic of lanes 0 and 1
+widest channel of row B carries 342 routed signals (run 40) against about
+291 planned, because some event buffer and lane control logic of lanes 0 and 1
 ended below row B; one mutant that inverts an SRAM clock survives, since
 no port shows it in zero-delay simulation; and the flow's extraction reads
 about 21% less resistance than sign-off's on the longest channel nets,
@@ -376,8 +373,9 @@ which runs the locked bench only. The lockstep bench fails on three of them
 open), the lane gate rule on the two that hold a lane gate open, and one
 is thought equivalent (lane 3's `LANE_EN` in the slot gates' copy of
 the lane gate condition), so the control score is 80.0% against
-production's 90.0%. The idle window of the power figures is 32 cycles, the
-longest quiet stretch of the workload run.
+production's 90.0%. The idle window of the power figures is the longest
+quiet stretch of the workload run, 40 cycles on the RTL of run 39; the
+figures in the low-power table were taken on the earlier RTL's 32 cycles.
 
 ## Building
 
