@@ -103,6 +103,19 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 38  18c7199  make signoff     +0.828  0     +0.046  0        0     795,360    nine layouts at their checksums; six
                                                                               sign-offs passed before the session
                                                                               ended: release 1.6 is 18c7199
+39  a8edd53  RTL bench        n/a     n/a   n/a     n/a      n/a   n/a        carry register and one encoder stage:
+                                                                              100%, 100%, 8 cycles (was 82%, 9)
+40  ec287cb  base, sign-off   +0.730  0     +0.068  0        0     776,668    skew over every sink 1.114 ns, missed
+40  ec287cb  ECO, sign-off    +0.438  0     +0.035  0        0     780,087    438 changed, no diode; skew missed
+40  ec287cb  fast, sign-off   +0.585  0     +0.015  0        0     795,926    tree bounded to 0.3 ns: skew 0.502 ns
+40  ec287cb  fast_b, sign-off +0.585  0     +0.015  0        0     795,970    eight inverters in fill
+40  ec287cb  compact,         +0.669  0     +0.028  0        0     811,336    SRAM lead kept: skew 1.333 ns, missed
+             sign-off
+40  ec287cb  compact_m1,      +0.668  0     +0.028  0        0     811,336    gate list remapped, 24 chain buffers
+             sign-off
+40  ec287cb  deep, sign-off   +0.429  0     +0.006  0        0     820,359    SRAM lead kept: skew 1.292 ns, missed
+40  ec287cb  low_power,       +1.068  0     +0.007  0        0     777,051    60.45 mW; skew 0.459 ns
+             sign-off
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -140,3 +153,6 @@ Run 35 reads the production layout's power alone and gives no slack. Run
 of uncertainty, and run 37 from the sign-off command's whole run.
 Run 38 gives ``low_power``'s figures of the clean-checkout run, which did
 not end within the session.
+Run 39 gives the workload bench's figures on the RTL alone. Run 40 gives
+each revision's whole sign-off run, except ``production_b``, whose run did
+not end (its flow figures: setup +0.430 ns, hold +0.034 ns).

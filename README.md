@@ -33,45 +33,41 @@ at the production margins on the same outline. The revisions
 revision `compact_m1`, the `deep` derivative and the `low_power` revision
 follow in tables of their own below. The next table
 holds the targets of the specification against the measured results of the
-first three. Base figures are
-from run 08 (layout of commit 23d9731), production figures from run 09
-(layout of commit 25c1032) and fast figures from run 15 (layout of commit
-54e8bc9). The runs are listed in `runs/README.rst`.
+first three, from run 40 (layouts of commit ec287cb). The runs are listed
+in `runs/README.rst`.
 
 | target | base limit | base | production limit | production | fast limit | fast | source |
 |---|---|---|---|---|---|---|---|
-| clock period, setup at 225 ps | 7.5 ns | +0.491 ns | 7.5 ns | +0.497 ns | 6.666 ns | +0.501 ns | sign-off, slow corner |
-| hold | 40 ps uncertainty | +0.039 ns | 60 ps uncertainty | +0.045 ns | 60 ps | +0.037 ns | sign-off, fast corner |
-| max transition, core nets | 1.2 ns | 1.063 ns worst | 0.8 ns | 0.726 ns worst | 0.8 ns | 0.781 ns worst | sign-off; `make check-eco-limits` |
-| clock-path transition | 0.6 ns | 0.281 ns | 0.6 ns | 0.279 ns | 0.6 ns | 0.236 ns | `make check-clock-tree(-eco)`, `make fast-check-clock-tree` |
-| clock skew | 0.6 ns | 0.331 ns (slow), 0.209 ns (fast) | 0.6 ns | 0.346 ns (slow), 0.217 ns (fast) | 0.6 ns | 0.230 ns (slow), 0.146 ns (fast) | same |
-| hold cells | < 8% of cell area | 1.12% | < 8% | 1.11% | < 8% | 0.31% | `make check-hold-buffers` |
-| cells changed by the ECO | n/a | n/a | 1,907 (4%) | 272 | n/a | n/a | `make check-eco-changes` |
-| static IR drop per rail | 3% | 0.21% VDD, 0.11% VSS | 3% | 0.22% VDD, 0.11% VSS | 3% | 0.21% VDD, 0.18% VSS | sign-off |
-| power, workload run | none | 80.7 mW | none | 80.7 mW | none | 92.3 mW | sign-off |
+| clock period, setup at 225 ps | 7.5 ns | +0.730 ns | 7.5 ns | +0.438 ns | 6.666 ns | +0.585 ns | sign-off, slow corner |
+| hold | 40 ps uncertainty | +0.068 ns | 60 ps uncertainty | +0.035 ns | 60 ps | +0.015 ns | sign-off, fast corner |
+| max transition, core nets | 1.2 ns | 1.152 ns worst | 0.8 ns | 0.773 ns worst | 0.8 ns | 0.792 ns worst | sign-off; `make check-eco-limits` |
+| clock-path transition | 0.6 ns | 0.271 ns | 0.6 ns | 0.260 ns | 0.6 ns | 0.264 ns | `make check-clock-tree(-eco)`, `make fast-check-clock-tree` |
+| clock skew over every sink, SRAM clock pins included | 0.6 ns | 1.114 ns (slow, missed), 0.494 ns (fast); registers alone 0.283 ns | 0.6 ns | 1.116 ns (slow, missed), 0.497 ns (fast) | 0.6 ns | 0.502 ns (slow), 0.247 ns (fast) | same; the misses in `signoff/pending` |
+| hold cells | < 8% of cell area | 0.70% | < 8% | 0.71% | < 8% | 1.85% | `make check-hold-buffers` |
+| cells changed by the ECO | n/a | n/a | 1,840 (4%) | 438: 237 buffers and delay cells added, 190 resized, 11 moved, no diode | n/a | n/a | `make check-eco-changes` |
+| static IR drop per rail | 3% | 0.205% VDD, 0.147% VSS | 3% | 0.223% VDD, 0.147% VSS | 3% | 0.449% VDD, 0.227% VSS | sign-off |
+| power, workload run until `power_end_ns` | none | 80.3 mW | none | 80.4 mW | none | 90.5 mW | sign-off |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | sign-off |
-| record rate | 100% | 101% | 100% | 101% | 100% | 101% | bench `test=workload` |
+| record rate | 100% | 100% | 100% | 100% | 100% | 100% | bench `test=workload` |
 | link rate | 100% | 100% | 100% | 100% | 100% | 100% | bench `test=workload` |
-| read-to-frame latency | 8 cycles | 7 cycles | 8 cycles | 7 cycles | 8 cycles | 7 cycles | bench `test=workload` |
-| placed setup slack | >= -0.375 ns | +1.119 ns | n/a | n/a | n/a | n/a | `make place` |
+| read-to-frame latency | 8 cycles | 8 cycles (6 for a field that ends in the frame it completes) | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench `test=workload` |
 | outline | about 3:1 | die 2664.00 x 892.08 um | frozen | unchanged | as released | unchanged | sign-off goals |
-| utilization at the floorplan | 52% | 52.04% | n/a | n/a | n/a | n/a | `make check-floorplan` |
+| utilization at the floorplan | 52% | 51.33% | n/a | n/a | n/a | 51.22% | `make check-floorplan` |
 | keep-out | no cells, no Metal1-4 | empty | same | empty | same | empty | `make check-keepout` |
 | scan | 6 chains | 6 chains, flushed | same | 6 chains, flushed | same | 6 chains, flushed | `make check-scan-flush` |
-| cells | 66,000 ceiling | 37,965 synthesized, 47,671 final | same | 47,807 final | same | 37,561 synthesized, 47,801 final | sign-off |
-| coverage | 90% lines, branches | 99.69%, 98.34% | same | same RTL | same | same RTL | sign-off |
+| cells | 66,000 ceiling | 37,462 synthesized, 45,993 final | same | 46,230 final | same | 37,206 synthesized, 47,621 final | sign-off |
+| coverage | 90% lines, branches | 99.67%, 98.71% | same | same RTL | same | same RTL | sign-off |
 | mutants | 85% all, 70% control | 93.3%, 90.0% | same | same RTL | same | same RTL | sign-off |
-| equivalence with the RTL | proved | proved, `make equivalence-final` (run 12) | proved | proved, `make equivalence-eco` (run 12) | proved | proved, `make fast-equivalence-final` (run 15) | equivalence checker |
+| equivalence with the RTL | proved | proved, `make equivalence-final` | proved | proved, `make equivalence-eco` | proved | proved, `make fast-equivalence-final` | equivalence checker |
 
-The record rate counts records accepted at the ports, which the two port
-slots of a lane let run slightly ahead of the write rate at the start of
-the window, so it can read above 100%. The static IR drop is read with
+The record rate is the lowest of the sparse window and of one lane alone
+with full maps, and counts records accepted at the ports. The static IR drop is read with
 ideal supplies on every TopMetal1 pin of the block. The chip top adds its
 own drop, and the 3% limit is shared between the levels. The sign-off RTL
-check of each final netlist notes `not a full proof: 9 of 22308 compare
-points rest on 20000 random cycles` (the hit encoders' `stage_hits`
-registers), and the equivalence checker's proof of the same netlist covers
-them.
+check of the base's final netlist notes `not a full proof: 5 of 21354
+compare points rest on 20000 random cycles` (the hit encoders'
+`stage_hits` registers, run 40), and the equivalence checker's proof of the
+same netlist covers them.
 
 ### Lanes disabled at reset
 
@@ -79,26 +75,25 @@ The revisions `production_b` and `fast_b` are the production revision and
 the `fast` revision with `CONTROL.LANE_EN` reset to 0, made by an ECO on
 their signed-off layouts (specification, section 15). They are judged by
 the locked limits of their start revisions with a patched model and bench.
-The next table holds their figures, from run 19 (layouts of commit
-5521d91) unless named.
+The next table holds their figures, from run 40 (layouts of commit
+ec287cb) unless named.
 
 | target | production_b limit | production_b | fast_b limit | fast_b | source |
 |---|---|---|---|---|---|
 | `CONTROL` after the AXI reset | 0x00000000 | 0x00000000 | 0x00000000 | 0x00000000 | bench `reset_values`, `first_access` |
-| clock period, setup at 225 ps | 7.5 ns | +0.49673 ns | 6.666 ns | +0.50078 ns | sign-off, slow corner |
-| hold | 60 ps | +0.045347 ns | 60 ps | +0.03740 ns | sign-off, fast corner |
-| max transition, core nets | 0.8 ns | 0.726 ns worst | 0.8 ns | 0.781 ns worst | sign-off; `make production_b-limits` |
-| clock-path transition, skew | 0.6 ns, 0.6 ns | 0.279 ns, 0.346 ns | 0.6 ns, 0.6 ns | 0.234 ns, 0.230 ns | `make REV-own-checks`, slow corner |
-| hold cells | < 8% | 1.11% | < 8% | 0.31% | `make REV-own-checks` |
-| cells changed against the base | 1,907 (4%) | 276, 4 inverters named | n/a | n/a | `make production_b-changes` |
-| frozen start layout | placement, tree, pins, outline, TopMetal1 | 4 cells added, 22 nets routed again | same | 6 cells added, 20 nets routed again | sign-off `frozen` |
-| clock nets wire by wire | unchanged | 1,203 nets unchanged | unchanged | 1,203 nets unchanged | `make REV-compare` |
-| masks below Metal1 | at added cells only | 4 inverters | at added cells only | 6 inverters | `make REV-compare` (run 18) |
-| static IR drop per rail | 3% | 0.22% VDD, 0.11% VSS | 3% | 0.22% VDD, 0.18% VSS | sign-off |
-| power, workload run | none | 80.5 mW | none | 92.2 mW | sign-off |
-| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
-| record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | same | 101%, 100%, 7 cycles | patched bench `test=workload` |
-| coverage, mutants | as released | 99.69%, 98.76%; 93.3%, 90.0% | same | same | sign-off |
+| clock period, setup at 225 ps | 7.5 ns | +0.430 ns (flow timer; the sign-off run did not end, see Status) | 6.666 ns | +0.58473 ns | sign-off, slow corner |
+| hold | 60 ps | +0.034 ns (flow timer) | 60 ps | +0.015326 ns | sign-off, fast corner |
+| max transition, core nets | 0.8 ns | 0.775 ns worst | 0.8 ns | 0.792 ns worst | `make production_b-limits`; sign-off |
+| clock-path transition, skew over every sink | 0.6 ns, 0.6 ns | 0.260 ns; 1.116 ns (slow, missed), 0.497 ns (fast) | 0.6 ns, 0.6 ns | 0.264 ns; 0.502 ns (slow), 0.247 ns (fast) | `make REV-own-checks`; the miss in `signoff/pending` |
+| hold cells | < 8% | 0.70% | < 8% | 1.85% | `make REV-own-checks` |
+| cells changed against the base | 1,840 (4%) | 446, 8 inverters named | n/a | n/a | `make production_b-changes` |
+| cells added to the start layout | inverters in fill only | 8 inverters | inverters in fill only | 8 inverters | `make REV-compare` |
+| clock nets wire by wire | unchanged | unchanged | unchanged | unchanged | `make REV-compare` |
+| static IR drop per rail | 3% | not read in run 40 | 3% | 0.449% VDD, 0.227% VSS | sign-off |
+| power, workload run until `power_end_ns` | none | not read in run 40 | none | 90.3 mW | sign-off |
+| DRC, LVS, antennas | clean | not read in run 40 | clean | clean | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | same | 100%, 100%, 8 cycles | patched bench `test=workload` |
+| coverage, mutants | as released | not read in run 40 | same | 99.67%, 98.71%; 93.3%, 90.0% | sign-off |
 | equivalence | with the patched RTL | proved (exit 0) | same | proved (exit 0) | `make REV-equivalence` |
 
 The form of the change is the fallback: the bits store their complement
@@ -144,42 +139,41 @@ run 40 (layout of commit ec287cb) unless named.
 
 ### Lane status on the compact layout
 
-The `compact_m1` revision is the signed-off `compact` layout with two
+The `compact_m1` revision is the `compact` layout with two
 read-only registers added on its metal layers alone: `STATUS[4:1]`
 (`LANE_ACTIVE`), the enable that each lane applies to the event that it is
 writing, and `REVISION` at 0x0C, which reads 1 (specification, section 17).
-It shares every mask below Metal1 with `compact`, and the other six
-revisions stay as released. Thirteen spare gates beside the AXI registers
+It shares every mask below Metal1 with `compact`. Thirteen spare gates beside the AXI registers
 make the read terms, each qualified by the read strobe so that a held
 response keeps its data, and 24 spare buffers repeat the four enables
 from the top band through the macro rows' channels. The picture shows the
 new wiring (red: enable chains, green: read terms, yellow: spare cells
 used) over the macros and the keep-out, drawn by
-`flow/lane_status_image.py`. The next table holds its figures, from run 30
-(layout of commit 88a8263) unless named.
+`flow/lane_status_image.py`. The next table holds its figures, from run 40
+(layout of commit ec287cb) unless named.
 
 ![Lane status wiring](doc/layout_compact_m1.png)
 
 | target | limit | compact_m1 | source |
 |---|---|---|---|
-| function | `compact` and the two registers | twice-patched bench passes, 15 of 15 items; six added tests fail on the `compact` RTL | sign-off bench; run 30 |
-| metal-only | no cell added, removed, resized or moved | 0, 0, 0, 0; 60 nets rerouted | sign-off `frozen` |
-| held masks | Via4, Metal5, TopVia1, TopMetal1 unchanged | unchanged; Metal1-4 and Via1-3 differ, nothing below Metal1 | sign-off `frozen`; `make compact_m1-compare` (run 29) |
-| clock nets | unchanged | every clock wire unchanged | `make compact_m1-compare` (run 29) |
-| clock period, setup at 225 ps | 7.5 ns | +0.99306 ns | sign-off, slow corner |
-| hold | 60 ps | +0.080814 ns | sign-off, fast corner |
-| new paths, `clk` to `axi_clk` | one `clk` period | +3.589 ns setup, +0.666 ns hold (fast) | `changed_paths.rpt` (run 29) |
-| max transition, core nets | 0.8 ns | 0.7226 ns worst; new nets 0.481 ns worst | sign-off; run 29 |
-| clock-path transition, skew | 0.6 ns, 0.6 ns | 0.284 ns; 0.365 ns (slow), 0.213 ns (fast) | `make compact_m1-own-checks` |
-| hold cells | < 8% of cell area | 2.05% | `make compact_m1-own-checks` |
-| spare cells used | from the gate list | 28 of 1,116; free-logic reach 284.2 um (reported) | `make compact_m1-check-floorplan` |
-| widest macro-row channel | about 287 signals | 285 routed | run 29, listed in the review table |
+| function | `compact` and the two registers | twice-patched bench passes, 15 of 15 items | sign-off bench |
+| metal-only | no cell added, removed, resized or moved | 0 changes of placement, clock tree, pins and outline; 52 nets routed whole, 9 joined, 208 over used spare cells moved on Metal1 to Metal4 | sign-off `frozen`; `build/compact_m1/splice.log` |
+| held masks | Via4, Metal5, TopVia1, TopMetal1 unchanged | 0 changes on each | sign-off `frozen`; `make compact_m1-compare` |
+| clock nets | unchanged | every clock wire unchanged | `make compact_m1-compare` |
+| clock period, setup at 225 ps | 7.5 ns | +0.6678 ns | sign-off, slow corner |
+| hold | 60 ps | +0.028327 ns | sign-off, fast corner |
+| new paths, `clk` to `axi_clk` | one `clk` period | met in the final stage's timing of every changed path | `changed_paths.rpt` |
+| max transition, core nets | 0.8 ns | 0.7354 ns worst | sign-off |
+| clock-path transition, skew | 0.6 ns, 0.6 ns over every sink | 0.266 ns; 1.333 ns (slow, missed as in `compact`), 0.592 ns (fast) | `make compact_m1-own-checks`, listed in `signoff/pending` |
+| hold cells | < 8% of cell area | 1.98% | `make compact_m1-own-checks` |
+| spare cells used | from the gate list | 37 of 1,116 (13 logic gates, 24 buffers); free-logic reach 284.2 um (reported) | `make compact_m1-check-floorplan` |
+| widest macro-row channel | about 287 signals | 295 routed in `compact`; not measured on `compact_m1` in run 40 | `make compact-bands`, listed in the review table |
 | keep-out, TopMetal2, scan | as `compact` | empty, 0 shapes, 6 chains flushed | `make compact_m1-own-checks` |
-| static IR drop per rail | 3% | 0.16% VDD, 0.17% VSS | sign-off |
-| power, workload run | none | 80.0 mW | sign-off |
+| static IR drop per rail | 3% | 0.238% VDD, 0.187% VSS | sign-off |
+| power, workload run until `power_end_ns` | none | 79.8 mW | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| record rate, link rate, latency | 100%, 100%, 8 cycles | 101%, 100%, 7 cycles | twice-patched bench `test=workload` |
-| coverage, mutants | 90% and 85%, 70% | 99.69%, 98.76%; 93.3%, 90.0% | sign-off |
+| record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | twice-patched bench `test=workload` |
+| coverage, mutants | 90% and 85%, 70% | 99.67%, 98.71%; 93.3%, 90.0% | sign-off |
 | equivalence | with the twice-patched RTL | proved (exit 0); against the `compact` RTL it fails at `s_axi_rdata[0]`, and with the five moved pins put back it proves (exit 0) | `make compact_m1-equivalence`, `make compact_m1-equivalence-compact` |
 | views, top trial | as `compact` | passed on the layout of run 30; not run on the layout of run 40 | `make check-views-compact_m1`, `make top-trial` |
 
@@ -265,7 +259,15 @@ of commit ec287cb) unless named.
 Every revision was laid out again from the RTL of run 39, which meets the
 read-to-frame latency of 8 cycles for fields over three frames and one
 record per lane every two cycles whatever the field lengths, or made again
-by its ECO or metal change on the new start layout (run 40). STATUS_SIGNOFF
+by its ECO or metal change on the new start layout (run 40). The sign-off
+command, run with `--record`, gave SIGNOFF PASS on the base (29 checks
+passed), production (30), `fast` (29), `fast_b` (30),
+`compact` (29), `compact_m1` (30), `deep` (29) and `low_power` (29)
+layouts. The `production_b` sign-off was killed for memory with five
+sign-offs side by side and did not end in run 40; its own checks, change
+count, layer and clock-wire comparisons and proof against the patched RTL
+passed. The own checks pass on every layout except the clock-skew check of
+six revisions below.
 
 The clock-tree check takes the SRAM clock pins into the skew. The `fast`,
 `fast_b` and `low_power` trees are built to a bound of 0.3 ns over every
@@ -276,7 +278,7 @@ of their registers and miss it at the slow corner (1.114 ns in the base,
 `signoff/pending` with their figures, and those revisions are not signed
 off until they are met. Bounded to 0.3 ns, the base tree hung one tree
 buffer across row B and its clock net went round the row to 0.77 ns of
-slew (run 40). The production ECO now adds buffers and delay cells only and
+slew (run 40). The production ECO adds buffers and delay cells only and
 cures antennas by routing, and its change check refuses an antenna diode.
 Every ECO and metal-change script still serves the new layouts, so none
 stands outside the build.
