@@ -135,5 +135,6 @@ of ``compact`` (69.0%, 70.1%, 70.7%) and ``deep`` (64.6%, 71.4%, 71.1%),
 the ECO change counts and limits, the layer and clock-wire comparisons of
 the B and ``compact_m1`` layouts, the lane-status bad gate lists, the
 low-power lockstep and gating benches, and every proof of a final netlist
-(EQUIVALENT, exit 0). The hand-off view checks, the top trials and the
-power windows were not run on these layouts.
+(EQUIVALENT, exit 0). ``make check-views`` built the hand-off views of the
+nine layouts again and every view check passed (exit 0). The top trials
+and the power windows were not run on these layouts.

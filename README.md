@@ -175,7 +175,7 @@ used) over the macros and the keep-out, drawn by
 | record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | twice-patched bench `test=workload` |
 | coverage, mutants | 90% and 85%, 70% | 99.67%, 98.71%; 93.3%, 90.0% | sign-off |
 | equivalence | with the twice-patched RTL | proved (exit 0); against the `compact` RTL it fails at `s_axi_rdata[0]`, and with the five moved pins put back it proves (exit 0) | `make compact_m1-equivalence`, `make compact_m1-equivalence-compact` |
-| views, top trial | as `compact` | passed on the layout of run 30; not run on the layout of run 40 | `make check-views-compact_m1`, `make top-trial` |
+| views, top trial | as `compact` | view checks pass (run 40); top trial passed on the layout of run 30 and was not run on that of run 40 | `make check-views-compact_m1`, `make top-trial` |
 
 ### Deep derivative
 
@@ -215,7 +215,7 @@ holds its figures, from run 40 (layout of commit ec287cb) unless named.
 | record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | thrice-patched bench `test=workload` |
 | coverage, mutants | 90% and 85%, 70% | 99.67%, 98.71%; 90.0%, 90.0% | sign-off |
 | equivalence | with the thrice-patched RTL | proved (exit 0) | `make deep-equivalence-final` |
-| views, top trial | as `compact` | passed on the layout of run 33; not run on the layout of run 40 | `make check-views-deep`, `make top-trial` |
+| views, top trial | as `compact` | view checks pass (run 40); top trial passed on the layout of run 33 and was not run on that of run 40 | `make check-views-deep`, `make top-trial` |
 
 ### Low-power revision
 
@@ -252,7 +252,7 @@ of commit ec287cb) unless named.
 | coverage, mutants | 90% and 85%, 70% | 99.68%, 98.72%; 93.3%, 80.0% | sign-off |
 | gate open cycles | as the specification, section 19.4 | every bank within its cycles; open shares 0.29% to 37.5% (seed 1) | `make low-power-gating` |
 | equivalence | with the gated RTL; with the released RTL | proved (exit 0); against the released RTL undecided (exit 2), the lockstep bench stands | `make low-power-equivalence-final`, `make low-power-rtl-equivalence` |
-| views | as released | passed on the layout of run 37; not run on the layout of run 40 | `make check-views-low_power` |
+| views | as released | view checks pass | `make check-views-low_power` |
 
 ## Status
 
@@ -283,10 +283,11 @@ cures antennas by routing, and its change check refuses an antenna diode.
 Every ECO and metal-change script still serves the new layouts, so none
 stands outside the build.
 
-The hand-off view checks, the top trials and the power windows were not
-run on the layouts of run 40, and no whole `make signoff` of a clean
-checkout has been run on them; the sign-offs of run 40 ran in the working
-build, four or five at once.
+The hand-off views of all nine layouts were built again and their checks
+passed (`make check-views`, run 40). The top trials and the power windows
+were not run on the layouts of run 40, and no whole `make signoff` of a
+clean checkout has been run on them; the sign-offs of run 40 ran in the
+working build, four or five at once.
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
 the views of both revisions and changes neither layout: the abstract gives
