@@ -109,8 +109,10 @@ resized, 11 moved), none a diode.
 
 The next table gives the sign-off figures. The ``production_b`` run was
 killed for memory (the kernel's out-of-memory killer, five sign-offs side
-by side) and was started again alone; its own checks passed but the skew,
-with 446 cells changed of 1,840 and eight named inverters.
+by side). A second run alone passed every check up to LVS and was stopped
+in its DRC when the session ended, so it has no verdict. Its own checks
+passed but the skew, with 446 cells changed of 1,840 and eight named
+inverters.
 
 ================ ========== =========== ======= ======== ========== =========== ===========
 revision         verdict    setup (ns)  hold    power    cells      coverage    mutants

@@ -264,9 +264,10 @@ command, run with `--record`, gave SIGNOFF PASS on the base (29 checks
 passed), production (30), `fast` (29), `fast_b` (30),
 `compact` (29), `compact_m1` (30), `deep` (29) and `low_power` (29)
 layouts. The `production_b` sign-off was killed for memory with five
-sign-offs side by side and did not end in run 40; its own checks, change
-count, layer and clock-wire comparisons and proof against the patched RTL
-passed. The own checks pass on every layout except the clock-skew check of
+sign-offs side by side, and a second run alone passed every check up to
+LVS but had not ended its DRC when the session ended, so it has no verdict
+in run 40; its own checks, change count, layer and clock-wire comparisons
+and proof against the patched RTL passed. The own checks pass on every layout except the clock-skew check of
 six revisions below.
 
 The clock-tree check takes the SRAM clock pins into the skew. The `fast`,
