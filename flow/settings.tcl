@@ -37,9 +37,11 @@ foreach master $sram_masters {
 # time wires as routing will
 set wire_rc_file  $platform_dir/setRC.tcl
 
-# Clock wire values in kohm and pF per um over those of the kit's file, for
-# a tree routed on known layers; empty keeps the file's
-set clock_wire_rc {}
+# Clock wire values in kohm and pF per um over those of the kit's file: the
+# mean of Metal4 and Metal5, on which the tree is routed. The kit's file
+# gives clock wires four times the resistance, so a tree balanced on it
+# spread from 0.11 to 0.23 ns of skew at the fast corner once routed.
+set clock_wire_rc {6.58e-4 1.26e-4}
 
 set supply_net    VDD
 set ground_net    VSS
@@ -247,24 +249,28 @@ set clock_leaf_reach      100.0
 set port_delay_cell       {}
 
 # Shift-mode clocks taken off before the constraints are read again after
-# the tree, so that the functional port budgets see no ideal shift clock
-set tree_constraints_alone 0
+# the tree, so that the functional port budgets see no ideal shift clock.
+# With that clock still loaded, an AXI register became the reference of
+# every functional port, and port paths missed hold by up to 1.29 ns.
+set tree_constraints_alone 1
 
-# Slew aim in ns at the slow corner for the tree's clock pins, tighter than
-# the constraints' clock-path limit; empty takes the limit
-set clock_sink_slew       {}
+# Slew aim in ns at the slow corner for the tree's clock pins. Sign-off holds
+# clock pins to 150 ps at the typical corner, which is about 0.19 ns at the
+# slow one. Aimed at the 0.6 ns limit, a tree left two pins at 165 ps
+# (0.209 ns slow), so it aims at 0.17 ns.
+set clock_sink_slew       0.17
 
 # Window of the SRAM clocks' lead over their read registers in ns, checked
 # once the tree is built; empty checks nothing
 set sram_clock_lead       {}
 
 # Skew in ns over every clock sink, SRAM clock pins included, to which the
-# tree is built; empty leaves it unbounded. The base tree is unbounded and
-# clocks the SRAMs up to about 0.9 ns ahead of their read registers, so it
-# misses 0.6 ns with the SRAM clock pins counted. Bounded to 0.3 ns, it hung
-# one level's buffer across row B from its driver, and that net's wire went
-# round the row to 0.77 ns of clock slew against 0.6 ns.
-set clock_tree_skew       {}
+# tree is built; empty leaves it unbounded. Unbounded, the tree spends skew
+# on the read paths and clocked the SRAMs up to 0.9 ns ahead of their read
+# registers, 1.114 ns of skew once routed. The bound leaves the SRAMs about
+# 0.2 ns of lead, which the 7.5 ns read path does not need, and routing adds
+# about 0.15 ns to it.
+set clock_tree_skew       0.3
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -317,8 +323,11 @@ set routed_slew_margin    10
 set routed_setup_margin   0.0
 
 # Buffers in the channel of a macro row for nets that cross it and are still
-# over their limit after a round of repair
-set channel_buffers       0
+# over their limit after a round of repair. Write-data nets of lane 0 run
+# from the top band round the 256x64 macro to its pins (1.205 ns against
+# 1.2 ns after three rounds, run 41), and repair buffers them on the
+# straight line over the macro, where no cell can stand.
+set channel_buffers       1
 set channel_buffer        sg13g2_buf_4
 
 # Routed length in um over which a net across a macro row gets a channel

@@ -83,11 +83,6 @@ set place_wire_limits     1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Mean values of Metal4 and Metal5, on which the tree is routed, and a slew
-# aim under sign-off's 150 ps at the typical corner
-set clock_wire_rc         {6.58e-4 1.26e-4}
-set clock_sink_slew       0.17
-
 # A leaf cluster took five read registers above lane 1's lowered 256x64 and
 # one encoder register 148 um below them, under the macro, and its wire went
 # round the row to 154 ps of slew at the typical corner, over sign-off's
@@ -107,11 +102,6 @@ set sram_clock_lead       {0.2 1.5}
 # fell from +0.95 to +0.29 ns.
 set clock_tree_skew       {}
 
-# With the ideal shift clock still loaded when the constraints were read
-# again after the tree, an AXI register became the reference of every
-# functional port, and 911 port paths missed hold by up to 1.29 ns
-set tree_constraints_alone 1
-
 # The column inputs' hold slack lies within hold repair's 50 ps margin, and
 # repair put 1,836 buffers in the top band, which took it from 58% to 78%.
 # A delay cell as each column input's port buffer meets the margin at once.
@@ -123,5 +113,4 @@ set port_delay_cell       {col* sg13g2_dlygate4sd1_1}
 
 set repair_after_timing   1
 set repair_rounds         5
-set channel_buffers       1
 set routed_setup_margin   0.1

@@ -41,30 +41,11 @@ set place_wire_limits     1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree is routed on Metal4 and Metal5, whose mean values these are. The
-# kit's file gives clock wires four times the resistance, so a tree balanced
-# on it spread from 0.11 to 0.23 ns of skew at the fast corner once routed.
-set clock_wire_rc         {6.58e-4 1.26e-4}
-
-# Sign-off holds clock pins to 150 ps at the typical corner, which is about
-# 0.19 ns at the slow one. Aimed at the 0.6 ns limit, the tree left two
-# pins at 165 ps (0.209 ns slow), so it aims at 0.17 ns.
-set clock_sink_slew       0.17
-
-
 # The tree clocks each SRAM ahead of its registers. At 6.666 ns the read
 # path needs about 0.2 ns of that lead with the read registers at the pins,
 # and the input setup slack (about 3 ns) allows far more, so the tree must
 # give between 0.2 and 1.5 ns at the slow corner.
 set sram_clock_lead       {0.2 1.5}
-
-# Skew bound over every clock sink, SRAM clock pins included, which still
-# leaves 0.2 to 0.3 ns of that lead. Routing adds about 0.15 ns to it. With
-# the ideal shift clock still loaded when the constraints were read again,
-# a bounded tree left port paths 1.2 ns short of hold, so the shift clock is
-# taken off first.
-set clock_tree_skew       0.3
-set tree_constraints_alone 1
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -80,11 +61,6 @@ set repair_after_timing   1
 # At 0.8 ns the routed repair took 64, 9 and then 2 slew faults in three
 # rounds, so two more rounds are allowed
 set repair_rounds         5
-
-# Two write-data nets of lane 0 run from the top band round the 256x64 macro
-# to its pins and stayed at 0.81 and 0.84 ns: repair buffers them on the
-# straight line over the macro, where no cell can stand
-set channel_buffers       1
 
 # The routed layout kept only 0.04 ns of setup slack on paths between lanes
 # whose long nets repair had buffered with 1x and 2x cells, so routed repair
