@@ -242,9 +242,10 @@ SG-5  medium   The cell ceiling of 66,000 with the          Not taken. The ceili
                command's ratio lets a netlist of 99,000     estimate in every limits file of the
                cells pass.                                  project, and the grade synthesizes the same
                                                             RTL (37,569 cells).
-F-1   high     A tree built to a skew bound clocks the      No bound on the tree. The flow checks after  run 14 (trials G and H), the
-               SRAMs with their registers, and the read     the tree that every SRAM leads its read      flow's lead check, sign-off
-               path loses the lead that it needs.           registers by 0.2 to 1.5 ns.                  setup
+F-1   high     A tree built to a skew bound clocks the      The bound is 0.3 ns over every sink, which   run 14 (trials G and H), run
+               SRAMs with their registers, and the read     leaves 0.2 to 0.3 ns of lead. The flow       40, the flow's lead check,
+               path loses the lead that it needs.           checks after the tree that every SRAM leads  sign-off setup
+                                                            its read registers by 0.2 to 1.5 ns.
 F-2   high     Repair strings 1x and 2x buffers into the    The tree is built after placement, its lower run 14 (trials B, F, J),
                reset tree, and the release reaches the      levels by band, its long branches with 8x    sign-off recovery and removal
                last pins after 4.4 to 5.2 ns.               repeaters, and it is kept from repair.

@@ -576,16 +576,18 @@ clock sink, the registers' clock pins and the SRAMs' clock pins, as the
 spread of their clock arrivals midway between early and late at each
 corner.
 
-The ``fast``, ``fast_b`` and ``low_power`` trees are built to a bound of
-0.3 ns over every sink, because routing adds about 0.15 ns, and the bound
-holds each SRAM's clock within a few hundred ps of its read registers. The
-base, production, ``production_b``, ``compact``, ``compact_m1`` and ``deep``
-trees are built without that bound. They clock the SRAMs up to about 1 ns
-before the registers, and miss the limit with the SRAM clock pins counted.
-In the base layout a bound of 0.3 ns hung one level's tree buffer across
-macro row B from its driver, and that clock net's wire went round the row
-to 0.77 ns of slew against the clock-path limit of 0.6 ns (run 40). The
-misses stand in the pending list with their figures.
+The base, production, ``production_b``, ``fast``, ``fast_b`` and
+``low_power`` trees are built to a bound of 0.3 ns over every sink, because
+routing adds about 0.15 ns. The bound holds each SRAM's clock within a few
+hundred ps of its read registers, which the read path at 7.5 ns does not
+need and the one at 6.666 ns needs only 0.2 ns of. The ``compact``,
+``compact_m1`` and ``deep`` trees are built without that bound. They clock
+the SRAMs up to about 1 ns before the registers, and miss the limit with
+the SRAM clock pins counted. In ``compact`` the bound met it, but left the
+middle band 71.7% dense against 71% and took setup from +0.95 to +0.29 ns,
+and each ``deep`` macro needs a lead of at least 0.5 ns on a register
+spread of about 0.3 ns (section 18.4). The misses stand in the pending
+list with their figures.
 
 The port budgets count from the mean clock arrival at the registers.
 
@@ -1184,33 +1186,15 @@ report of the final layout holds the bands above row B to about 70%.
 16.7 Results
 ------------
 
-The compact layout is signed off (run 24). The next table gives its
-figures against the targets of section 16.1, from the sign-off run and the
-own checks of the final layout.
+The compact layout is signed off by the sign-off command (run 40), and its
+figures against the targets of section 16.1 are given in the README with
+the run that made each. It misses the clock skew limit with the SRAM clock
+pins counted (section 10).
 
-=============================== ===================== =====================
-figure                          target                ``compact``
-=============================== ===================== =====================
-die                             at most 800 um high   797.58 um,
-                                                      2,124,753 um2
-setup slack, slow               0 ns or more          +0.99157 ns
-hold slack, fast, 60 ps         0 ns or more          +0.080942 ns
-worst transition, core nets     0.8 ns                0.7226 ns
-worst clock pin slew, typical   150 ps                92.0 ps
-clock skew, slow and fast       0.6 ns                0.370 ns, 0.216 ns
-hold cells                      under 8% of area      2.05%
-top band, middle channel        about 70%             69.0%, 70.5%
-bottom band                     none                  74.1%
-widest macro-row channel        about 230 signals     283 routed
-spare cells                     within 150 um         148.4 um, 1.16%
-static IR drop, VDD and VSS     3%                    0.16%, 0.17%
-power, workload run             none                  80.0 mW
-=============================== ===================== =====================
-
-The widest channel is the left channel of row B, which carries nets of both
-encoder stages of lanes 0 and 1 between the middle channel and the bottom
-band. It routed without a marker, and the released layout's channels
-carried up to 346 signals.
+The widest channel is the left channel of row B, with 295 routed signals
+against about 230 planned. It carries the packers of lanes 0 and 1 and the
+first encoder stage of lane 1 between the middle channel and the bottom
+band, and routed without a marker.
 
 17. Lane status and revision register
 =====================================
@@ -1346,26 +1330,28 @@ input left on a tie net while the other input of its term carries a signal.
 No cell is added, removed, moved or resized, no repair round runs and no
 fill is removed. The new and changed nets are routed on Metal1 to Metal4 in
 a scratch session in which every other net is held as fixed special
-wiring. Nets that only gain a load keep their wiring, and the router joins
-the new pin to it. Four antenna faults on long Metal3 runs into a repeater
-input were met by bridges on Metal4. The splice back into the database
-refuses new wiring on Via4 and above and a start wire of a joined net that
-the new wiring does not cover.
+wiring. Nets whose wiring passes over a used spare cell on Metal1 or Metal2
+and lies on Metal1 to Metal4 alone are routed again with them. Nets that
+only gain a load keep their wiring, and the router joins the new pin to it.
+Three antenna faults found by global routing were cured by the detailed
+router's bridges. The splice back into the database refuses new wiring on
+Via4 and above and a start wire of a joined net that the new wiring does
+not cover.
 
-The next table gives the figures of the change, from run 29.
+The next table gives the figures of the change on the ``compact`` layout of
+run 40.
 
 =============================== ===================================================
 item                            ``compact_m1``
 =============================== ===================================================
-spare cells used                28 of 1,116 (12 logic gates, 16 buffers)
-nets routed whole, joined       51 (28 new, 5 old ``D`` nets, 18 tie nets), 9
-new wire                        8,164 um, 7,602 um of it in the enable chains
-worst slew of a new net         0.481 ns (limit 0.8 ns)
-enable to read data, setup      +3.589 ns (one ``clk`` period, slow corner)
-read data, hold                 +0.198 ns (fast corner, 60 ps uncertainty)
-address to read data, setup     +5.441 ns under the AXI input budget of 6 ns
+spare cells used                37 of 1,116 (13 logic gates, 24 buffers)
+nets routed whole, joined       68, 9; 293 nets over used spares routed again
+new wire                        11,492 um, 8,913 um of it in the enable chains
+worst slew of a new net         0.455 ns (limit 0.8 ns)
+enable to read data, setup      +3.056 ns (one ``clk`` period, slow corner)
+read data, hold                 +0.231 ns (fast corner, 60 ps uncertainty)
+address to read data, setup     +5.064 ns under the AXI input budget of 6 ns
 layers that differ              Metal1 to Metal4, Via1 to Via3
-widest row B channel            285 signals, against 283 in ``compact``
 =============================== ===================================================
 
 The sign-off figures of the revision are given in the README, with the run
@@ -1608,25 +1594,25 @@ own checks of ``compact`` run on ``deep`` with its die height of at most
 18.7 Results
 ------------
 
-The next table gives the figures of the ``deep`` layout (runs 32 and 33).
-The sign-off figures of the revision are given in the README with the run
-that made each.
+The next table gives the figures of the ``deep`` layout of run 40, from the
+flow's reports and own checks. The sign-off figures of the revision are
+given in the README with the run that made each.
 
 =============================== ===================================================
 item                            ``deep``
 =============================== ===================================================
-cells, synthesized              38,385 in synthesis, 38,377 as sign-off counts
+cells, synthesized              38,415 in synthesis, 38,407 as sign-off counts
                                 them (ceiling 66,000)
-utilization at the floorplan    63.66%
-band densities, placement       57.2%, 70.0%, 72.8% (top, middle, bottom)
-band densities, end             65.2%, 73.1%, 75.4%
-SRAM clock lead, slow corner    0.622 to 1.052 ns per macro, least 0.618 ns at one
+utilization at the floorplan    63.21%
+band densities, placement       57.1%, 69.0%, 69.2% (top, middle, bottom)
+band densities, end             64.6%, 71.4%, 71.1%
+SRAM clock lead, slow corner    0.531 to 1.185 ns per macro, least 0.456 ns at one
                                 read register
-SRAM clock lead, fast corner    0.293 to 0.451 ns
-read-path slack                 +0.766 ns (slow), +4.937 ns (fast)
-SRAM input slack at the lead    +4.195 ns setup (slow), +0.032 ns hold (fast)
-widest macro-row channel        361 signals routed (row B, left)
-spare cells                     1,236 in 103 groups, 1.31% of cell area, every row
+SRAM clock lead, fast corner    0.190 to 0.510 ns
+read-path slack                 +0.542 ns (slow), +4.794 ns (fast)
+SRAM input slack at the lead    +4.013 ns setup (slow), +0.007 ns hold (fast)
+widest macro-row channel        342 signals routed (row B, left)
+spare cells                     1,236 in 103 groups, 1.35% of cell area, every row
                                 point within 139.2 um
 =============================== ===================================================
 
@@ -1640,7 +1626,7 @@ straight line fell into a macro and its net went round it at 0.85 ns of
 slew. Routed nets over 1,500 um that cross a macro row get a buffer in
 their channel, because sign-off's extraction gave such nets about 21% more
 resistance than the flow's. Some event buffer and lane control logic of
-lanes 0 and 1 ended below row B, so the widest channel carries 361 signals
+lanes 0 and 1 ended below row B, so the widest channel carries 342 signals
 against about 291 planned. It routed without a marker.
 
 19. Low-power revision
@@ -1859,25 +1845,26 @@ status counter       6.51%                        0
 AXI read data        0.89% of ``axi_clk`` cycles  0
 ==================== ============================ ==================
 
-The next table gives the figures of the ``low_power`` layout (runs 36 and
-37). The sign-off figures of the revision are given in the README with the
-run that made each.
+The next table gives the figures of the ``low_power`` layout of run 40,
+from the flow's reports, own checks and power runs. The sign-off figures of
+the revision are given in the README with the run that made each.
 
 ============================== ======================================================================
 item                           ``low_power``
 ============================== ======================================================================
-cells                          34,063 in synthesis (34,055 as sign-off counts them, 32,014 logic
-                               cells), 45,206 placed
+cells                          33,662 as sign-off counts them, 44,553 in the final layout
 clock gates                    108: the 103 of section 19.3, the four lane gates and the divider's
-utilization at the floorplan   50.66%
-clock tree                     1,483 cells; skew 0.300 ns (slow), 0.166 ns (fast); tree slew 0.272 ns
-gate enables, first tree       +1.823 ns setup (slow), +0.380 ns hold (fast)
-gate enables, final            +1.969 ns setup (slow), +0.370 ns hold (fast)
-SRAM clock lead                0.389 to 1.057 ns (slow), 0.174 to 0.454 ns (fast)
-hold cells                     1.29% of cell area
-power, whole workload run      61.07 mW (production 80.71 mW)
-power, full-rate window        82.17 mW (production 101.71 mW)
-power, idle window             46.92 mW (production 70.37 mW)
+utilization at the floorplan   49.98%
+clock tree                     1,635 cells; skew 0.459 ns (slow), 0.221 ns (fast) over every sink;
+                               tree slew 0.225 ns
+gate enables, first tree       +1.992 ns setup (slow), +0.378 ns hold (fast)
+gate enables, final            +1.221 ns setup (slow), +0.350 ns hold (fast)
+SRAM clock lead                0.237 to 0.375 ns (slow), 0.058 to 0.176 ns (fast) over the read
+                               registers
+hold cells                     2.32% of cell area
+power, workload run            60.45 mW (production 81.85 mW)
+power, full-rate window        84.04 mW (production 105.29 mW)
+power, idle window             45.04 mW (production 70.12 mW)
 ============================== ======================================================================
 
 The gated banks fell from 20.1 mW to 4.0 mW of the run and the clock tree

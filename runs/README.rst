@@ -116,6 +116,11 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 40  ec287cb  deep, sign-off   +0.429  0     +0.006  0        0     820,359    SRAM lead kept: skew 1.292 ns, missed
 40  ec287cb  low_power,       +1.068  0     +0.007  0        0     777,051    60.45 mW; skew 0.459 ns
              sign-off
+41  a77390a  base, sign-off   +0.426  0     +0.058  0        0     786,092    tree bounded over every sink: skew
+                                                                              0.435 ns, met
+41  a77390a  ECO, sign-off    +0.611  0     +0.036  0        0     790,088    479 changed, no diode; skew 0.462 ns
+41  a77390a  production_b,    +0.618  0     +0.035  0        0     790,131    487 changed, eight inverters; skew
+             sign-off                                                         0.462 ns
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO
@@ -155,4 +160,6 @@ Run 38 gives ``low_power``'s figures of the clean-checkout run, which did
 not end within the session.
 Run 39 gives the workload bench's figures on the RTL alone. Run 40 gives
 each revision's whole sign-off run, except ``production_b``, whose run did
-not end (its flow figures: setup +0.430 ns, hold +0.034 ns).
+not end (its flow figures: setup +0.430 ns, hold +0.034 ns). Run 41 gives
+the whole sign-off runs of the base, production and ``production_b``
+layouts built again with the bounded tree.

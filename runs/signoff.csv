@@ -3,18 +3,18 @@ warrigal_enc,bench_link_rate_pct,100
 warrigal_enc,bench_power_end_ns,34005
 warrigal_enc,bench_read_to_frame_cycles,8
 warrigal_enc,bench_record_rate_pct,100
-warrigal_enc,cell_area_um2,776668
+warrigal_enc,cell_area_um2,786092
 warrigal_enc,core_area_um2,2.29855e+06
 warrigal_enc,die_area_um2,2.3765e+06
 warrigal_enc,excepted_endpoints,0
 warrigal_enc,exceptions,4
-warrigal_enc,hold_slack_ns,0.067953
+warrigal_enc,hold_slack_ns,0.057765
 warrigal_enc,period_ns,7.5
-warrigal_enc,power_mw,80.3256
-warrigal_enc,setup_slack_ns,0.729714
+warrigal_enc,power_mw,81.691
+warrigal_enc,setup_slack_ns,0.425867
 warrigal_enc,synth_cells,37462
 warrigal_enc,timed_endpoints,32700
-warrigal_enc,wire_length_um,3.50603e+06
+warrigal_enc,wire_length_um,3.52115e+06
 warrigal_enc_compact,bench_link_rate_pct,100
 warrigal_enc_compact,bench_power_end_ns,34260
 warrigal_enc_compact,bench_read_to_frame_cycles,8
@@ -67,18 +67,18 @@ warrigal_enc_eco,bench_link_rate_pct,100
 warrigal_enc_eco,bench_power_end_ns,34005
 warrigal_enc_eco,bench_read_to_frame_cycles,8
 warrigal_enc_eco,bench_record_rate_pct,100
-warrigal_enc_eco,cell_area_um2,780087
+warrigal_enc_eco,cell_area_um2,790088
 warrigal_enc_eco,core_area_um2,2.29855e+06
 warrigal_enc_eco,die_area_um2,2.3765e+06
 warrigal_enc_eco,excepted_endpoints,0
 warrigal_enc_eco,exceptions,4
-warrigal_enc_eco,hold_slack_ns,0.035491
+warrigal_enc_eco,hold_slack_ns,0.0355
 warrigal_enc_eco,period_ns,7.5
-warrigal_enc_eco,power_mw,80.4306
-warrigal_enc_eco,setup_slack_ns,0.437967
+warrigal_enc_eco,power_mw,81.8466
+warrigal_enc_eco,setup_slack_ns,0.611022
 warrigal_enc_eco,synth_cells,37462
 warrigal_enc_eco,timed_endpoints,32700
-warrigal_enc_eco,wire_length_um,3.50303e+06
+warrigal_enc_eco,wire_length_um,3.51912e+06
 warrigal_enc_fast,bench_link_rate_pct,100
 warrigal_enc_fast,bench_power_end_ns,34005
 warrigal_enc_fast,bench_read_to_frame_cycles,8
@@ -128,17 +128,18 @@ warrigal_enc_low_power,synth_cells,33662
 warrigal_enc_low_power,timed_endpoints,32890
 warrigal_enc_low_power,wire_length_um,3.18856e+06
 warrigal_enc_production_b,bench_link_rate_pct,100
-warrigal_enc_production_b,bench_read_to_frame_cycles,7
-warrigal_enc_production_b,bench_record_rate_pct,101
-warrigal_enc_production_b,cell_area_um2,807473
+warrigal_enc_production_b,bench_power_end_ns,34260
+warrigal_enc_production_b,bench_read_to_frame_cycles,8
+warrigal_enc_production_b,bench_record_rate_pct,100
+warrigal_enc_production_b,cell_area_um2,790131
 warrigal_enc_production_b,core_area_um2,2.29855e+06
 warrigal_enc_production_b,die_area_um2,2.3765e+06
 warrigal_enc_production_b,excepted_endpoints,0
 warrigal_enc_production_b,exceptions,4
-warrigal_enc_production_b,hold_slack_ns,0.045347
+warrigal_enc_production_b,hold_slack_ns,0.035496
 warrigal_enc_production_b,period_ns,7.5
-warrigal_enc_production_b,power_mw,80.5336
-warrigal_enc_production_b,setup_slack_ns,0.496732
-warrigal_enc_production_b,synth_cells,38017
-warrigal_enc_production_b,timed_endpoints,33988
-warrigal_enc_production_b,wire_length_um,3.33662e+06
+warrigal_enc_production_b,power_mw,81.6193
+warrigal_enc_production_b,setup_slack_ns,0.618103
+warrigal_enc_production_b,synth_cells,37459
+warrigal_enc_production_b,timed_endpoints,32700
+warrigal_enc_production_b,wire_length_um,3.51929e+06
