@@ -1831,18 +1831,19 @@ gated RTL.
 
 The next table gives each bank class's open share, the mean over its gates
 of the cycles in which a gate opens, from the gating bench's workload run
-(6,280 cycles) and its idle window (4,000 cycles).
+(6,050 cycles) and its idle window (4,000 cycles) on the RTL of run 39,
+with seed 1.
 
 ==================== ============================ ==================
 bank                 open share, workload         open share, idle
 ==================== ============================ ==================
 table entry          6.25%                        6.25%
-packer slot          6.45%                        0
-merger field         37.2%                        0
-request queue pair   0.28%                        0
-FIFO entry           26.8%                        0
-status counter       6.51%                        0
-AXI read data        0.89% of ``axi_clk`` cycles  0
+packer slot          6.70%                        0
+merger field         37.5%                        0
+request queue pair   0.29%                        0
+FIFO entry           28.0%                        0
+status counter       6.76%                        0
+AXI read data        0.93% of ``axi_clk`` cycles  0
 ==================== ============================ ==================
 
 The next table gives the figures of the ``low_power`` layout of run 40,
@@ -1867,8 +1868,10 @@ power, full-rate window        84.04 mW (production 105.29 mW)
 power, idle window             45.04 mW (production 70.12 mW)
 ============================== ======================================================================
 
-The gated banks fell from 20.1 mW to 4.0 mW of the run and the clock tree
-from 13.3 mW to 9.3 mW, since no buffer below a closed gate switches. The
-registers that load in every cycle and the macros take what they took in
-production. Of the 19.6 mW saved, the registers gave 15.9 mW and the clock
-tree 3.8 mW.
+The gated banks fell from 20.3 mW to 4.1 mW of the workload run and the
+clock tree from 14.4 mW to 9.4 mW, since no buffer below a closed gate
+switches (``make power-breakdown-production`` on the layout of run 41 and
+``make power-breakdown-low_power`` on that of run 40). The registers that
+load in every cycle and the macros take what they take in production. Of
+the 21.4 mW saved, the gated banks gave 16.2 mW and the clock tree 5.0 mW,
+less 0.3 mW for the new gates.
