@@ -84,7 +84,7 @@ clock tree, reset tree and routing, and its read registers stand at their
 SRAM pins. Its ``clk`` period is 6.666 ns and ``axi_clk``'s 13.332 ns, and
 every port keeps its outside delay in ns, so a port budget leaves the block
 0.834 ns less than in the other revisions. The next table gives what
-differs, from the sign-off runs of each (runs 08, 09 and 15).
+differs, from the sign-off runs of each (runs 41, 41 and 40).
 
 ============================= ================== ================== ==================
 item                          base revision      production         fast
@@ -92,45 +92,47 @@ item                          base revision      production         fast
 ``clk`` period                7.5 ns             7.5 ns             6.666 ns
 hold uncertainty              40 ps              60 ps              60 ps
 max transition, core nets     1.2 ns             0.8 ns             0.8 ns
-worst net transition, slow    1.063 ns           0.726 ns           0.781 ns
-setup slack, slow             +0.491 ns          +0.497 ns          +0.501 ns
-hold slack, fast              +0.039 ns          +0.045 ns          +0.037 ns
-mean clock arrival, slow      1.61 ns            1.61 ns            1.60 ns
-power, workload run           80.7 mW            80.7 mW            92.3 mW
-cells (fillers left out)      47,671             47,807             47,801
-cells added, resized, moved   n/a                136, 135, 1        n/a
+worst net transition, slow    1.054 ns           0.723 ns           0.792 ns
+setup slack, slow             +0.426 ns          +0.611 ns          +0.585 ns
+hold slack, fast              +0.058 ns          +0.036 ns          +0.015 ns
+mean clock arrival, slow      1.76 ns            1.76 ns            1.57 ns
+power, workload run           81.7 mW            81.8 mW            90.5 mW
+cells (fillers left out)      46,832             47,134             47,621
+cells added, resized, moved   n/a                302, 162, 15       n/a
 ============================= ================== ================== ==================
 
 The B revisions keep their start revision's outline, pins, pin order,
 macros, flops, clock tree and every other cell in its place. Each adds one
-inverter for each bit's write data and, in ``fast_b``, two inverters beside
-far readers of the bits, all in place of fill, and routes again the nets
-whose pins changed, with every other net as it was. The next table gives
-what differs from the start revisions, from the sign-off runs (runs 09, 15
-and 19).
+inverter for each bit's write data and one for each reader that stands more
+than 150 um from its bit, eight in all, in place of fill, and routes again
+the nets whose pins changed, with every other net as it was. The next table
+gives what differs from the start revisions, from the sign-off runs (runs
+41 and 40).
 
 ============================= ================== ================== ================== ==================
 item                          production         production_b       fast               fast_b
 ============================= ================== ================== ================== ==================
 ``CONTROL`` after AXI reset   0x0000000F         0x00000000         0x0000000F         0x00000000
-setup slack, slow             +0.49676 ns        +0.49673 ns        +0.50077 ns        +0.50078 ns
-hold slack, fast              +0.045341 ns       +0.045347 ns       +0.03738 ns        +0.03740 ns
-power, workload run           80.7 mW            80.5 mW            92.3 mW            92.2 mW
-cells added                   136 to the base    4 to production    n/a                6 to fast
-nets routed again             n/a                22                 n/a                20
+setup slack, slow             +0.61102 ns        +0.61810 ns        +0.58473 ns        +0.58473 ns
+hold slack, fast              +0.035500 ns       +0.035496 ns       +0.015326 ns       +0.015326 ns
+power, workload run           81.8 mW            81.6 mW            90.5 mW            90.3 mW
+cells added                   302 to the base    8 to production    n/a                8 to fast
+nets routed again             n/a                23                 n/a                21
 ============================= ================== ================== ================== ==================
 
 The masks that each B revision changes against its start are read from a
-comparison of the two GDS files, layer by layer (run 18). The next table
+comparison of the two GDS files, layer by layer (runs 41 and 40). The next table
 gives them.
 
 ============== ================================================ ==========================================
 revision       masks that change                                masks that stay
 ============== ================================================ ==========================================
-production_b   Activ, GatPoly, Cont, pSD and NWell at the 4     TopVia1, TopMetal1, TopVia2, TopMetal2
-               inverters only, Metal1 to Metal5, Via1 to Via4
-fast_b         Activ, GatPoly, Cont, pSD and NWell at the 6     TopVia1, TopMetal1, TopVia2, TopMetal2
-               inverters only, Metal1 to Metal5, Via1 to Via4
+production_b   Activ, GatPoly, Cont, pSD and NWell at the 8     TopVia1, TopMetal1, TopVia2, TopMetal2
+               inverters and their fill, Metal1 to Metal5,
+               Via1 to Via4
+fast_b         Activ, GatPoly, Cont, pSD and NWell at the 8     TopVia1, TopMetal1, TopVia2, TopMetal2
+               inverters and their fill, Metal1 to Metal5,
+               Via1 to Via4
 ============== ================================================ ==========================================
 
 Software that runs on a B revision must enable the lanes after every AXI
@@ -242,16 +244,16 @@ grid adds to these.
 ``clk`` has a period of 7.5 ns. Port budgets count from the mean clock
 arrival at the block's registers. The next table gives that arrival after
 the ``clk`` pin, as the hand-off constraints of each revision were written
-(``make views``, run 10). A top that balances its own registers against the
+(``make views``, run 41). A top that balances its own registers against the
 block's must reach the ``clk`` pin that much earlier.
 
 =========== ========== ========== ========== ==========
 clock       revision   slow       typical    fast
 =========== ========== ========== ========== ==========
-``clk``     base       1.628 ns   1.022 ns   0.678 ns
-``clk``     production 1.625 ns   1.021 ns   0.677 ns
-``axi_clk`` base       1.655 ns   1.042 ns   0.693 ns
-``axi_clk`` production 1.649 ns   1.038 ns   0.690 ns
+``clk``     base       1.760 ns   1.114 ns   0.748 ns
+``clk``     production 1.760 ns   1.115 ns   0.749 ns
+``axi_clk`` base       1.756 ns   1.119 ns   0.756 ns
+``axi_clk`` production 1.763 ns   1.123 ns   0.759 ns
 =========== ========== ========== ========== ==========
 
 ``axi_clk`` is made inside the block by a clock gate on ``clk`` whose
@@ -454,7 +456,7 @@ constraints are the production ones, ``constraints/func_eco.sdc`` and
 -----------------
 
 The next table gives what differs from ``production_b``, from the sign-off
-runs of each (runs 19 and 24).
+runs of each (runs 41 and 40).
 
 ============================= ============================ ============================
 item                          ``production_b``             ``compact``
@@ -470,10 +472,10 @@ left pins, y                  22.68 to 858.90              22.26 to 771.12, same
 supply straps, y              about 11 to 881 um           about 11 to 786 um
 placement, tree, routing      production ECO of the base   laid out afresh
 spare cells                   none                         1,116 in 93 groups
-setup slack, slow             +0.49673 ns                  +0.99157 ns
-hold slack, fast              +0.045347 ns                 +0.080942 ns
-mean clock arrival, slow      1.61 ns                      1.63 ns
-power, workload run           80.5 mW                      80.0 mW
+setup slack, slow             +0.61810 ns                  +0.66890 ns
+hold slack, fast              +0.035496 ns                 +0.028358 ns
+mean clock arrival, slow      1.76 ns                      1.65 ns
+power, workload run           81.6 mW                      79.8 mW
 ============================= ============================ ============================
 
 The left-edge pins keep their order and their grouping by band: ``rdo_*``,
@@ -561,7 +563,7 @@ views-deep``, with the names of section 2 and the spare-cell list
 and its layout is ``build/deep/flow``.
 
 The next table gives what differs from ``compact``, from the sign-off runs
-of each (runs 24 and 33).
+of each (run 40).
 
 ============================= ============================ ============================
 item                          ``compact``                  ``deep``
@@ -578,9 +580,9 @@ SRAMs                         256x32 and 256x64            512x32 and 512x64
 header counts                 9 bits, [49:14]              10 bits, [53:14]
 ``REVISION`` (0x0C)           reads zero                   0x00000100
 spare cells                   1,116 in 93 groups           1,236 in 103 groups
-setup slack, slow             +0.99157 ns                  +0.306063 ns
-hold slack, fast              +0.080942 ns                 +0.031238 ns
-mean clock arrival, slow      1.63 ns                      1.64 ns
+setup slack, slow             +0.66890 ns                  +0.42927 ns
+hold slack, fast              +0.028358 ns                 +0.005516 ns
+mean clock arrival, slow      1.65 ns                      1.68 ns
 ============================= ============================ ============================
 
 The left-edge pins keep their order and their grouping by band: ``rdo_*``,
@@ -603,36 +605,37 @@ section 1). Its views are written into ``build/views/low_power`` by
 are the production ones, and its layout is ``build/low_power/flow``.
 
 The next table gives what differs from the production revision, from the
-sign-off runs of each (runs 09 and 37).
+sign-off runs of each (runs 41 and 40).
 
 ============================= ============================== ==================================
 item                          production                     ``low_power``
 ============================= ============================== ==================================
 die, pins, keep-out           2664.00 x 892.08 um, section 3 the same places, layers and order
 function, registers           released RTL                   the same; 103 more clock gates
-setup slack, slow             +0.497 ns                      +0.8284 ns
-hold slack, fast              +0.045 ns                      +0.04559 ns
-worst net transition, slow    0.726 ns                       0.7047 ns
-mean clock arrival, slow      1.61 ns                        1.74 ns
-clock skew, slow and fast     0.346 ns, 0.217 ns             0.300 ns, 0.166 ns
-cells (fillers left out)      47,807                         45,206
-static IR drop, VDD and VSS   0.22%, 0.11%                   0.214%, 0.109%
+setup slack, slow             +0.611 ns                      +1.0685 ns
+hold slack, fast              +0.0355 ns                     +0.0073 ns
+worst net transition, slow    0.723 ns                       0.701 ns
+mean clock arrival, slow      1.760 ns                       1.594 ns
+clock skew, slow and fast     0.462 ns, 0.242 ns             0.459 ns, 0.221 ns
+cells (fillers left out)      47,134                         44,553
+static IR drop, VDD and VSS   0.403%, 0.149%                 0.203%, 0.198%
 ============================= ============================== ==================================
 
 The next table gives the power that the chip's budget counts, at the
 typical corner (1.2 V, 25 C) with the activity of the workload run on the
-final netlist, without glitches (runs 35 to 37). The full-rate window is the
-700 cycles over which the record rate is measured, and the idle window the
-32 cycles after the link phase with no transfer, in which the bench still
-drives random data on the column buses. The budget is 72.0 mW on the whole
-run.
+final netlist, without glitches (runs 40 and 41). The workload run is read
+until the bench's ``power_end_ns``, where the mixed traffic has drained.
+The full-rate window is the 700 cycles over which the record rate is
+measured, and the idle window the 40 cycles after the link phase with no
+transfer, in which the bench still drives random data on the column buses.
+The budget is 72.0 mW on the workload run.
 
 ======================== ============ ==============
 power, typical corner    production   ``low_power``
 ======================== ============ ==============
-whole workload run       80.71 mW     61.07 mW
-full-rate window         101.71 mW    82.17 mW
-idle window              70.37 mW     46.92 mW
+workload run             81.85 mW     60.45 mW
+full-rate window         105.29 mW    84.04 mW
+idle window              70.12 mW     45.04 mW
 ======================== ============ ==============
 
 In scan shift every new gate is open through ``scan_en``, and in capture
