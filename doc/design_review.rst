@@ -87,8 +87,9 @@ Lane registers on both sides of a macro row    Placement keeps lanes 0 and 2's r
                                                pins, but puts about half of lanes 1 and 3's, and their first
                                                encoder stage, below row B with the packers, so 880 nets cross
                                                row A and 717 cross row B against about 660 planned. Fences at
-                                               the pins made every routed figure worse (run 05). The layout
-                                               closes with a skew of 0.33 ns. The fast revision holds every
+                                               the pins made every routed figure worse (run 05). The base
+                                               layout closes with a skew of 0.435 ns over every sink (run 41).
+                                               The fast revision holds every
                                                read register on a site at its pins, but lanes 1 and 3 keep
                                                their first encoder stage below row B, and 913 and 753 nets
                                                cross rows A and B (run 14).
@@ -503,9 +504,11 @@ DP-3  low      One energy figure for reads and writes does  About 95 mW estimate
                not bound the power rise: a 512-word write   0.23%. The sign-off figures stand, with no    (run 33)
                takes 26% more and a read 39% more.          limit.
 DP-4  low      The limits format has no key for clock-path  The own clock-tree check holds slew and      ``make deep-own-checks``;
-               slew and skew, and a lead of 0.5 to 1.0 ns   skew with the SRAM clock pins left out of    ``make deep-clock-lead-bad``
-               would fail a skew figure that counted the    the skew, and holds each macro's lead to its
-               macros.                                      window at the slow corner.
+               slew and skew, and a lead of 0.5 to 1.0 ns   skew over every sink, SRAM clock pins        ``make deep-clock-lead-bad``
+               would fail a skew figure that counted the    included, and holds each macro's lead to its
+               macros.                                      window at the slow corner. The skew misses
+                                                            0.6 ns (1.292 ns, run 40) and stands in the
+                                                            pending list.
 DP-5  low      The whole-core density hides the bands,      The band check reads every band at placement ``make deep-bands-placed``,
                which reach about 64%, 72% and 75%.          and at the end and holds it to 76%: 65.2%,   ``make deep-bands``,
                                                             73.1% and 75.4% at the end.                  ``make deep-bands-bad``
