@@ -359,7 +359,7 @@ Metal3     closed                       open
 Metal4     closed                       open
 Metal5     closed                       open but for one signal wire of the block
                                         along its upper edge (y 317.00 um and above,
-                                        x up to 2654.92 um)
+                                        x up to 2659.07 um, run 41)
 TopMetal1  closed                       open between the block's supply straps
 TopMetal2  open                         open
 ========== ============================ ==============================================
@@ -389,8 +389,10 @@ pin edge of the block (``clk``, ``frame_valid``, ``rdo_valid``) are routed to
 ports on Metal2 to Metal4, and a TopMetal2 grid of 6 um straps at a 40 um
 pitch feeds the block's straps and through them the monitor's rails. With
 the abstract of each of the three revisions the placement check is clean
-with all 12 cells in the keep-out, global routing ends without overflow,
-and detailed routing ends with no violation (runs 11 and 15).
+with all 12 cells in the keep-out and global routing ends without overflow
+for every abstract tried. With the base and ``deep`` abstracts detailed
+routing ends with no violation. With the ``compact`` and ``compact_m1``
+abstracts it ends with 10 violations (section 11.1, run 41).
 
 The trial met two properties of the layout tool that matter to the chip
 top. Its legalizer takes the block's whole outline as occupied and moves
@@ -483,9 +485,14 @@ The left-edge pins keep their order and their grouping by band: ``rdo_*``,
 ``test_mode``, ``scan_en`` and chains 2 and 3 from 412.86 to 573.72 um, and
 chains 4 and 5 from 740.88 to 771.12 um. The top reads the block as for the
 other revisions, with the abstract's footprint polygon of the table. Over
-the keep-out the abstract is open as section 7 gives, and the top trial of
-``make signoff`` reads the compact abstract the same way
-(``build/top_trial_compact``).
+the keep-out the abstract is open on Metal1 to Metal4 as section 7 gives,
+but 11 signal nets of the compact layout run on Metal5 in the keep-out down
+to y 309.02 um. The top trial of ``make signoff`` reads the compact
+abstract the same way (``build/top_trial_compact``) and its detailed route
+ends with 10 Metal5 shorts where the via stacks of the monitor's top row
+meet the ``VSS`` straps under those wires (run 41). A top must keep the
+monitor's rails and their via stacks below about 309 um in the keep-out
+of ``compact`` and ``compact_m1``.
 
 11.2 Spare cells
 ----------------

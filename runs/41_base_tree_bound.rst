@@ -100,3 +100,32 @@ The static drop on VDD rose from about 0.21% to 0.40%, still far under 3%.
 The worst node moved from the bottom band at (806, 325) um to the middle
 band at (850, 453) um, beside the tree buffer ``clkbuf_4_2_0_clk`` of the
 new tree. The grid there was not changed.
+
+4. Clean checkout
+=================
+
+``make signoff`` on a clean checkout of a77390a rebuilt the nine layouts in
+about 42 minutes with these DEF checksums: base f8d0e8e3, production
+83ff403a, ``production_b`` 93442f97, and the run 40 checksums of the other
+six. Its first start ran four sign-offs beside the three above, the machine
+came within 3 GB of its memory, and it was stopped and started again on
+the same build. The view checks of the nine revisions passed. The top
+trials passed with the base and ``deep`` abstracts. With the ``compact``
+and ``compact_m1`` abstracts detailed routing ended with 10 violations:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:VSS inst:u_block
+       bbox = (2347.3500, 362.7800) - (2348.8100, 362.9800) on Layer Metal5
+
+The shorts lie every 40 um at the ``VSS`` straps, where the via stacks of
+the monitor's top row reach TopMetal1. The compact layout runs 11 signal
+nets on Metal5 in the keep-out, down to y 309.02 um, and the abstract
+obstructs Metal5 there (137 shapes). The requirements allow Metal5 in the
+keep-out, so the layout breaks no rule, but the trial's monitor cannot be
+powered from its top row. The base abstract has one wire there at
+y 317.00 um and the ``deep`` abstract none. A Metal5 blockage over the
+keep-out in the compact flow, or monitor rows that stop below the wires,
+would close it; neither was tried, and both trials stand in
+``signoff/pending``.

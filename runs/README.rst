@@ -121,6 +121,9 @@ run commit   stage            WNS     TNS   hold    overflow DRC   cell area  de
 41  a77390a  ECO, sign-off    +0.611  0     +0.036  0        0     790,088    479 changed, no diode; skew 0.462 ns
 41  a77390a  production_b,    +0.618  0     +0.035  0        0     790,131    487 changed, eight inverters; skew
              sign-off                                                         0.462 ns
+41  a77390a  make signoff     n/a     n/a   n/a     0        0     n/a        nine layouts at their checksums; top
+                                                                              trials of compact and compact_m1
+                                                                              fail on Metal5 in the keep-out
 === ======== ================ ======= ===== ======= ======== ===== ========== ======================================
 
 Runs 01 and 02 used the RTL just before its first commit, with a frame FIFO

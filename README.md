@@ -33,20 +33,21 @@ at the production margins on the same outline. The revisions
 revision `compact_m1`, the `deep` derivative and the `low_power` revision
 follow in tables of their own below. The next table
 holds the targets of the specification against the measured results of the
-first three, from run 40 (layouts of commit ec287cb). The runs are listed
-in `runs/README.rst`.
+first three, from the layouts of commit a77390a: the base and production
+figures from run 41, the `fast` figures from run 40, whose layout has the
+same DEF checksum. The runs are listed in `runs/README.rst`.
 
 | target | base limit | base | production limit | production | fast limit | fast | source |
 |---|---|---|---|---|---|---|---|
-| clock period, setup at 225 ps | 7.5 ns | +0.730 ns | 7.5 ns | +0.438 ns | 6.666 ns | +0.585 ns | sign-off, slow corner |
-| hold | 40 ps uncertainty | +0.068 ns | 60 ps uncertainty | +0.035 ns | 60 ps | +0.015 ns | sign-off, fast corner |
-| max transition, core nets | 1.2 ns | 1.152 ns worst | 0.8 ns | 0.773 ns worst | 0.8 ns | 0.792 ns worst | sign-off; `make check-eco-limits` |
-| clock-path transition | 0.6 ns | 0.271 ns | 0.6 ns | 0.260 ns | 0.6 ns | 0.264 ns | `make check-clock-tree(-eco)`, `make fast-check-clock-tree` |
-| clock skew over every sink, SRAM clock pins included | 0.6 ns | 1.114 ns (slow, missed), 0.494 ns (fast); registers alone 0.283 ns | 0.6 ns | 1.116 ns (slow, missed), 0.497 ns (fast) | 0.6 ns | 0.502 ns (slow), 0.247 ns (fast) | same; the misses in `signoff/pending` |
-| hold cells | < 8% of cell area | 0.70% | < 8% | 0.71% | < 8% | 1.85% | `make check-hold-buffers` |
-| cells changed by the ECO | n/a | n/a | 1,840 (4%) | 438: 237 buffers and delay cells added, 190 resized, 11 moved, no diode | n/a | n/a | `make check-eco-changes` |
-| static IR drop per rail | 3% | 0.205% VDD, 0.147% VSS | 3% | 0.223% VDD, 0.147% VSS | 3% | 0.449% VDD, 0.227% VSS | sign-off |
-| power, workload run until `power_end_ns` | none | 80.3 mW | none | 80.4 mW | none | 90.5 mW | sign-off |
+| clock period, setup at 225 ps | 7.5 ns | +0.426 ns | 7.5 ns | +0.611 ns | 6.666 ns | +0.585 ns | sign-off, slow corner |
+| hold | 40 ps uncertainty | +0.058 ns | 60 ps uncertainty | +0.036 ns | 60 ps | +0.015 ns | sign-off, fast corner |
+| max transition, core nets | 1.2 ns | 1.054 ns worst | 0.8 ns | 0.723 ns worst | 0.8 ns | 0.792 ns worst | sign-off; `make check-eco-limits` |
+| clock-path transition | 0.6 ns | 0.262 ns | 0.6 ns | 0.279 ns | 0.6 ns | 0.264 ns | `make check-clock-tree(-eco)`, `make fast-check-clock-tree` |
+| clock skew over every sink, SRAM clock pins included | 0.6 ns | 0.435 ns (slow), 0.234 ns (fast) | 0.6 ns | 0.462 ns (slow), 0.242 ns (fast) | 0.6 ns | 0.502 ns (slow), 0.247 ns (fast) | same |
+| hold cells | < 8% of cell area | 1.55% | < 8% | 1.54% | < 8% | 1.85% | `make check-hold-buffers` |
+| cells changed by the ECO | n/a | n/a | 1,873 (4%) | 479: 302 buffers and delay cells added, 162 resized, 15 moved, no diode | n/a | n/a | `make check-eco-changes` |
+| static IR drop per rail | 3% | 0.399% VDD, 0.148% VSS | 3% | 0.403% VDD, 0.149% VSS | 3% | 0.449% VDD, 0.227% VSS | sign-off |
+| power, workload run until `power_end_ns` | none | 81.7 mW | none | 81.8 mW | none | 90.5 mW | sign-off |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | sign-off |
 | record rate | 100% | 100% | 100% | 100% | 100% | 100% | bench `test=workload` |
 | link rate | 100% | 100% | 100% | 100% | 100% | 100% | bench `test=workload` |
@@ -55,7 +56,7 @@ in `runs/README.rst`.
 | utilization at the floorplan | 52% | 51.33% | n/a | n/a | n/a | 51.22% | `make check-floorplan` |
 | keep-out | no cells, no Metal1-4 | empty | same | empty | same | empty | `make check-keepout` |
 | scan | 6 chains | 6 chains, flushed | same | 6 chains, flushed | same | 6 chains, flushed | `make check-scan-flush` |
-| cells | 66,000 ceiling | 37,462 synthesized, 45,993 final | same | 46,230 final | same | 37,206 synthesized, 47,621 final | sign-off |
+| cells | 66,000 ceiling | 37,462 synthesized, 46,832 final | same | 47,134 final | same | 37,206 synthesized, 47,621 final | sign-off |
 | coverage | 90% lines, branches | 99.67%, 98.71% | same | same RTL | same | same RTL | sign-off |
 | mutants | 85% all, 70% control | 93.3%, 90.0% | same | same RTL | same | same RTL | sign-off |
 | equivalence with the RTL | proved | proved, `make equivalence-final` | proved | proved, `make equivalence-eco` | proved | proved, `make fast-equivalence-final` | equivalence checker |
@@ -66,7 +67,7 @@ ideal supplies on every TopMetal1 pin of the block. The chip top adds its
 own drop, and the 3% limit is shared between the levels. The sign-off RTL
 check of the base's final netlist notes `not a full proof: 5 of 21354
 compare points rest on 20000 random cycles` (the hit encoders'
-`stage_hits` registers, run 40), and the equivalence checker's proof of the
+`stage_hits` registers, run 41), and the equivalence checker's proof of the
 same netlist covers them.
 
 ### Lanes disabled at reset
@@ -75,25 +76,26 @@ The revisions `production_b` and `fast_b` are the production revision and
 the `fast` revision with `CONTROL.LANE_EN` reset to 0, made by an ECO on
 their signed-off layouts (specification, section 15). They are judged by
 the locked limits of their start revisions with a patched model and bench.
-The next table holds their figures, from run 40 (layouts of commit
-ec287cb) unless named.
+The next table holds their figures from the layouts of commit a77390a,
+`production_b`'s from run 41 and `fast_b`'s from run 40, whose layout has
+the same DEF checksum.
 
 | target | production_b limit | production_b | fast_b limit | fast_b | source |
 |---|---|---|---|---|---|
 | `CONTROL` after the AXI reset | 0x00000000 | 0x00000000 | 0x00000000 | 0x00000000 | bench `reset_values`, `first_access` |
-| clock period, setup at 225 ps | 7.5 ns | +0.430 ns (flow timer; the sign-off run did not end, see Status) | 6.666 ns | +0.58473 ns | sign-off, slow corner |
-| hold | 60 ps | +0.034 ns (flow timer) | 60 ps | +0.015326 ns | sign-off, fast corner |
-| max transition, core nets | 0.8 ns | 0.775 ns worst | 0.8 ns | 0.792 ns worst | `make production_b-limits`; sign-off |
-| clock-path transition, skew over every sink | 0.6 ns, 0.6 ns | 0.260 ns; 1.116 ns (slow, missed), 0.497 ns (fast) | 0.6 ns, 0.6 ns | 0.264 ns; 0.502 ns (slow), 0.247 ns (fast) | `make REV-own-checks`; the miss in `signoff/pending` |
-| hold cells | < 8% | 0.70% | < 8% | 1.85% | `make REV-own-checks` |
-| cells changed against the base | 1,840 (4%) | 446, 8 inverters named | n/a | n/a | `make production_b-changes` |
+| clock period, setup at 225 ps | 7.5 ns | +0.618 ns | 6.666 ns | +0.58473 ns | sign-off, slow corner |
+| hold | 60 ps | +0.035 ns | 60 ps | +0.015326 ns | sign-off, fast corner |
+| max transition, core nets | 0.8 ns | 0.723 ns worst | 0.8 ns | 0.792 ns worst | `make production_b-limits`; sign-off |
+| clock-path transition, skew over every sink | 0.6 ns, 0.6 ns | 0.279 ns; 0.462 ns (slow), 0.242 ns (fast) | 0.6 ns, 0.6 ns | 0.264 ns; 0.502 ns (slow), 0.247 ns (fast) | `make REV-own-checks` |
+| hold cells | < 8% | 1.54% | < 8% | 1.85% | `make REV-own-checks` |
+| cells changed against the base | 1,873 (4%) | 487, 8 inverters named | n/a | n/a | `make production_b-changes` |
 | cells added to the start layout | inverters in fill only | 8 inverters | inverters in fill only | 8 inverters | `make REV-compare` |
 | clock nets wire by wire | unchanged | unchanged | unchanged | unchanged | `make REV-compare` |
-| static IR drop per rail | 3% | not read in run 40 | 3% | 0.449% VDD, 0.227% VSS | sign-off |
-| power, workload run until `power_end_ns` | none | not read in run 40 | none | 90.3 mW | sign-off |
-| DRC, LVS, antennas | clean | not read in run 40 | clean | clean | sign-off |
+| static IR drop per rail | 3% | 0.403% VDD, 0.149% VSS | 3% | 0.449% VDD, 0.227% VSS | sign-off |
+| power, workload run until `power_end_ns` | none | 81.6 mW | none | 90.3 mW | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
 | record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | same | 100%, 100%, 8 cycles | patched bench `test=workload` |
-| coverage, mutants | as released | not read in run 40 | same | 99.67%, 98.71%; 93.3%, 90.0% | sign-off |
+| coverage, mutants | as released | 99.67%, 98.71%; 93.3%, 90.0% | same | 99.67%, 98.71%; 93.3%, 90.0% | sign-off |
 | equivalence | with the patched RTL | proved (exit 0) | same | proved (exit 0) | `make REV-equivalence` |
 
 The form of the change is the fallback: the bits store their complement
@@ -136,6 +138,7 @@ run 40 (layout of commit ec287cb) unless named.
 | record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | patched bench `test=workload` |
 | coverage, mutants | 90% and 85%, 70% | 99.67%, 98.71%; 93.3%, 90.0% | sign-off |
 | equivalence | with the patched RTL | proved (exit 0) | `make compact-equivalence-final` |
+| views, top trial | released views; chip top trial routes clean | view checks pass; top trial missed: 10 Metal5 shorts, because 11 signal nets run on Metal5 in the keep-out down to y 309.02 um (run 41), listed in `signoff/pending` | `make check-views-compact`, `make top-trial TOP_TRIAL_REVISION=compact` |
 
 ### Lane status on the compact layout
 
@@ -175,7 +178,7 @@ used) over the macros and the keep-out, drawn by
 | record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | twice-patched bench `test=workload` |
 | coverage, mutants | 90% and 85%, 70% | 99.67%, 98.71%; 93.3%, 90.0% | sign-off |
 | equivalence | with the twice-patched RTL | proved (exit 0); against the `compact` RTL it fails at `s_axi_rdata[0]`, and with the five moved pins put back it proves (exit 0) | `make compact_m1-equivalence`, `make compact_m1-equivalence-compact` |
-| views, top trial | as `compact` | view checks pass (run 40); top trial passed on the layout of run 30 and was not run on that of run 40 | `make check-views-compact_m1`, `make top-trial` |
+| views, top trial | as `compact` | view checks pass (run 41); top trial missed: 10 Metal5 shorts where the monitor's top row joins the `VSS` straps under the block's Metal5 wires in the keep-out (run 41), listed in `signoff/pending` | `make check-views-compact_m1`, `make top-trial` |
 
 ### Deep derivative
 
@@ -199,7 +202,7 @@ holds its figures, from run 40 (layout of commit ec287cb) unless named.
 | clock period, setup at 225 ps | 7.5 ns | +0.4293 ns | sign-off, slow corner |
 | hold | 60 ps | +0.005516 ns | sign-off, fast corner |
 | SRAM clock lead | 0.5 to 1.5 ns per macro, slow corner | 0.531 to 1.185 ns, least read register 0.456 ns | `make deep-own-checks` |
-| SRAM read paths | met | +0.766 ns (slow), +4.937 ns (fast) on the layout of run 32; not run on the layout of run 40, whose whole setup is +0.4293 ns | `make deep-report` (run 32) |
+| SRAM read paths | met | +0.542 ns (slow), +4.794 ns (fast) in the flow's timer on the layout of run 40 | `make deep-report` |
 | max transition, core nets | 0.8 ns | 0.7141 ns worst | sign-off |
 | clock-path transition, skew | 0.6 ns, 0.6 ns over every sink | 0.229 ns; 1.292 ns (slow, missed: SRAM clock pins 0.566 to 1.102 ns, registers 1.523 to 1.858 ns), 0.560 ns (fast) | `make deep-own-checks`, listed in `signoff/pending` |
 | hold cells | < 8% of cell area | 1.50% | `make deep-own-checks` |
@@ -215,7 +218,7 @@ holds its figures, from run 40 (layout of commit ec287cb) unless named.
 | record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | thrice-patched bench `test=workload` |
 | coverage, mutants | 90% and 85%, 70% | 99.67%, 98.71%; 90.0%, 90.0% | sign-off |
 | equivalence | with the thrice-patched RTL | proved (exit 0) | `make deep-equivalence-final` |
-| views, top trial | as `compact` | view checks pass (run 40); top trial passed on the layout of run 33 and was not run on that of run 40 | `make check-views-deep`, `make top-trial` |
+| views, top trial | as `compact` | view checks pass; top trial passed (run 41) | `make check-views-deep`, `make top-trial` |
 
 ### Low-power revision
 
@@ -235,12 +238,12 @@ of commit ec287cb) unless named.
 |---|---|---|---|
 | function | production's, outputs equal in every cycle | locked bench passes unchanged, 15 of 15 items; lockstep bench against the production RTL passes (seeds 1 to 3) | sign-off bench; `make low-power-lockstep` |
 | power, workload run until `power_end_ns`, typical corner | 72.0 mW | 60.45 mW | sign-off |
-| power, full-rate and idle windows | reported without a limit | 82.17 mW and 46.92 mW on the layout of run 36 (production 101.71 and 70.37 mW, run 35); not run on the layout of run 40 | `make power-windows-low_power` |
+| power, full-rate and idle windows | reported without a limit | 84.04 mW and 45.04 mW (production 105.29 and 70.12 mW), run 41 | `make power-windows-low_power` |
 | die | released outline, at most 2,376,600 um2 | 2664.00 x 892.08 um, 2,376,501 um2 | sign-off goals |
 | cells | about 35,000, ceiling 66,000 | 33,662 synthesized, 44,553 placed; 108 clock gates | sign-off |
 | clock period, setup at 225 ps | 7.5 ns | +1.0685 ns | sign-off, slow corner |
 | hold | 60 ps | +0.007298 ns | sign-off, fast corner |
-| clock-gate enables | met at both corners | +1.969 ns setup (slow), +0.370 ns hold (fast) on the layout of run 36; not run on the layout of run 40, whose whole setup and hold are met | `make low-power-report` (run 36) |
+| clock-gate enables | met at both corners | +1.221 ns setup (slow), +0.350 ns hold (fast) in the flow's timer on the layout of run 40 | `make low-power-report` |
 | max transition, core nets | 0.8 ns | 0.7014 ns worst | sign-off |
 | clock-path transition, skew | 0.6 ns, 0.6 ns over every sink | 0.225 ns; 0.459 ns (slow), 0.221 ns (fast); both clock pins of all 108 gates read | `make low-power-clock-tree` |
 | hold cells | < 8% of cell area | 2.32% | `make low-power-own-checks` |
@@ -250,7 +253,7 @@ of commit ec287cb) unless named.
 | DRC, LVS, antennas | clean | clean | sign-off |
 | record rate, link rate, latency | 100%, 100%, 8 cycles | 100%, 100%, 8 cycles | bench `test=workload` |
 | coverage, mutants | 90% and 85%, 70% | 99.68%, 98.72%; 93.3%, 80.0% | sign-off |
-| gate open cycles | as the specification, section 19.4 | every bank within its cycles; open shares 0.29% to 37.5% (seed 1) | `make low-power-gating` |
+| gate open cycles | as the specification, section 19.4 | every bank within its cycles; mean open shares 0.29% to 37.5% by bank class (seed 1, RTL of run 39) | `make low-power-gating` |
 | equivalence | with the gated RTL; with the released RTL | proved (exit 0); against the released RTL undecided (exit 2), the lockstep bench stands | `make low-power-equivalence-final`, `make low-power-rtl-equivalence` |
 | views | as released | view checks pass | `make check-views-low_power` |
 
@@ -259,36 +262,47 @@ of commit ec287cb) unless named.
 Every revision was laid out again from the RTL of run 39, which meets the
 read-to-frame latency of 8 cycles for fields over three frames and one
 record per lane every two cycles whatever the field lengths, or made again
-by its ECO or metal change on the new start layout (run 40). The sign-off
-command, run with `--record`, gave SIGNOFF PASS on the base (29 checks
-passed), production (30), `fast` (29), `fast_b` (30),
-`compact` (29), `compact_m1` (30), `deep` (29) and `low_power` (29)
-layouts. The `production_b` sign-off was killed for memory with five
-sign-offs side by side, and a second run alone passed every check up to
-LVS but had not ended its DRC when the session ended, so it has no verdict
-in run 40; its own checks, change count, layer and clock-wire comparisons
-and proof against the patched RTL passed. The own checks pass on every layout except the clock-skew check of
-six revisions below.
+by its ECO or metal change on the new start layout (run 40). The base was
+then laid out once more with its clock tree bounded over every sink, and
+the production ECO and the `production_b` change were made again on it
+(run 41). The sign-off command, run with `--record`, gave SIGNOFF PASS on
+the base (28 checks passed; the lock check does not apply in a clone
+without the locked files beside it, and `signoff lock` passes in the work
+folder), production (30) and `production_b` (30) layouts of run 41, and on
+the `fast` (29), `fast_b` (30), `compact` (29), `compact_m1` (30), `deep`
+(29) and `low_power` (29) layouts of run 40. The own checks pass on every
+layout except the clock-skew check of `compact`, `compact_m1` and `deep`,
+and the chip top trials of the `compact` and `compact_m1` abstracts.
 
-The clock-tree check takes the SRAM clock pins into the skew. The `fast`,
-`fast_b` and `low_power` trees are built to a bound of 0.3 ns over every
-sink and meet 0.6 ns. The base, production, `production_b`, `compact`,
-`compact_m1` and `deep` trees keep the SRAMs clocked up to about 1 ns ahead
-of their registers and miss it at the slow corner (1.114 ns in the base,
-1.333 ns in `compact`, 1.292 ns in `deep`); these misses stand in
-`signoff/pending` with their figures, and those revisions are not signed
-off until they are met. Bounded to 0.3 ns, the base tree hung one tree
-buffer across row B and its clock net went round the row to 0.77 ns of
-slew (run 40). The production ECO adds buffers and delay cells only and
-cures antennas by routing, and its change check refuses an antenna diode.
-Every ECO and metal-change script still serves the new layouts, so none
-stands outside the build.
+The clock-tree check takes the SRAM clock pins into the skew. The base,
+production, `production_b`, `fast`, `fast_b` and `low_power` trees are
+built to a bound of 0.3 ns over every sink and meet 0.6 ns (0.435 ns in
+the base at the slow corner). The `compact`, `compact_m1` and `deep` trees
+keep the SRAMs clocked up to about 1 ns ahead of their registers and miss
+it at the slow corner (1.333 ns in `compact`, 1.292 ns in `deep`). In
+`compact` the bound met the limit but cost setup and band density, and the
+`deep` macros need their lead (specification, sections 10 and 18.4). These
+misses stand in `signoff/pending` with their figures, and those three
+revisions are not signed off until they are met. The production ECO adds
+buffers and delay cells only and cures antennas by routing, and its change
+check refuses an antenna diode. Every ECO and metal-change script still
+serves the new layouts, so none stands outside the build.
 
-The hand-off views of all nine layouts were built again and their checks
-passed (`make check-views`, run 40). The top trials and the power windows
-were not run on the layouts of run 40, and no whole `make signoff` of a
-clean checkout has been run on them; the sign-offs of run 40 ran in the
-working build, four or five at once.
+`make signoff` on a clean checkout of a77390a rebuilt the nine layouts
+with the DEF checksums of runs 40 and 41 (base f8d0e8e3, production
+83ff403a, `production_b` 93442f97, `fast` ffb9634f, `fast_b` b86ca88e,
+`compact` 0b5ba7e0, `compact_m1` f98898fb, `deep` a29889d7, `low_power`
+d7f8ccb6). Its first attempt ran out of memory beside three other
+sign-offs and was stopped; started again on the same build, it gave
+SIGNOFF PASS on `compact`, `deep`, `fast` and `low_power` (29 checks each,
+the lock check not applicable in a clone), and the view checks of all nine
+revisions passed. The top trials passed with the base and `deep`
+abstracts and failed with the `compact` and `compact_m1` abstracts, whose
+layout runs 11 signal nets on Metal5 in the keep-out down to y 309.02 um,
+where the monitor's top row joins the `VSS` straps by via stacks (10 router
+violations, integration notes, section 11.1). These two misses stand in
+`signoff/pending`. The run had not ended when these figures were taken, so
+its exit status is not known (run 41).
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
 the views of both revisions and changes neither layout: the abstract gives
@@ -329,7 +343,7 @@ own check, proof and view check and the four top trials, and ended with
 exit 0 in 211 minutes (run 34). Release 1.6 is commit 18c7199 and adds
 the `low_power` revision (runs 35 to 38). `make signoff` from a clean
 checkout of 18c7199 rebuilt the nine layouts, the eight released ones with
-their recorded DEF checksums and `low_power` with that of run 36, and passed the sign-offs of `compact`, `low_power`, `fast`, `deep`, `compact_m1` and `fast_b`, with every own check, bench and proof of `low_power`; the session ended before the base, production and `production_b` sign-offs, the view checks and the top trials of that run did, so its exit status is not known (run 38). Commits up to aea25c6 change documents and run records only, and the commits from b9a35d7 on change the RTL and every layout (runs 39 and 40). CI on a
+their recorded DEF checksums and `low_power` with that of run 36, and passed the sign-offs of `compact`, `low_power`, `fast`, `deep`, `compact_m1` and `fast_b`, with every own check, bench and proof of `low_power`; the session ended before the base, production and `production_b` sign-offs, the view checks and the top trials of that run did, so its exit status is not known (run 38). Commits up to aea25c6 change documents and run records only, and the commits from b9a35d7 on change the RTL and every layout (runs 39 to 41). CI on a
 clean checkout takes about 16 minutes (986 s, run 38, on d394d1a, which
 differs from 18c7199 in documents and run records only), with the `low_power` bench, lockstep and gating
 benches, placement, floorplan check, placed proof and early sign-off in
@@ -378,8 +392,7 @@ open), the lane gate rule on the two that hold a lane gate open, and one
 is thought equivalent (lane 3's `LANE_EN` in the slot gates' copy of
 the lane gate condition), so the control score is 80.0% against
 production's 90.0%. The idle window of the power figures is the longest
-quiet stretch of the workload run, 40 cycles on the RTL of run 39; the
-figures in the low-power table were taken on the earlier RTL's 32 cycles.
+quiet stretch of the workload run, 40 cycles on the RTL of run 39.
 
 ## Building
 
