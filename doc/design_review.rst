@@ -334,7 +334,7 @@ B-6   low      Four mutants survive the B bench, as in the  Three only hold a ga
 The plan of the compact revision (specification, section 16) and its locked
 limits were reviewed for budgets and limits by one reader who had no part in
 them. The next table gives the five findings (CO-1 to CO-5) and the
-weaknesses that the work itself found (C-1 to C-5), each with its cover.
+weaknesses that the work itself found (C-1 to C-6), each with its cover.
 
 ===== ======== ============================================ ============================================ ===============================
 id    severity failing case                                 fix or reason for none                       covered by
@@ -384,6 +384,11 @@ C-4   low      The farthest row point lies 148.4 um from a  Not changed. The flo
                in the released layouts (no limit there).
 C-5   low      The band check holds the bands above row B   The plan asks for about 70%. The bands end   ``make compact-bands``,
                to 71%, not 70%.                             at 69.0% and 70.5% (run 23).                 ``make compact-bands-bad``
+C-6   medium   The layout on the RTL of run 39 routes 11    Not changed. The requirements allow Metal5   run 41 (top trials of
+               signal nets on Metal5 in the keep-out, down  in the keep-out. A Metal5 blockage over the  ``compact`` and
+               to y 309.02 um, and the chip top trial's     keep-out, or monitor rows below the wires,   ``compact_m1``), listed in
+               monitor rows cannot reach the ``VSS`` straps would close it; neither was tried.           ``signoff/pending``
+               there (10 router violations).
 ===== ======== ============================================ ============================================ ===============================
 
 
