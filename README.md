@@ -292,8 +292,9 @@ serves the new layouts, so none stands outside the build.
 with the DEF checksums of runs 40 and 41 (base f8d0e8e3, production
 83ff403a, `production_b` 93442f97, `fast` ffb9634f, `fast_b` b86ca88e,
 `compact` 0b5ba7e0, `compact_m1` f98898fb, `deep` a29889d7, `low_power`
-d7f8ccb6). Its first attempt ran out of memory beside three other
-sign-offs and was stopped; started again on the same build, it gave
+d7f8ccb6). Its first attempt was stopped when the machine came within
+3 GB of its memory beside three other sign-offs. Started again on the same
+build, it gave
 SIGNOFF PASS on `compact`, `deep`, `fast` and `low_power` (29 checks each,
 the lock check not applicable in a clone), and the view checks of all nine
 revisions passed. The top trials passed with the base and `deep`
