@@ -109,7 +109,21 @@ about 42 minutes with these DEF checksums: base f8d0e8e3, production
 83ff403a, ``production_b`` 93442f97, and the run 40 checksums of the other
 six. Its first start ran four sign-offs beside the three above, the machine
 came within 3 GB of its memory, and it was stopped and started again on
-the same build. The view checks of the nine revisions passed. The top
+the same build. The sign-offs of ``compact``, ``deep``, ``fast`` and
+``low_power`` (29 passed) and of ``fast_b`` and ``compact_m1`` (30) gave
+SIGNOFF PASS. Those of the base and production failed only their record
+check, which reads ``runs/signoff.csv`` of a77390a, where run 40's figures
+still stood:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.42587, recorded as 0.72971 (within 0.15)
+           fail setup_slack_ns: 0.61102, recorded as 0.43797 (within 0.15)
+
+Both figures equal those of section 3, which the file holds from commit
+33d525a on. The ``production_b`` sign-off had not ended when this record
+was written. The view checks of the nine revisions passed. The top
 trials passed with the base and ``deep`` abstracts. With the ``compact``
 and ``compact_m1`` abstracts detailed routing ended with 10 violations:
 
