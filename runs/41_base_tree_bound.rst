@@ -122,8 +122,10 @@ still stood:
            fail setup_slack_ns: 0.61102, recorded as 0.43797 (within 0.15)
 
 Both figures equal those of section 3, which the file holds from commit
-33d525a on. The ``production_b`` sign-off had not ended when this record
-was written. The view checks of the nine revisions passed. The top
+33d525a on. The ``production_b`` run (29 passed) failed its record check
+against that file's rows of release 1.6 in the same way, with setup
++0.6181 ns, hold +0.035496 ns and 81.619 mW as in section 3. The view
+checks of the nine revisions passed. The top
 trials passed with the base and ``deep`` abstracts. With the ``compact``
 and ``compact_m1`` abstracts detailed routing ended with 10 violations:
 

@@ -296,19 +296,20 @@ d7f8ccb6). Its first attempt was stopped when the machine came within
 3 GB of its memory beside three other sign-offs. Started again on the same
 build, it gave SIGNOFF PASS on `compact`, `deep`, `fast` and `low_power`
 (29 checks each, the lock check not applicable in a clone), `fast_b` and
-`compact_m1` (30 each). The base and production runs passed every check
-but the record check, which compares with `runs/signoff.csv` of that
-commit, then still holding run 40's figures of those two layouts (setup
-+0.42587 against +0.72971 recorded, and +0.61102 against +0.43797); their
-figures equal those of run 41 that the file holds now. The view checks of
+`compact_m1` (30 each). The base, production and `production_b` runs
+passed every check but the record check, which compares with
+`runs/signoff.csv` of that commit, then still holding earlier figures of
+those three layouts (setup +0.42587 against +0.72971 recorded, +0.61102
+against +0.43797, and `production_b`'s rows of release 1.6); their figures
+equal those of run 41 that the file holds now. The view checks of
 all nine revisions passed. The top trials passed with the base and `deep`
 abstracts and failed with the `compact` and `compact_m1` abstracts, whose
 layout runs 11 signal nets on Metal5 in the keep-out down to y 309.02 um,
 where the monitor's top row joins the `VSS` straps by via stacks (10 router
 violations, integration notes, section 11.1). These two misses stand in
-`signoff/pending`. The `production_b` sign-off and the lanes-off function
-checks of that run had not ended when these figures were taken, so its
-exit status is not known (run 41).
+`signoff/pending`. The lanes-off function checks and the end of that run
+had not come when these figures were taken, so its exit status is not
+known; it cannot be 0, since the listed misses fail (run 41).
 
 Release 1.0 is commit a57de2a. Release 1.0.1 is commit 3b999e3. It corrects
 the views of both revisions and changes neither layout: the abstract gives
