@@ -669,10 +669,11 @@ RF-3  low      The path from the encoder stage to the       The compact layouts 
                floorplan and now takes the code choice,     scope report's class names it.
                the ToT placement and the join in the same
                cycle.
-RF-4  low      The locked deep RTL patch is applied with a  Kept, as the patch is locked and its         ``make deep-test``; the deep
-               fuzz of 3, which ignores its three context   changed lines are unique in their files.     proof against the
-               lines, so a later change could place a hunk  The result was compared with a patch made    thrice-patched RTL
-               wrongly without a refusal.                   by hand on the changed merger.
+RF-4  low      The locked deep RTL patch named the removed  The locked patch has the context of the      ``signoff lock``;
+               per-lane carry flags in its context and was  changed merger and applies without fuzz.     ``make deep-test``
+               applied with a fuzz of 3, which ignores its  The build applies it with a fuzz of 2, as
+               three context lines, so a later change could the other deep patches, so a hunk that no
+               place a hunk wrongly without a refusal.      longer fits is refused.
 ===== ======== ============================================ ============================================ ===============================
 
 Cases worked through and found to hold: a rest over 64 bits cut again, a

@@ -8,6 +8,7 @@ deep_default_goal := $(.DEFAULT_GOAL)
 DEEP_DIR     := $(BUILD_DIR)/deep
 DEEP_SRC     := $(DEEP_DIR)/src
 DEEP_PATCHES := $(wildcard variants/deep/*.patch)
+DEEP_FUZZ    := 2
 DEEP_CONFIG  := signoff/warrigal_enc_deep.toml
 
 # The deep RTL has the 512-word wrappers in place of the 256-word ones
@@ -27,9 +28,7 @@ $(DEEP_SRC)/.patched: $(LANE_STATUS_SRC)/.patched $(DEEP_PATCHES)
 	mkdir -p $(DEEP_SRC)
 	cp -r $(LANE_STATUS_SRC)/rtl $(LANE_STATUS_SRC)/model $(LANE_STATUS_SRC)/tb $(DEEP_SRC)/
 	for patch in $(DEEP_PATCHES); do \
-	    fuzz=2; \
-	    if [ $$patch = variants/deep/rtl.patch ]; then fuzz=$(DEEP_RTL_FUZZ); fi; \
-	    patch -d $(DEEP_SRC) -p1 --forward --fuzz=$$fuzz --no-backup-if-mismatch < $$patch || exit 1; \
+	    patch -d $(DEEP_SRC) -p1 --forward --fuzz=$(DEEP_FUZZ) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
 
@@ -37,10 +36,6 @@ $(DEEP_SRC)/.patched: $(LANE_STATUS_SRC)/.patched $(DEEP_PATCHES)
 # Thrice-patched RTL alone, for synthesis, layout, proofs and the RTL checks
 # ----------------------------------------------------------------------------
 
-# The RTL patch's context in the frame merger names per-lane carry signals
-# that the shared carry register replaced, so the patch is applied with a
-# fuzz of 3, so that its changed lines alone place each hunk.
-DEEP_RTL_FUZZ := 3
 DEEP_RTL_DIR  := $(DEEP_DIR)/rtl_src
 DEEP_RTL      := $(addprefix $(DEEP_RTL_DIR)/,$(DEEP_RTL_FILES))
 
@@ -50,7 +45,7 @@ $(DEEP_RTL_DIR)/.patched: $(LANE_STATUS_RTL_DIR)/.patched variants/deep/rtl.patc
 	rm -rf $(DEEP_RTL_DIR)
 	mkdir -p $(DEEP_RTL_DIR)
 	cp -r $(LANE_STATUS_RTL_DIR)/rtl $(DEEP_RTL_DIR)/
-	patch -d $(DEEP_RTL_DIR) -p1 --forward --fuzz=$(DEEP_RTL_FUZZ) --no-backup-if-mismatch < variants/deep/rtl.patch
+	patch -d $(DEEP_RTL_DIR) -p1 --forward --fuzz=$(DEEP_FUZZ) --no-backup-if-mismatch < variants/deep/rtl.patch
 	touch $@
 
 $(DEEP_RTL): $(DEEP_RTL_DIR)/.patched ;
