@@ -110,8 +110,8 @@ steps before any record is merged.
    ``STATUS.ALIGNED`` is set and merging starts.
 
 ``ALIGNED`` is set at the third ``clk`` edge after the first edge at which
-every port shows a record of tag ``N``, and merging starts at the next edge,
-at which the ports' ready rises.
+every port shows a record of tag ``N`` and accepted no record at the edge
+before, and merging starts at the next edge, at which the ports' ready rises.
 
 Records discarded in these steps are not counted. Readout requests are
 ignored while the internal core reset is asserted. Requests that arrive
@@ -1848,7 +1848,12 @@ AXI read data        0.93% of ``axi_clk`` cycles  0
 
 The next table gives the figures of the ``low_power`` layout of run 40,
 from the flow's reports, own checks and power runs. The sign-off figures of
-the revision are given in the README with the run that made each.
+the revision are given in the README with the run that made each. The
+full-rate window is that of section 19.2. On the RTL of run 39 the idle
+window is ``clk`` cycles 1133 to 1172 (8,490.0 to 8,790.0 ns), the 40
+cycles from the last column record of the link phase's events to their
+first readout request, which is the longest stretch of the workload run
+with no transfer on any port. The column buses carry random data in it.
 
 ============================== ======================================================================
 item                           ``low_power``
@@ -1874,4 +1879,6 @@ switches (``make power-breakdown-production`` on the layout of run 41 and
 ``make power-breakdown-low_power`` on that of run 40). The registers that
 load in every cycle and the macros take what they take in production. Of
 the 21.4 mW saved, the gated banks gave 16.2 mW and the clock tree 5.0 mW,
-less 0.3 mW for the new gates.
+less 0.3 mW for the new gates. Cells with more than 0.5 ns of setup slack
+were not downsized, because the workload power is 11.55 mW under its goal
+without that (run 40).
